@@ -1,0 +1,766 @@
+==================
+WDEC Specification
+==================
+
+1 Function
+==========
+
+The WDEC decodes tANS-compressed weight tensors from the weight DMA and
+delivers 256-bit weight words to the MAC array. A weight word holds 32 bytes
+in INT8 or FP8 format, and byte s of each word of a tensor is decoded from
+substream s. The 32 substreams are decoded by 16 lanes in four identical
+partitions (``wdec_partition``, instances ``u_partition_0`` to
+``u_partition_3``) under the top level ``wdec_top``. A lane alternates
+between two substreams, so each substream takes one decode step every second
+cycle and the decoder delivers one word every two cycles of ``core_clk``.
+
+Compressed words arrive as tagged 64-bit slots on a 256-bit AXI4-Stream
+input (``s_axis``), and decoded words leave on a 256-bit AXI4-Stream output
+(``m_axis``). An AHB-Lite slave on the fabric clock holds the control and
+status registers. Ports, word formats and registers are given in the WDEC
+Interface document.
+
+The main figures are listed below.
+
+===========================  ================================================
+Item                         Value
+===========================  ================================================
+Core clock                   ``core_clk``, 943.4 ps (1.06 GHz) at SS, 0.63 V, 100 C
+Fabric clock                 ``fabric_clk``, 1876 ps (533 MHz), asynchronous
+Scan shift                   10 ns (100 MHz) on both clocks
+Sustained output rate        one word every 2 core cycles, 135.7 Gbit/s
+Substreams                   32, eight a partition, two a lane
+Macros                       42, nine a partition and six at the top
+Cells                        about 23,000 a partition and 14,000 at the top (planned)
+Die, first cut               280 x 224 um
+===========================  ================================================
+
+The rate is 256 bits in two periods of 943.4 ps, which is 256 / 1.8868 ns =
+135.7 Gbit/s.
+
+
+2 Decode Step
+=============
+
+A decode table T has 512 entries, one for each 9-bit state x. Entry T[x]
+holds a symbol (8 bits), a bit count n (0 to 9) and a next-state base
+(9 bits). A decode step at state x emits ``T[x].symbol``, reads the next n
+bits of the substream as a value v and moves to the state
+``T[x].base + v``. A table is valid when ``base + 2^n - 1 <= 511`` holds for
+all entries, so the new state always fits in 9 bits. A bit count of 10 to 15
+is decoded as 9.
+
+A substream's bits are taken from its data words in arrival order, starting
+at bit 0 of each 64-bit word. Reading n bits gives v with the first bit read
+as bit 0 of v.
+
+For a tensor of W words, each substream starts at the first bit of the word
+after the last word that it used in the previous tensor. Its first 9 bits,
+read as above, are the initial state x0. Steps i = 0 to W - 1 then produce
+symbols 0 to W - 1, and symbol i of substream s is byte s of output word i.
+After its last step the substream discards the rest of its current 64-bit
+word. Nothing is discarded when the last bit used ends a word. A substream
+therefore uses ``ceil((9 + sum(n_i)) / 64)`` words in a tensor.
+
+Incompressible data costs 8 bits a symbol, as with a table in which every
+symbol has frequency 2 of 512. The power virus is such a stream.
+
+
+3 Stream and Ordering
+=====================
+
+3.1 Structure
+-------------
+
+The input stream is a sequence of 64-bit words, four in each beat, processed
+in slot order 0 to 3. A tag names each word a data word of substream s, a
+table word, a tensor header or an empty slot. A tensor is announced by a
+header, which carries the word count W, the format and the restart flag. The
+header is followed by the 256 table words of the tensor's table, each
+holding two entries. The data words of a tensor carry no tensor number. The
+bit fields are given in the WDEC Interface, section 2.
+
+The header and table of the next two tensors may be interleaved with the data
+words of the current tensor, so that the next table is staged while the lanes
+decode.
+
+3.2 Ordering Rules
+------------------
+
+The need index of a data word is the index i of the first decode step that
+uses one of its bits, with the bits of x0 counting as step 0. The DMA must
+deliver the stream in this order:
+
+1. Data words of one substream arrive in bit order.
+2. Data words of different substreams arrive in order of need, sorted by need
+   index and then by substream number. All data words of tensor n arrive
+   before any data word of tensor n + 1.
+3. A header is followed by exactly 256 table words before the next header.
+   Other words may be interleaved with them.
+4. Table n is complete before the first data word of tensor n.
+5. Header n + 1 and header n + 2, with their tables, may be interleaved with
+   the data words of tensor n. Header n + 3 must follow the last data word
+   of tensor n.
+6. After a reset or a flush, the stream starts again at a header with the
+   restart flag set.
+
+A violation of rule 3 is detected as a framing error (section 3.5). A
+violation of rule 2, 4 or 5 can stop the decoder and is not detected. A
+violation of rule 1 gives wrong data. The reference model writes its streams
+in this order.
+
+3.3 Progress
+------------
+
+Rules 2 and 4 ensure that a stalled input always clears. A decode step reads
+at most 9 bits, so no two words of one substream share a need index. When the
+splitter waits on a beat whose first data word has need index i, all words
+with a lower need index have already been taken. Each substream can then
+decode up to step i - 1, and the words still held for a substream are all
+needed at or before step i. Decoding to that point reads them out of the word
+buffer and returns their credits, and the waiting beat is taken.
+
+The partition queues and the table-word queue always drain, because a data
+word enters a queue only with a credit and a table word only after its header
+has reserved a staging macro. A header waits in the splitter until a staging
+macro is free. While tensor n is in the lanes, the two staging macros may
+hold the tables of tensors n + 1 and n + 2. A staging macro becomes free when the table of tensor n + 1
+has been broadcast, which happens after the lanes have finished tensor n.
+Rule 5 keeps the data words of tensor n ahead of a header that would wait
+for that event.
+
+3.4 Restart and Drop
+--------------------
+
+After a core reset or a flush, the splitter is in drop mode. It accepts and
+discards all words until a header with the restart flag set, which it takes
+as a normal header. The restart flag states that no data word of an earlier
+tensor follows the header. A header without the flag may stand among the
+data words of the previous tensor (rule 5), and because data words carry no
+tensor number, a restart at such a header would decode the rest of the
+previous tensor as the new one. The DMA must set the flag on the first header
+after a reset or a flush, and may set it on any header that no earlier data
+word follows. Outside drop mode the flag has no effect.
+
+3.5 Framing Errors
+------------------
+
+The splitter detects three framing errors: a table word while no table is
+being loaded, a header while the previous table has fewer than 256 words,
+and a header with W = 0. On an error it refuses the whole beat, sets the
+sticky error bit and holds ``s_axis_tready`` low until software requests a
+flush. The interrupt follows the error bit when enabled. The exact behaviour
+at the ports is given in the WDEC Interface, section 2.6.
+
+
+4 Units and Pipeline
+====================
+
+4.1 Partition
+-------------
+
+Partition p holds substreams s = p + 4k for k = 0 to 7, so the four slots of
+a beat, which carry consecutive substreams in a sorted stream, tend to go to
+four different partitions. Lane l of a partition decodes k = 2l and
+k = 2l + 1. The partition contains the units listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - Word buffer
+     - One ``fakeregfile_128x64``, 16 words for each of the eight
+       substreams, written from the splitter and read by the fetchers. Both
+       clock pins are on ``core_clk``.
+   * - Read arbiter
+     - One word-buffer read a cycle, round robin over the eight fetchers. Each
+       read returns one credit to the splitter.
+   * - Fetcher (8)
+     - A 64-bit bit window and one staged word for its substream. A barrel
+       shifter tops the window up from the staged word in the substream's
+       idle cycle, and a new word is requested when the staged word is used
+       up.
+   * - Lane (4)
+     - Two substream states. Cycle A reads the table at the state, and cycle
+       B extracts the bits and adds them to the base. Table writes arrive
+       during a table load.
+   * - Lane table
+     - Two ``fakeram7_256x32`` per lane, one for even and one for odd states,
+       both addressed by x[8:1].
+   * - Symbol queue (8)
+     - ``SYMBOL_QUEUE_DEPTH`` entries of 8 bits in flip-flops, written every
+       second cycle. The parameter is set on ``wdec_partition`` to 32 and
+       may range from 16 to 48. The top instantiates the partition without
+       an override. The depth sizes the partition but not the rate.
+   * - Slice assembler
+     - Pops all eight queues together into a 64-bit slice when none is empty
+       and a slice credit is held. Byte k of the slice is the symbol of
+       substream p + 4k.
+
+Every data and control port of the partition is registered inside it. The
+clocks and ``scan_en`` are exempt, because ``scan_en`` must reach the scan
+flops and clock gates directly, and it has a separate buffer tree.
+
+4.2 Top Level
+-------------
+
+The top level contains the units listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - Input register
+     - Registers the beat at the west edge.
+   * - Splitter
+     - Decodes the four tags of a beat, checks the framing, runs drop mode,
+       holds a credit counter of 16 for each substream, and sends data words
+       to an 8-word queue for each partition, table words to an 8-entry
+       table-word queue and headers to the sequencer. Each partition queue
+       sends one word a cycle.
+   * - Table staging
+     - Two ``fakeram_256x64`` in ping-pong. One is written from the stream
+       while the other waits or is broadcast. Word k holds entries 2k and
+       2k + 1, which are written at address k into the even and the odd
+       macro of each lane.
+   * - Tensor sequencer
+     - Starts each tensor, runs the 256-cycle table broadcast, and tracks
+       the tensors in the lanes.
+   * - Output descriptor queue
+     - Four entries of {W, format}, pushed at tensor start and popped when
+       the tensor's last word leaves.
+   * - Realign
+     - Four ``fakeregfile_64x64`` FIFOs, one for each partition. A word is
+       issued when all four hold a slice. Byte 4i + p of the word is byte i
+       of partition p's slice.
+   * - Output stage
+     - Counts words against the head descriptor, sets ``m_axis_tlast`` and
+       ``m_axis_tuser``, and drives ``m_axis`` from a two-entry skid buffer.
+   * - Register file
+     - AHB-Lite slave in the fabric domain.
+   * - Crossings
+     - A configuration crossing to the core and a status crossing to the
+       fabric, each a request and acknowledge handshake with two-stage
+       synchronizers (``wdec_sync``).
+   * - Reset
+     - One synchronizer for each reset and the reset pipeline to the
+       partitions.
+
+Every top signal to or from a partition is registered in the spine next to
+that partition, so each boundary path is one register-to-register hop.
+
+4.3 Data Path
+-------------
+
+The splitter takes a beat in one cycle when all of its words fit. A data word
+needs a credit of its substream and a place in its partition queue, with
+several words of a beat for one partition counted together. A table word
+needs a place in the table-word queue, and a header needs a free staging
+macro. When a word does not fit, the whole beat waits and no slot of it is
+taken. A credit returned in a cycle can be used from the next cycle.
+
+A data word passes from its partition queue through the spine register and
+the partition's port register into the word buffer. The read arbiter moves
+one word a cycle from the word buffer to a fetcher's staged word, and the
+credit goes back to the splitter through the same two boundary registers.
+
+A lane runs the state loop of section 11.3. In cycle A the state of one
+substream addresses both table macros of the lane. In cycle B the macro
+outputs are selected by x[0], n bits are taken from the bottom of the window,
+the new state ``base + v`` is written, and the window shifts by n. The
+window is topped up from the staged word in the substream's other cycle. The
+two substreams of a lane are one cycle apart, so both macros of a lane are
+read every cycle at full rate.
+
+Symbols enter the symbol queues, the slice assembler sends a slice through
+the boundary registers into the partition's realign FIFO, and the output
+stage issues a word when all four FIFOs hold a slice. The partition starts
+with 64 slice credits, one for each FIFO entry, and gets one back when its
+FIFO entry is read.
+
+4.4 Tensor Sequence
+-------------------
+
+A header is taken when a staging macro is free. Its 256 table words are
+written into that macro, so up to two tables are staged ahead of the tensor
+in the lanes. The sequencer starts tensor n + 1 when its table is complete,
+each partition has signalled that all its lanes have made their last table
+read of tensor n, and the output descriptor queue has a free entry. It then
+broadcasts the table, one word a cycle for 256 cycles, to all lanes,
+pushes {W, format} into the descriptor queue and starts the lanes. The
+staging macro is free again when its broadcast ends.
+
+The output stage counts the words of the tensor at the head of the
+descriptor queue, marks the W-th with ``m_axis_tlast`` and pops the entry
+when that word leaves. Each word carries the tensor's format on
+``m_axis_tuser``. The realign FIFOs carry no tensor tag, so the queue is the
+only record of tensor boundaries at the output. Four entries cover the
+tensors that can be between the lanes and the output while the MAC array
+holds ``m_axis_tready`` low. The sequencer waits while the queue is full.
+
+4.5 Rate and Table-Load Gap
+---------------------------
+
+Within a tensor each lane completes a decode step for both of its
+substreams every two cycles, which gives one word every two cycles. The
+input is not a limit: 32 substreams need at most 9 bits every two cycles,
+144 bits a cycle or 2.25 of the four slots of a beat, and a partition needs
+at most 36 bits a cycle against one 64-bit word-buffer read. Sixteen words a
+substream hold 1024 bits, which last at least 227 cycles, far longer than
+the credit round trip through the boundary registers.
+
+The output can take a word every cycle while decode fills one every two, so
+the symbol queues and realign FIFOs hold about one entry in steady state and
+do not hide a table load. At each tensor boundary the output therefore pauses
+for the 256 cycles of the broadcast plus the pipeline latency from the last
+table read of a tensor to the first word of the next (planned figure, from
+the workload run). The rate of one word every two cycles holds within a
+tensor, and ``cycles_per_word`` is measured inside one tensor with a limit of
+2.0.
+
+Back-pressure on ``m_axis`` stops the decoder without loss. The skid buffer,
+the realign FIFOs, the symbol queues and the word buffers fill in turn, the
+credits run out, and the splitter stops taking beats.
+
+
+5 Memories
+==========
+
+The design contains 42 macros of the ASAP7 platform, each behind a wrapper of
+the project, as listed below.
+
+=============  ===================  ==================  ============  =========  =====  ======
+Use            Wrapper              Macro               Size (um)     Level      Count  Power
+=============  ===================  ==================  ============  =========  =====  ======
+Lane table     wdec_ram_256x32      fakeram7_256x32     8.36 x 42.0   partition  8      1.5 mW
+Word buffer    wdec_regfile_128x64  fakeregfile_128x64  8.36 x 33.6   partition  1      2.5 mW
+Table staging  wdec_ram_256x64      fakeram_256x64      16.72 x 42.0  top        2      2.5 mW
+Realign FIFO   wdec_regfile_64x64   fakeregfile_64x64   8.36 x 28.0   top        4      2.0 mW
+=============  ===================  ==================  ============  =========  =====  ======
+
+The count is 4 x 9 + 6 = 42. The power figures are estimates at full read
+rate and are the macro power used for IR analysis (section 9). The macro
+Liberty is typical only, so the macros carry 10% OCV and the figures that
+rest on them are estimates.
+
+All macro pins are on M4 at the left edge. Because M4 is horizontal, macros
+are never rotated, and the allowed orientations are R0, MY, MX and R180. The
+south partitions are placed MX, so their macros appear as MX or R180 in the
+die.
+
+The project writes a behavioural model for each macro type in
+``rtl/models/``, for simulation only, because the platform models OR a write
+into the old word. In these models a write replaces the word, read data
+changes on a clock edge with the enable at 1 and holds otherwise, and X
+appears only on an unknown control or address. The array starts as X. The
+register file's write mask is tied to all ones.
+
+The design never reads and writes one memory address in the same cycle. A
+lane table is written only between the last table read of a tensor and the
+start of the next. A word buffer or realign FIFO entry is read no earlier
+than the cycle after its write. A staging macro is written and broadcast in
+different periods of the ping-pong.
+
+
+6 Clocking
+==========
+
+The design has two functional clocks and one shift mode, listed below.
+
+============  =========  ==========  =================================================
+Clock         Period     Domain      Notes
+============  =========  ==========  =================================================
+core_clk      943.4 ps   core        data path, partitions, all macros, both ports
+fabric_clk    1876 ps    fabric      register file and the fabric side of the crossings
+shift         10 ns      both        both clocks, ``scan_en`` held at 1
+============  =========  ==========  =================================================
+
+Clock uncertainty is 28 ps for setup and 8 ps for hold in every mode, with 5%
+OCV on cells and nets and 10% on the macros. The two functional clocks are
+asynchronous, and only the two handshake crossings join them.
+
+``core_clk`` enters at the south edge, runs up the vertical channel to the
+centre of the spine and is distributed from there to the spine's registers
+and macros and to the four partition clock pins. The partition's tree is
+built inside the partition, and the top's tree allows for the latency given
+by the partition's timing model. The skew target of 100 ps holds across the
+hierarchy, because the realign paths cross partitions, and is measured by
+flat timing of the whole design. ``fabric_clk`` enters beside ``core_clk``
+and serves the register file in the middle of the spine.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``wdec_clock_gate``,
+with the test enable on ``scan_en``. They gate each symbol-queue entry, each
+fetcher, each idle lane, the staging writes and the register file. Each gate
+enable includes the domain's reset (for the data path, the core reset or a
+flush), so that gated registers take the synchronous reset. A lane's enable
+also includes the table load, so that an idle lane takes the broadcast
+writes.
+
+
+7 Reset
+=======
+
+7.1 Structure
+-------------
+
+Every register has a synchronous reset. ``core_rst_n`` and ``fabric_rst_n``
+are asynchronous and active low at the pins. Each passes a two-flop
+synchronizer (``wdec_sync``, which has no reset). The synchronized
+core reset passes the spine reset register next to each partition to the
+partition port ``core_rst_n``, where it is registered once more and
+distributed. The synchronized fabric reset goes to the register file and the
+fabric side of the crossings.
+
+The data path reset of the partitions, splitter, staging, sequencer,
+descriptor queue and realign FIFOs is the synchronized core reset or a flush.
+A flush holds it for 16 core cycles. The output skid buffer, the crossings,
+the core-side configuration and the counters take only the core reset.
+
+7.2 Reset of One Domain
+-----------------------
+
+The effect of each reset is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Event
+     - Effect
+   * - ``core_rst_n`` alone
+     - The whole core domain is reset. ``m_axis_tvalid`` and
+       ``s_axis_tready`` are low, and the splitter is in drop mode
+       afterwards. The register file keeps its values. The status registers
+       keep their last snapshot until a new status transfer arrives. The
+       core-side ENABLE is 0 until the configuration crossing delivers
+       CONTROL again, so no beat is taken before the core has its
+       configuration.
+   * - ``fabric_rst_n`` alone
+     - The register file is reset (CONTROL = 0x1, IRQ_ENABLE = 0, status
+       snapshots and LINK 0) and ``ahb_hreadyout`` is low during the reset.
+       The core keeps decoding with its last ENABLE until the next
+       configuration transfer, which carries ENABLE = 1. A flush request
+       that the core has not taken is lost.
+   * - Both resets
+     - Both domains are reset and both crossings start idle.
+   * - Flush
+     - The core data path is reset as by ``core_rst_n``, except the output
+       skid buffer, the crossings, the core-side configuration and the
+       counters. Words already offered on ``m_axis`` stay valid and stable
+       until accepted.
+
+7.3 Crossings After a Reset
+---------------------------
+
+Each crossing is a four-phase handshake with its data held stable from the
+rise of the request to the rise of the acknowledge. The fabric side requests
+on the configuration crossing and the core side requests on the status
+crossing, and both repeat their transfers without pause. The synchronizers
+have no reset, so after a reset they may still show a value from before it.
+
+After its own reset, a requesting side ignores its synchronized acknowledge
+for 3 cycles, while the synchronizer refills, and then waits until it reads
+the acknowledge low before it raises a new request. This keeps a stale high
+acknowledge from completing a new transfer before its data has been taken.
+After its own reset, an acknowledging side ignores its synchronized request
+for 3 cycles and then acknowledges a request that is high. The requester
+holds that request's data stable until it sees the acknowledge, so the data
+is valid. A configuration transfer may then be applied twice, once before and
+once after the core reset. This is harmless, because ENABLE is a level, and
+a repeated flush follows a reset that has already cleared the data path,
+with no beat taken in between since the core-side ENABLE is 0 after the
+reset.
+
+7.4 Minimum Reset Length
+------------------------
+
+Each reset must be held long enough for the whole domain to be in reset at
+once and for the other side of each crossing to return to idle. The terms are
+added one after the other, which is conservative, since the crossing
+registers enter reset before the partitions do. The core reset needs the
+cycles listed below.
+
+=====================================================  ============  =============
+Term                                                   Time          core cycles
+=====================================================  ============  =============
+Capture of the asynchronous edge                                     1
+Reset synchronizer                                                   2
+Spine reset register                                                 1
+Partition port register                                              1
+Clock-gate latch                                                     0
+Partition outputs back through the spine registers                   1
+Fabric side drops its acknowledge (3 fabric edges)     5628 ps
+Core synchronizer shows it low (2 core edges)          1887 ps
+Handshake return to idle, total                        7515 ps       8
+Sum                                                                  14
+=====================================================  ============  =============
+
+The gate latch adds no cycle, because the enable, which includes the reset,
+passes the latch while the clock is low and the gated registers take the
+reset on the same edge as ungated ones. The fabric side of the status
+crossing drops its acknowledge at the latest on its third edge after the
+request falls (two synchronizer stages and the acknowledge register,
+3 x 1876 ps), and the core's
+synchronizer needs two core edges (2 x 943.4 ps) to show the low
+acknowledge. The minimum length of ``core_rst_n`` is 16 core_clk cycles
+(15.1 ns), which leaves 2 cycles of margin.
+
+The fabric reset needs the cycles listed below.
+
+=====================================================  ============  =============
+Term                                                   Time          fabric cycles
+=====================================================  ============  =============
+Capture of the asynchronous edge                                     1
+Reset synchronizer                                                   2
+Core side drops its acknowledge (3 core edges)         2830 ps
+Fabric synchronizer shows it low (2 fabric edges)      3752 ps
+Handshake return to idle, total                        6582 ps       4
+Sum                                                                  7
+=====================================================  ============  =============
+
+The minimum length of ``fabric_rst_n`` is 16 fabric_clk cycles (30.0 ns),
+which leaves 9 cycles of margin. Both minimum lengths hold with the resets
+alone, together and in any cycle of a transfer between the clocks. A flush
+holds the data path reset for 16 core cycles, which covers the 3 cycles of
+the pipeline to the partitions and back. The flush does not touch the
+crossings.
+
+
+8 Floorplan
+===========
+
+8.1 Die and Partitions
+----------------------
+
+The top is a landscape die of 5:4. The four partitions sit in a 2x2 grid
+around a horizontal spine of 50 um between the two rows, and a vertical
+channel of 12 um separates the two columns. The north row is placed R0 and
+the south row MX, so that the port edge of each partition faces the spine.
+
+The first cut is a die of 280 x 224 um with partitions of 134 x 87 um, so
+that 2 x 134 + 12 = 280 and 2 x 87 + 50 = 224. These areas will be replaced
+by areas from the first synthesis, and the outlines are fixed at RTL freeze.
+The rule for the replacement is as follows:
+
+* The partition area is the sum of its macro area and its standard-cell
+  area, divided by the start utilization of 52%.
+* The macro area of a partition is 8 x 8.36 x 42.0 + 8.36 x 33.6 = 3090 um².
+* The die keeps its 5:4 aspect with the 50 um spine and the 12 um channel,
+  so that ``(2w + 12) / (2h + 50) = 5 / 4`` for partitions of w x h.
+
+The first cut corresponds to 0.52 x 11,658 - 3090 = 2970 um² of standard
+cells in a partition, about 0.13 um² a cell for 23,000 cells. The spine and
+channel cover 16,088 um², and the top's six macros take 2341 um² of it.
+
+8.2 Spine and Channel
+---------------------
+
+The spine holds the top logic and macros in data-flow order from west to
+east: input registers and splitter, table staging macros and sequencer,
+register file, then the realign FIFOs and output stage. The register file
+sits at the channel, where the AHB signals, clocks and resets come up from
+the south edge. The boundary registers of each partition sit in the spine
+next to it, on the spine's side nearest that partition. The channel carries
+only routes and clock buffers.
+
+8.3 Partition
+-------------
+
+Inside a partition each lane is a cluster of its two table macros with the
+lane logic between them. The macros face each other, MY on the left and R0
+on the right, so that both pin edges face the lane logic. The four clusters
+stand in a row along the edge away from the spine. The word buffer stands at
+the middle of the port edge, with the fetchers and symbol queues between it
+and the lanes. The clock pin sits on the port edge beside the word buffer,
+clear of it.
+
+8.4 Activation Bus
+------------------
+
+The NPU's activation bus owns one third of the M6 tracks over each
+partition. It runs west to east in horizontal bands that together take one
+third of the partition height (29 um of 87 um in the first cut), at the same
+heights in both columns. The bands are placed symmetric about the partition's
+horizontal centre line, so that one partition layout serves the R0 and the MX
+row. The top keeps M6 free in the same bands across the channel. Partitions
+route signals on M2 to M6 outside the bands, and the top routes up to M7 and
+crosses partitions on M7 only.
+
+8.5 Pins
+--------
+
+The top's pins are placed by interface as listed below.
+
+=======  =======================================================  ====
+Edge     Ports                                                    Pins
+=======  =======================================================  ====
+West     ``s_axis_*``                                             290
+East     ``m_axis_*``                                             260
+South    ``ahb_*``, ``core_clk``, ``fabric_clk``, both resets     87
+North    ``scan_*``                                               39
+=======  =======================================================  ====
+
+The west and east pins are placed on the spine's part of the edge. The south
+and north pins are centred on the channel, and those that do not fit beside
+it reach the spine over the partitions on M7. The partition's 248 pins are all
+on its port edge, in the spine's order from west to east: word and credit
+ports, table and tensor ports, then slice ports. Placement MX keeps this
+order in the south row.
+
+
+9 Power Grid and IR Budget
+==========================
+
+9.1 Grid
+--------
+
+M1 and M2 carry the cell rails. A partition has M5 vertical and M6
+horizontal straps, the M6 straps only outside the bus bands, and extra M5
+and M6 straps over the lane clusters. The partition's power pins are its M6
+straps. The top has M7 vertical straps that join the partition pins, and an
+M8 and M9 mesh fed from the VDD and VSS bump array at 50 um pitch. The bumps
+form a checkerboard aligned to the die centre, which gives 5 x 5 sites on
+the first-cut die, 13 for one rail and 12 for the other. Each bump is
+modelled as feed points on the M9 straps under a 16 um landing pad. The M8
+and M9 strap widths are sized from the first IR run of the top (planned).
+
+9.2 IR Budget
+-------------
+
+The limit is 3% static drop per rail at 1.25 times the power-virus power.
+Static drop scales with current, so at the virus power itself the two levels
+together may drop 3% / 1.25 = 2.4%. The partition and top drops add, because
+the partition grid hangs from the top's M7 straps. The budget is shared as
+listed below.
+
+=========  ============  ==========================================================
+Level      Drop          Reason
+=========  ============  ==========================================================
+Partition  0.4%          an ASAP7 block's grid drops about 0.2 to 0.3% at this density
+Top        2.0%          the whole die current reaches the grid through about 13 bumps a rail
+Sum        2.4%          3% at 1.25 times the virus power
+=========  ============  ==========================================================
+
+The first power estimate is 30 mW a partition and 25 mW for the top, 145 mW
+in all, which is about 2.3 W/mm² over the 0.0627 mm² die (planned figures,
+replaced by the power reports).
+
+9.3 Macro Power
+---------------
+
+The macro power for IR is the set of figures in section 5, at full read rate
+under the virus. That is 8 x 1.5 + 2.5 = 14.5 mW in a partition and
+2 x 2.5 + 4 x 2.0 = 13.0 mW at the top. The platform Liberty already gives
+1.345 pJ on each edge of each macro clock pin, which is 2.85 mW a clock pin
+at 1.06 GHz and 5.7 mW for a two-clock register file. The flow therefore
+uses a run-time copy of each macro Liberty without internal power, and the
+sign-off configuration names that copy and adds the figures above. Under the
+virus every lane reads its table every cycle, so the lane clusters and the
+spine are the hot spots.
+
+
+10 Scan
+=======
+
+The design has full scan with SDFH flops, swapped in after the floorplan and
+stitched by location after global placement, with one clock domain per
+chain. Shift runs at 100 MHz on both clocks with ``scan_en`` at 1, and the
+clock gates are held open by their test enable. The 19 chains are listed
+below.
+
+=======  =============  ======  ==========================================
+Chain    Level          Domain  Ports
+=======  =============  ======  ==========================================
+4p + c   u_partition_p  core    ``scan_in[4p+c]``, ``scan_out[4p+c]``, c = 0 to 3
+16, 17   top            core    ``scan_in[17:16]``, ``scan_out[17:16]``
+18       top            fabric  ``scan_in[18]``, ``scan_out[18]``
+=======  =============  ======  ==========================================
+
+The top passes the 16 partition chains through to its north pins. The chains
+exist only in the stitched netlist, so in RTL the partition's
+``scan_out`` and the top's three scan outputs are tied to 0. The chain
+lengths follow from the flop counts of the first synthesis (planned).
+
+
+11 Timing Budgets
+=================
+
+11.1 Top Ports
+--------------
+
+Port budgets count from the mean clock arrival at the port registers. The
+top's budgets and the time left inside for the path between the pin and its
+register are listed below, with the 28 ps setup uncertainty taken off.
+
+===================  =====  ==========  ===========  ============  ============
+Ports                Edge   Clock       Input delay  Output delay  Left inside
+===================  =====  ==========  ===========  ============  ============
+``s_axis_*``         west   core_clk    470 ps       470 ps        445 ps
+``m_axis_*``         east   core_clk    375 ps       375 ps        540 ps
+``ahb_*``            south  fabric_clk  845 ps       845 ps        1003 ps
+``scan_*`` in func   north  either      50%          50%
+every port in shift         10 ns       2.5 ns       2.5 ns        7472 ps
+===================  =====  ==========  ===========  ============  ============
+
+The minimum input and output delays are 0 ps. Each port is driven by
+``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. All top ports are registered
+except the clocks, the resets, which enter their synchronizers, and the scan
+pins.
+
+11.2 Partition Ports
+--------------------
+
+Every partition port is registered inside the partition, and the spine
+registers each top signal next to the partition, so a boundary path is one
+register-to-register hop of one core period. The period is split as a budget
+between the two sides. The top side carries the spine register's clock to
+output, the spine wire to the pin and the clock skew between the levels (up
+to 100 ps), while the partition side carries only the wire from its pin to a
+register placed beside it, or back. The top side therefore gets the larger
+share, as derived below.
+
+==========================================  ==========
+Quantity                                    Value
+==========================================  ==========
+Core period                                 943.4 ps
+Setup uncertainty                           28 ps
+Top side (input and output delay, 60%)      566 ps
+Of which skew between the levels            100 ps
+Left for spine register and wire            466 ps
+Partition side (943.4 - 566 - 28)           349 ps
+==========================================  ==========
+
+The partition is therefore constrained with an input delay and an output
+delay of 566 ps (60% of the period) on all data and control ports, and 0 ps
+minimum. In shift mode its ports take 2.5 ns as at the top. ``scan_en`` is
+held constant in the functional mode and timed in shift only.
+
+11.3 State Loop
+---------------
+
+The state loop of each substream (table read, bit extraction and add) must
+close in two cycles (1887 ps), because a lane alternates only two substreams. The
+budgets of the two cycles are listed below.
+
+=======  ==============================================================  =========
+Cycle    Path                                                            Budget
+=======  ==============================================================  =========
+A        period less uncertainty                                         915 ps
+A        macro address setup (50 ps plus 10%)                            55 ps
+A        left for state clock to output, state select and wire to macro  860 ps
+B        period less uncertainty                                         915 ps
+B        macro clock to output (218 ps plus 10%)                         240 ps
+B        left for parity select, bit extraction, add and state setup     675 ps
+=======  ==============================================================  =========
+
+Cycle B is the critical one. Its path is estimated at about 600 ps with
+uncertainty and OCV, which leaves about 340 ps (planned figure). The window
+update follows the bit count out of the macro in cycle B, and the top-up from
+the staged word goes into the idle cycle. The state registers must sit close
+to their macro pins, which is why each lane is a cluster with its macros.
+Placed timing at SS, with scan flops, clock gates, OCV and uncertainty, must
+be within 5% of the period (47 ps) before routing starts.
