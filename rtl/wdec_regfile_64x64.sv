@@ -1,0 +1,28 @@
+// ============================================================================
+// wdec_regfile_64x64.sv -- two-clock fakeregfile_64x64 wrapper
+// ============================================================================
+
+module wdec_regfile_64x64 (
+  input  logic        write_clk,
+  input  logic        write_enable,
+  input  logic [5:0]  write_addr,
+  input  logic [63:0] write_data,
+  input  logic        read_clk,
+  input  logic        read_enable,
+  input  logic [5:0]  read_addr,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_64x64 u_macro (
+    .wclk      (write_clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (read_clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_addr),
+    .rdata_out (read_data)
+  );
+
+endmodule
