@@ -1,0 +1,87 @@
+{
+  "top": "wdec_partition",
+  "files": [
+    "rtl/wdec_partition.sv",
+    "rtl/wdec_partition_ports.sv",
+    "rtl/wdec_lane.sv",
+    "rtl/wdec_fetcher.sv",
+    "rtl/wdec_symbol_queue.sv",
+    "rtl/wdec_slice_assembler.sv",
+    "rtl/wdec_word_buffer.sv",
+    "rtl/wdec_read_arbiter.sv",
+    "rtl/wdec_clock_gate.sv",
+    "rtl/wdec_ram_256x32.sv",
+    "rtl/wdec_regfile_128x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.9434,
+      "target_ns": 0.9434
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "wdec_tb",
+    "files": [
+      "rtl/wdec_core_control.sv",
+      "rtl/wdec_core_reset.sv",
+      "rtl/wdec_event_counter.sv",
+      "rtl/wdec_handshake_receive.sv",
+      "rtl/wdec_handshake_send.sv",
+      "rtl/wdec_input_buffer.sv",
+      "rtl/wdec_output_stage.sv",
+      "rtl/wdec_ram_256x64.sv",
+      "rtl/wdec_realign.sv",
+      "rtl/wdec_regfile_64x64.sv",
+      "rtl/wdec_registers.sv",
+      "rtl/wdec_sequencer.sv",
+      "rtl/wdec_slot_queue.sv",
+      "rtl/wdec_spine_port.sv",
+      "rtl/wdec_splitter.sv",
+      "rtl/wdec_sync.sv",
+      "rtl/wdec_table_staging.sv",
+      "rtl/wdec_top.sv",
+      "tb/wdec_tb_ahb.sv",
+      "tb/wdec_tb_source.sv",
+      "tb/wdec_tb_sink.sv",
+      "tb/wdec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_partition_0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/wdec_partition_func.sdc",
+      "constraints/wdec_partition_shift.sdc"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/decoder.py",
+  "platform": "asap7",
+  "goal": {
+    "figure": "bench_cycles_per_word",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,111 @@
+# ============================================================================
+# flow.mk -- stages of the partition flow, redone on changed content
+# ============================================================================
+
+ifndef SYNTH_EXE
+include tools/tools.mk
+endif
+
+PARTITION       := wdec_partition
+PARTITION_FLOW  := flow/$(PARTITION)
+PARTITION_BUILD := build/$(PARTITION)
+
+FLOW_COMMON     := $(sort $(wildcard flow/common/*.tcl))
+PARTITION_RTL   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(PARTITION).json'))['files']))")
+PARTITION_SDC   := constraints/$(PARTITION)_func.sdc constraints/$(PARTITION).sdc \
+                   constraints/wdec_common.sdc
+PARTITION_SETUP := $(FLOW_COMMON) $(PARTITION_FLOW)/setup.tcl $(PARTITION_FLOW)/bus_bands.tcl \
+                   $(PARTITION_SDC)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage runs again only when the sha256 of its inputs differs from the sum
+# in its stamp or one of its outputs is missing, so a touched but unchanged
+# file costs nothing. Each run writes its wall time in seconds beside the stamp.
+# $(call when_changed,STAGE,INPUTS,COMMAND,OUTPUTS)
+define when_changed
+@mkdir -p $(PARTITION_BUILD); \
+stamp=$(PARTITION_BUILD)/$(1).stamp; \
+sum=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
+if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ] && ls $(4) > /dev/null 2>&1; then \
+  echo "$(1): inputs unchanged"; \
+else \
+  rm -f $$stamp; start=$$(date +%s); echo "$(1): running"; \
+  if $(3); then \
+    echo $$(( $$(date +%s) - start )) > $(PARTITION_BUILD)/$(1).seconds; \
+    echo "$$sum" > $$stamp; echo "$(1): done in $$(cat $(PARTITION_BUILD)/$(1).seconds) s"; \
+  else \
+    echo "$(1): FAILED, see $(PARTITION_BUILD)/$(1).log"; tail -5 $(PARTITION_BUILD)/$(1).log; exit 1; \
+  fi; \
+fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+.PHONY: partition-synth partition-floorplan partition-pdn partition-io partition-place \
+        partition-equiv-synth partition-equiv-place partition-check partition-macro-liberty \
+        partition-ci
+
+partition-synth:
+	$(call when_changed,synth,tools/synth.tcl $(PARTITION_RTL) $(PARTITION_SDC),\
+	  $(call synthesize,$(PARTITION),constraints/$(PARTITION)_func.sdc,$(PARTITION_BUILD)/synth,$(PARTITION_RTL),$(PARTITION_BUILD)/synth.log),\
+	  $(PARTITION_BUILD)/synth/synth.v)
+
+partition-floorplan: partition-synth
+	$(call when_changed,floorplan,$(PARTITION_SETUP) $(PARTITION_FLOW)/floorplan.tcl $(PARTITION_BUILD)/synth/synth.v,\
+	  $(call layout,$(PARTITION_FLOW)/floorplan.tcl,$(PARTITION_BUILD)/floorplan.log),\
+	  $(PARTITION_BUILD)/floorplan.odb)
+
+partition-pdn: partition-floorplan
+	$(call when_changed,pdn,$(PARTITION_SETUP) $(PARTITION_FLOW)/pdn.tcl $(PARTITION_BUILD)/floorplan.odb,\
+	  $(call layout,$(PARTITION_FLOW)/pdn.tcl,$(PARTITION_BUILD)/pdn.log),\
+	  $(PARTITION_BUILD)/pdn.odb)
+
+partition-io: partition-pdn
+	$(call when_changed,io,$(PARTITION_SETUP) $(PARTITION_FLOW)/io.tcl $(PARTITION_BUILD)/pdn.odb,\
+	  $(call layout,$(PARTITION_FLOW)/io.tcl,$(PARTITION_BUILD)/io.log),\
+	  $(PARTITION_BUILD)/io.odb)
+
+partition-place: partition-io
+	$(call when_changed,place,$(PARTITION_SETUP) $(PARTITION_FLOW)/place.tcl $(PARTITION_BUILD)/io.odb,\
+	  $(call layout,$(PARTITION_FLOW)/place.tcl,$(PARTITION_BUILD)/place.log),\
+	  $(PARTITION_BUILD)/place.odb $(PARTITION_BUILD)/place.def)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+partition-check: partition-place
+	$(call when_changed,check,$(PARTITION_SETUP) flow/common/check_floorplan.tcl \
+	    $(PARTITION_BUILD)/floorplan.def $(PARTITION_BUILD)/place.def,\
+	  CHECK_STAGE=floorplan CHECK_DEF=$(PARTITION_BUILD)/floorplan.def \
+	    $(call layout,flow/common/check_floorplan.tcl,$(PARTITION_BUILD)/check_floorplan.log) && \
+	  CHECK_STAGE=placed CHECK_DEF=$(PARTITION_BUILD)/place.def \
+	    $(call layout,flow/common/check_floorplan.tcl,$(PARTITION_BUILD)/check.log),\
+	  $(PARTITION_BUILD)/check.log)
+
+partition-equiv-synth: partition-synth
+	$(call when_changed,equiv_synth,tools/equiv_job.py $(PARTITION_RTL) $(PARTITION_BUILD)/synth/synth.v,\
+	  $(call equivalence,$(PARTITION),$(PARTITION_BUILD)/synth/synth.v,$(PARTITION_BUILD)/equiv_synth,\
+	    $(PARTITION_BUILD)/synth/stages,$(PARTITION_RTL),$(PARTITION_MACRO_LIBS),core_clk,$(PARTITION_BUILD)/equiv_synth.log),\
+	  $(PARTITION_BUILD)/equiv_synth.log)
+
+partition-equiv-place: partition-place
+	$(call when_changed,equiv_place,tools/equiv_job.py $(PARTITION_RTL) $(PARTITION_BUILD)/place.v,\
+	  $(call equivalence,$(PARTITION),$(PARTITION_BUILD)/place.v,$(PARTITION_BUILD)/equiv_place,\
+	    $(PARTITION_BUILD)/synth/stages,$(PARTITION_RTL),$(PARTITION_MACRO_LIBS),core_clk,$(PARTITION_BUILD)/equiv_place.log),\
+	  $(PARTITION_BUILD)/equiv_place.log)
+
+# ----------------------------------------------------------------------------
+# Macro views for power
+# ----------------------------------------------------------------------------
+MACRO_LIBERTY_DIR := build/liberty
+MACRO_MASTERS     := fakeram7_256x32 fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64
+
+partition-macro-liberty:
+	@mkdir -p $(MACRO_LIBERTY_DIR)
+	$(PYTHON) flow/common/strip_internal_power.py --out-dir $(MACRO_LIBERTY_DIR) \
+	  $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+partition-ci: partition-check partition-equiv-place

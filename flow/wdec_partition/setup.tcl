@@ -1,0 +1,84 @@
+# ============================================================================
+# setup.tcl -- libraries, outline and settings of wdec_partition
+# ============================================================================
+
+set flow_dir     [file normalize [file dirname [info script]]]
+set project_dir  [file normalize $flow_dir/../..]
+
+source $project_dir/flow/common/stage.tcl
+source $project_dir/flow/common/checks.tcl
+source $project_dir/flow/common/scan.tcl
+
+set design       wdec_partition
+set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set build_dir    [env_or PARTITION_BUILD_DIR $project_dir/build/$design]
+set sdc_file     [env_or PARTITION_SDC constraints/${design}_func.sdc]
+
+set_thread_count [env_or THREADS 4]
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+set macro_masters {fakeram7_256x32 fakeregfile_128x64}
+set threshold_flavours {RVT LVT}
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $threshold_flavours {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+
+set lib_dir $platform_dir/lib/NLDM
+foreach vt $threshold_flavours {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]] 0]
+  }
+}
+foreach macro $macro_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The first synthesis gave 2762 um2 of standard cells beside 3090 um2 of
+# macros. At 52% utilization the core needs 11254 um2, which at the planned
+# aspect of 134 to 87 is 130.0 x 86.4 um. The width is a multiple of 0.432 um
+# (sites and M5 tracks) and the height of 2.16 um (rows and M4 tracks).
+set outline_width  130.032
+set outline_height 86.4
+set target_utilization 0.52
+
+source $flow_dir/bus_bands.tcl
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+set site           asap7sc7p5t
+set tap_master     TAPCELL_ASAP7_75t_R
+set tap_distance   25.0
+set macro_halo     1.08
+set pin_layer      M5
+set signal_layers  M2-M6
+set clock_layers   M4-M6
+set macro_grid_y   2.16
+set site_width     0.054
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
+
+# Each fakeram input needs room for about five hold buffers beside its pins,
+# so a strip along the pin edge is kept at half density.
+set pin_strip_width   3.0
+set pin_strip_density 50
+
+set scan_chains {core_clk {0 1 2 3}}
+
+proc read_stage {name} {
+  read_db $::build_dir/$name.odb
+  read_sdc_strict $::sdc_file
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}

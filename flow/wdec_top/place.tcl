@@ -1,0 +1,64 @@
+# ============================================================================
+# place.tcl -- global placement, scan chains, repair and legal placement
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_stage pdn
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# The chains are stitched by the places of a first, quick placement, so that
+# the timed placement after it sees the scan wires. The top's scan outputs
+# are tied low until then, so the constraints are checked only after
+# stitching.
+global_placement -skip_io -density $place_density
+scan_stitch $scan_chains
+check_constraints
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -routability_driven -density $place_density
+write_stage global_place
+write_verilog $build_dir/global_place.v
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_legal_placement
+check_macros
+
+global_connect
+check_supply_pins
+
+# ----------------------------------------------------------------------------
+# Placed timing
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_to $build_dir/place_timing.rpt report_checks -path_delay max -group_path_count 20 \
+  -format full_clock_expanded -fields {fanout cap slew}
+report_to $build_dir/place_hold.rpt report_checks -path_delay min -group_path_count 5
+report_to $build_dir/place_electrical.rpt report_check_types -max_slew -max_capacitance \
+  -max_fanout -violators
+report_to $build_dir/place_summary.rpt report_design_area
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+
+write_stage place
+write_verilog $build_dir/place.v

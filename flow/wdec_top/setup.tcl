@@ -1,0 +1,94 @@
+# ============================================================================
+# setup.tcl -- libraries, inputs and settings of wdec_top
+# ============================================================================
+
+set flow_dir     [file normalize [file dirname [info script]]]
+set project_dir  [file normalize $flow_dir/../..]
+
+source $project_dir/flow/common/stage.tcl
+source $project_dir/flow/common/checks.tcl
+source $project_dir/flow/common/scan.tcl
+
+set design       wdec_top
+set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set build_dir    [env_or TOP_BUILD_DIR $project_dir/build/$design]
+set sdc_file     [env_or TOP_SDC constraints/${design}_func.sdc]
+
+set_thread_count [env_or THREADS 4]
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+set partition_cell wdec_partition
+set partition_lef  [env_or PARTITION_LEF $project_dir/build/$partition_cell/$partition_cell.lef]
+set partition_lib  [env_or PARTITION_LIB ""]
+set macro_masters  {fakeram_256x64 fakeregfile_64x64}
+set threshold_flavours {RVT LVT}
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $threshold_flavours {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+read_lef $partition_lef
+
+# SS for timing, TT for power and drop
+set corner  [env_or CORNER SS]
+set lib_dir $platform_dir/lib/NLDM
+foreach vt $threshold_flavours {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+  }
+}
+foreach macro $macro_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+if {$partition_lib ne ""} {
+  read_liberty $partition_lib
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The die follows the partition abstract: two columns with the channel
+# between them, and a 5:4 die whose height leaves the spine between the rows.
+set channel_width  12.0
+set die_aspect     1.25
+set macro_halo     1.08
+
+# The activation bus bands, in the partition's own coordinates
+source $project_dir/flow/wdec_partition/bus_bands.tcl
+
+# Partition pins are on M5, so the east column starts on an M5 track. Rows,
+# sites, M4 tracks and the M5 straps meet every 2.16 um, where the macros'
+# pins stay on track and no strap ends half over a pin.
+set pin_grid_x     0.048
+set row_height     0.270
+set site_width     0.054
+set macro_grid     2.160
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+set site           asap7sc7p5t
+set tap_master     TAPCELL_ASAP7_75t_R
+set tap_distance   25.0
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set place_density  0.60
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
+
+# Two core chains and one fabric chain of the top's own flops; the partition
+# chains pass through in the netlist.
+set scan_chains {core_clk {16 17} fabric_clk {18}}
+
+proc read_stage {name} {
+  read_db $::build_dir/$name.odb
+  read_sdc_strict $::sdc_file
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
