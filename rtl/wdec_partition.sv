@@ -3,7 +3,7 @@
 // ============================================================================
 
 module wdec_partition #(
-  parameter int SYMBOL_QUEUE_DEPTH = 32
+  parameter int SYMBOL_QUEUE_DEPTH = 48
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

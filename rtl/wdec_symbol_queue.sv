@@ -76,6 +76,17 @@ module wdec_symbol_queue #(
     assign entry[i] = value;
   end
 
-  assign read_data = entry[read_pointer];
+  // Read select
+  // A depth that is not a power of two leaves pointer codes with no entry.
+  // The select gives zero for them, so that the netlist and the RTL agree
+  // on every code.
+  always_comb begin
+    read_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer == PointerWidth'(i)) begin
+        read_data = entry[i];
+      end
+    end
+  end
 
 endmodule

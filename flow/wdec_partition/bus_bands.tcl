@@ -6,4 +6,4 @@
 # bands of one sixth of the partition height each, symmetric about the
 # horizontal centre line, so that a mirrored partition keeps them at the same
 # heights. Edges are in the partition's own coordinates (R0), in um.
-set bus_bands {{14.4 28.8} {57.6 72.0}}
+set bus_bands {{14.76 29.52} {59.04 73.8}}

@@ -31,25 +31,49 @@ foreach macro $macro_masters {
 }
 
 set lib_dir $platform_dir/lib/NLDM
-foreach vt $threshold_flavours {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]] 0]
+
+proc corner_libraries {corner} {
+  set files {}
+  foreach vt $::threshold_flavours {
+    lappend files $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files [lindex [lsort [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+    }
   }
+  foreach macro $::macro_masters {
+    lappend files $::lib_dir/$macro.lib
+  }
+  return $files
 }
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
+
+# Stages up to placement time the slow corner alone. Later stages name their
+# corners in timing_corners before sourcing this file. The macros have a
+# typical view only, which serves every corner.
+if {![info exists timing_corners]} {
+  set timing_corners SS
+}
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+} else {
+  foreach file [corner_libraries $timing_corners] {
+    read_liberty $file
+  }
 }
 
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The first synthesis gave 2762 um2 of standard cells beside 3090 um2 of
-# macros. At 52% utilization the core needs 11254 um2, which at the planned
-# aspect of 134 to 87 is 130.0 x 86.4 um. The width is a multiple of 0.432 um
+# Synthesis with SYMBOL_QUEUE_DEPTH = 48 gave 3150 um2 of standard cells
+# beside 3090 um2 of macros. At 52% utilization the core needs 12000 um2,
+# which at the planned aspect of 134 to 87 is 135.6 x 88.6 um. The width is a multiple of 0.432 um
 # (sites and M5 tracks) and the height of 2.16 um (rows and M4 tracks).
-set outline_width  130.032
-set outline_height 86.4
+set outline_width  135.648
+set outline_height 88.56
 set target_utilization 0.52
 
 source $flow_dir/bus_bands.tcl
