@@ -56,11 +56,23 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.u_partition_0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=basic +seed=1",
+      "+test=random +seed=2",
+      "+test=random +case=random_short +seed=3",
+      "+test=edge +seed=4",
+      "+test=skew",
+      "+test=framing",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=reset_min +seed=5",
+      "+test=reset_min +seed=6",
+      "+test=reset_sweep"
+    ],
+    "timescale": "1ns/1ps"
   },
   "macros": [
     "fakeram7_256x32",
