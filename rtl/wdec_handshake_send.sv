@@ -3,7 +3,8 @@
 // ============================================================================
 
 module wdec_handshake_send #(
-  parameter int WIDTH = 1
+  parameter int               WIDTH      = 1,
+  parameter logic [WIDTH-1:0] RESET_DATA = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -39,10 +40,12 @@ module wdec_handshake_send #(
   assign done    = settled & request & acknowledge_sync;
 
   // A new request only once the acknowledge is seen low
+  // The data resets to the source's own reset value, because the receiver can
+  // still capture it after this side's reset has dropped a pending request.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= 1'b0;
-      data    <= '0;
+      data    <= RESET_DATA;
     end else if (settled) begin
       if (!request & !acknowledge_sync) begin
         request <= 1'b1;

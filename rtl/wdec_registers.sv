@@ -170,7 +170,8 @@ module wdec_registers (
   // --------------------------------------------------------------------------
 
   wdec_handshake_send #(
-    .WIDTH (2)
+    .WIDTH      (2),
+    .RESET_DATA (2'b01)
   ) u_config (
     .clk         (clk),
     .rst_n       (rst_n),
