@@ -8,6 +8,7 @@ include tools/tools.mk
 include model/model.mk
 include flow/flow.mk
 include flow/top.mk
+include tests/checks.mk
 
 .DEFAULT_GOAL := all
 

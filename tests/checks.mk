@@ -1,0 +1,89 @@
+# ============================================================================
+# checks.mk -- scan shift, four-state and SLVT checks
+# ============================================================================
+
+include tools/checks.mk
+
+CHECK_BUILD  ?= build/checks
+CHECK_STAGES ?= final route cts place
+
+# Latest result of a level, in the order of CHECK_STAGES
+# $(call latest_view,LEVEL,EXTENSION)
+latest_view = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),build/$(1)/$(stage).$(2))))
+
+.PHONY: check-scan check-xsim check-slvt
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# Chain lengths are traced in the netlist, then a pattern is flushed through
+# every chain in shift mode and compared at scan_out.
+SCAN_CELL_DIR          ?= $(PLATFORM_DIR)/verilog/stdcell
+SCAN_CELLS             ?= $(sort $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*.v)) $(SCAN_CELL_DIR)/empty.v
+SCAN_MACROS            ?= $(sort $(wildcard rtl/models/fake*.sv))
+SCAN_PARTITION_NETLIST ?= $(call latest_view,wdec_partition,v)
+SCAN_TOP_NETLIST       ?= $(call latest_view,wdec_top,v)
+
+# $(call scan_level,LEVEL,CHAINS,TESTBENCH,NETLISTS)
+define scan_level
+dir=$(CHECK_BUILD)/scan/$(1); rm -rf $$dir; mkdir -p $$dir; start=$$(date +%s); \
+if [ -z "$(strip $(4))" ] || [ "$(words $(4))" != "$(words $(wildcard $(4)))" ]; then \
+  echo "FAIL check-scan $(1): netlist missing ($(strip $(4)))"; status=1; \
+elif ! $(PYTHON) tests/scan/scan_chains.py --top $(1) --chains $(2) --cells $(SCAN_CELLS) $(SCAN_MACROS) \
+    --lengths $$dir/chains.hex --netlist-copy $$dir/netlist.v $(4) > $$dir/trace.log 2>&1; then \
+  echo "FAIL check-scan $(1): $$(grep -m1 -v ': [0-9]* flops,' $$dir/trace.log), see $$dir/trace.log"; status=1; \
+else \
+  printf '%s\n' $(abspath $(SCAN_CELLS) $(SCAN_MACROS)) $$dir/netlist.v tests/scan/scan_shift_checker.sv \
+    tests/scan/$(3).sv > $$dir/files.f; \
+  if $(call scan_simulate,$$dir/files.f,$(3),$$dir/chains.hex,$$dir/sim.log) && \
+      grep -q '^SCAN PASS' $$dir/sim.log; then \
+    echo "PASS check-scan $(1): $$(sed -n 's/^TRACE PASS [^:]*: //p' $$dir/trace.log) shifted in $(strip $(4)),\
+ $$(( $$(date +%s) - start )) s"; \
+  else \
+    echo "FAIL check-scan $(1): $$(grep -m1 -o -e 'SCAN FAIL.*' -e '.*rror.*' $$dir/sim.log || echo 'no result'),\
+ see $$dir/sim.log"; status=1; \
+  fi; \
+fi
+endef
+
+check-scan:
+	@status=0; \
+	$(call scan_level,wdec_partition,4,scan_partition_tb,$(SCAN_PARTITION_NETLIST)); \
+	$(call scan_level,wdec_top,19,scan_top_tb,$(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)); \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Four-state run
+# ----------------------------------------------------------------------------
+# Both resets at their minimum length from an unknown start, a table load
+# into idle lanes and the stream of XSIM_CASE with register traffic. No
+# control output may be unknown afterwards.
+XSIM_RTL  ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/models/*.sv))
+XSIM_CASE ?= tests/cases/basic
+XSIM_SEED ?= 1
+
+check-xsim:
+	@dir=$(CHECK_BUILD)/xsim; rm -rf $$dir; mkdir -p $$dir; start=$$(date +%s); \
+	printf '%s\n' $(XSIM_RTL) tests/xsim/xsim_tb.sv +case=$(XSIM_CASE) > $$dir/files.f; \
+	if $(call xsim_simulate,$$dir/files.f,xsim_tb,$(XSIM_SEED),$$dir/sim.log) && \
+	    grep -q '^XSIM PASS' $$dir/sim.log; then \
+	  echo "PASS check-xsim wdec_top: $$(grep -m1 'cycles checked' $$dir/sim.log), $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "FAIL check-xsim wdec_top: $$(grep -m1 -o -e 'XSIM FAIL.*' -e '.*rror.*' $$dir/sim.log \
+	    || echo 'no result'), see $$dir/sim.log"; \
+	  exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+# The specification allows SLVT cells up to 25% of the cells, in every
+# level and over the four partitions and the top together.
+SLVT_LIMIT_PCT      ?= 25
+SLVT_PARTITION_VIEW ?= $(call latest_view,wdec_partition,def)
+SLVT_TOP_VIEW       ?= $(call latest_view,wdec_top,def)
+
+check-slvt:
+	@$(PYTHON) tests/slvt/slvt_share.py --limit $(SLVT_LIMIT_PCT) \
+	  wdec_partition:4:$(or $(SLVT_PARTITION_VIEW),build/wdec_partition/final.def) \
+	  wdec_top:1:$(or $(SLVT_TOP_VIEW),build/wdec_top/final.def)
