@@ -138,7 +138,7 @@ proc scan_stitch {chains {in_prefix scan_in} {out_prefix scan_out}} {
       set end [expr {[llength $order] - 1}]
       for {set at $end} {$at > 0 && [scan::is_synchronizer_input [lindex $order $at]]} {incr at -1} {}
       if {$at != $end} {
-        set order [lreplace $order $at $at {*}[lrange $order [expr {$at + 1}] end] [lindex $order $at]]
+        set order [lreplace $order $at end {*}[lrange $order [expr {$at + 1}] end] [lindex $order $at]]
       }
       if {[scan::is_synchronizer_input [lindex $order end]]} {
         error "scan: every flop of a chain on $clock is a synchronizer input"
