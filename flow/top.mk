@@ -12,13 +12,14 @@ TOP_BUILD := build/$(TOP)
 
 TOP_SDC       ?= constraints/$(TOP)_func.sdc
 PARTITION_LEF ?= build/wdec_partition/wdec_partition.lef
-PARTITION_LIB ?=
+PARTITION_LIB ?= build/wdec_partition/views/wdec_partition_SS.lib
 TOP_NETLIST   ?= $(TOP_BUILD)/synth/synth.v
 
 export TOP_SDC PARTITION_LEF PARTITION_LIB TOP_NETLIST
 
 TOP_COMMON  := $(sort $(wildcard flow/common/*.tcl))
 TOP_RTL     := $(sort $(wildcard rtl/*.sv))
+TOP_BOX     := $(TOP_BUILD)/synth/wdec_partition_box.sv
 TOP_SDCS    := $(TOP_SDC) constraints/$(TOP).sdc constraints/wdec_common.sdc
 TOP_SETUP   := $(TOP_COMMON) $(TOP_FLOW)/setup.tcl flow/wdec_partition/bus_bands.tcl \
                $(PARTITION_LEF) $(PARTITION_LIB) $(TOP_SDCS)
@@ -49,14 +50,17 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-# The partitions are black boxes in the top's netlist. Each layout stage
-# starts from the database of the one before.
-.PHONY: top-synth top-floorplan top-pdn top-place top-bumps top-ir top-check top-ci
+# The partitions are black boxes in the top's netlist: their RTL gives way
+# to its port list. Each layout stage starts from the database of the one
+# before.
+.PHONY: top-synth top-floorplan top-pdn top-io top-place top-bumps top-ir top-check top-ci
 
 top-synth:
-	$(call top_when_changed,synth,tools/synth.tcl $(TOP_RTL) $(TOP_SDCS),\
-	  SYNTH_BLACKBOX=wdec_partition \
-	  $(call synthesize,$(TOP),$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_RTL),$(TOP_BUILD)/synth.log))
+	$(call top_when_changed,synth,tools/synth.tcl $(TOP_FLOW)/partition_box.py $(TOP_RTL) $(TOP_SDCS),\
+	  mkdir -p $(TOP_BUILD)/synth && \
+	  $(PYTHON) $(TOP_FLOW)/partition_box.py --output $(TOP_BOX) rtl/wdec_partition.sv && \
+	  $(call synthesize,$(TOP),$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_BOX) \
+	    $(filter-out rtl/wdec_partition.sv,$(TOP_RTL)),$(TOP_BUILD)/synth.log))
 
 top-floorplan: top-synth
 	$(call top_when_changed,floorplan,$(TOP_SETUP) $(TOP_FLOW)/floorplan.tcl $(TOP_NETLIST),\
@@ -66,8 +70,12 @@ top-pdn: top-floorplan
 	$(call top_when_changed,pdn,$(TOP_SETUP) $(TOP_FLOW)/pdn.tcl $(TOP_BUILD)/floorplan.odb,\
 	  $(call layout,$(TOP_FLOW)/pdn.tcl,$(TOP_BUILD)/pdn.log))
 
-top-place: top-pdn
-	$(call top_when_changed,place,$(TOP_SETUP) $(TOP_FLOW)/place.tcl $(TOP_BUILD)/pdn.odb,\
+top-io: top-pdn
+	$(call top_when_changed,io,$(TOP_SETUP) $(TOP_FLOW)/io.tcl $(TOP_BUILD)/pdn.odb,\
+	  $(call layout,$(TOP_FLOW)/io.tcl,$(TOP_BUILD)/io.log))
+
+top-place: top-io
+	$(call top_when_changed,place,$(TOP_SETUP) $(TOP_FLOW)/place.tcl $(TOP_BUILD)/io.odb,\
 	  $(call layout,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/place.log))
 
 # Feed points of the bumps for the sign-off configuration's power.sources

@@ -7,7 +7,7 @@ design  = "designs/wdec_top.json"
 
 # ---------------------------------------------------------------- views
 [files]
-synth = "build/wdec_top/synth.v"
+synth = "build/wdec_top/synth/synth.v"
 def   = "build/wdec_top/final.def"
 gds   = "build/wdec_top/final.gds"
 

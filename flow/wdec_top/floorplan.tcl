@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl -- die, partitions, spine macros, taps and pins
+# floorplan.tcl -- die, partitions, spine macros, taps and scan flops
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -143,46 +143,6 @@ foreach band $bus_bands {
 # ----------------------------------------------------------------------------
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
-proc ports_matching {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
-  }
-  return $names
-}
-
-# Clocks and resets enter in the middle of the channel, AHB-Lite around them.
-set entry_pins {core_clk fabric_clk core_rst_n fabric_rst_n}
-set entry_x [expr {$channel_mid - 0.048 * 6}]
-foreach name $entry_pins {
-  place_pin -pin_name $name -layer M5 -location [list $entry_x 0] -force_to_die_boundary
-  set entry_x [expr {$entry_x + 0.048 * 4}]
-}
-
-set spine_pins_low  [expr {$spine_low + $macro_halo}]
-set spine_pins_high [expr {$spine_high - $macro_halo}]
-set_io_pin_constraint -pin_names [ports_matching {s_axis_*}] \
-  -region left:$spine_pins_low-$spine_pins_high
-set_io_pin_constraint -pin_names [ports_matching {m_axis_*}] \
-  -region right:$spine_pins_low-$spine_pins_high
-set_io_pin_constraint -pin_names [ports_matching {ahb_*}] \
-  -region bottom:[expr {$channel_low + 0.5}]-[expr {$channel_high - 0.5}]
-set_io_pin_constraint -pin_names [ports_matching {scan_*}] \
-  -region top:[expr {$channel_low + 0.5}]-[expr {$channel_high - 0.5}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0
 
 # ----------------------------------------------------------------------------
 # Scan flops

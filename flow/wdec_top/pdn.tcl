@@ -20,9 +20,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M9 carries the bumps. Its straps repeat every 6.25 um, an eighth of the
 # bump pitch, with VDD a quarter pitch west and VSS a quarter pitch east of
 # every bump column, so each 16 um landing pad covers straps of its own net
-# alike. The pitches of M7 to M9 come from the first drop analysis, which
-# read 1.45% on VSS with M7 at 10.8 um and M8 and M9 at 6.25 um, and 1.20%
-# with M7 at 5.4 um.
+# alike. The pitches of M7 to M9 were sized from the first drop analysis
+# against the top's share of 2.0%.
 set die [[ord::get_db_block] getDieArea]
 set die_centre_x [expr {([um [$die xMin]] + [um [$die xMax]]) / 2.0}]
 

@@ -21,7 +21,7 @@ set_thread_count [env_or THREADS 4]
 # ----------------------------------------------------------------------------
 set partition_cell wdec_partition
 set partition_lef  [env_or PARTITION_LEF $project_dir/build/$partition_cell/$partition_cell.lef]
-set partition_lib  [env_or PARTITION_LIB ""]
+set partition_lib  [env_or PARTITION_LIB $project_dir/build/$partition_cell/views/${partition_cell}_SS.lib]
 set macro_masters  {fakeram_256x64 fakeregfile_64x64}
 set threshold_flavours {RVT LVT}
 
@@ -46,9 +46,7 @@ foreach vt $threshold_flavours {
 foreach macro $macro_masters {
   read_liberty $lib_dir/$macro.lib
 }
-if {$partition_lib ne ""} {
-  read_liberty $partition_lib
-}
+read_liberty $partition_lib
 
 # ----------------------------------------------------------------------------
 # Outline
