@@ -47,7 +47,7 @@ module wdec_sequencer (
   assign release_bank = finish;
 
   assign descriptor_push   = finish;
-  assign descriptor_words  = bank_words[24*bank +: 24];
+  assign descriptor_words  = bank ? bank_words[47:24] : bank_words[23:0];
   assign descriptor_format = bank_format[bank];
 
   assign sequencer_busy = active | (lanes_busy != 4'd0);

@@ -104,8 +104,12 @@ module wdec_table_staging (
       bank_words  <= 48'd0;
       bank_format <= 2'b00;
     end else if (header_valid) begin
-      bank_words[24*header_bank +: 24] <= header_words;
-      bank_format[header_bank]         <= header_format;
+      if (header_bank) begin
+        bank_words[47:24] <= header_words;
+      end else begin
+        bank_words[23:0] <= header_words;
+      end
+      bank_format[header_bank] <= header_format;
     end
   end
 
