@@ -89,7 +89,8 @@
     "fakeram7_256x32",
     "fakeregfile_128x64",
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "wdec_partition"
   ],
   "flow": {
     "config": "flow/flow.mk",

@@ -30,6 +30,10 @@ module wdec_tb;
   localparam real         FabricPeriod    = 1.876;
   localparam real         FabricPhase     = 0.4142;
   localparam int          ResetMinimum    = 16;
+  localparam int          FlushCycles     = 16;
+  localparam int          FlushLongest    = FlushCycles + 4;
+  localparam int          OutputHold      = 1500;
+  localparam int          LagPause        = 800;
   localparam int          ProgressLimit   = 20000;
   localparam int          MaxHeaders      = 4096;
   localparam int          MaxBeats        = 1 << 16;
@@ -210,16 +214,19 @@ module wdec_tb;
   end
 
   // Flushes seen on s_axis_tready: a low stretch of 12 or more core cycles
-  // that starts and stays outside a core reset. The count is only meaningful
-  // while no beat is offered and ENABLE is 1.
+  // that starts and stays outside a core reset. The count and the length are
+  // only meaningful while no beat is offered and ENABLE is 1.
   int      tready_low_run = 0;
   logic    low_run_clean  = 1'b0;
   int      flush_episodes = 0;
+  int      flush_length   = 0;
   realtime flush_times [2];
 
   always @(posedge core_clk) begin
     if (s_axis_tready === 1'b1) begin
       tready_low_run <= 0;
+      if (tready_low_run >= 12 && low_run_clean)
+        flush_length <= tready_low_run;
     end else begin
       tready_low_run <= tready_low_run + 1;
       if (tready_low_run == 0)
@@ -547,6 +554,22 @@ module wdec_tb;
     poll_reg(RegControl, '1, ControlEnable, {what, ", flush request taken"});
   endtask
 
+  // Flush with the input idle: exactly one s_axis_tready low stretch of the
+  // flush length, which the reset pipeline may lengthen by a few cycles
+  task automatic flush_once(input string what);
+    int flushes_before;
+    flushes_before = flush_episodes;
+    flush(what);
+    core_cycles(60);
+    $display("%t %s: s_axis_tready low for %0d cycles", $realtime, what, flush_length);
+    if (flush_episodes - flushes_before != 1)
+      fail($sformatf("%s: %0d flushes seen from one request", what, flush_episodes - flushes_before));
+    else if (flush_length < FlushCycles || flush_length > FlushLongest)
+      fail($sformatf("%s: s_axis_tready low for %0d cycles, the flush takes %0d", what, flush_length,
+                     FlushCycles));
+    expect_reg(RegControl, '1, ControlEnable, {what, ", CONTROL after the flush"});
+  endtask
+
   // ===========================================================================
   // Resets
   // ===========================================================================
@@ -738,6 +761,10 @@ module wdec_tb;
     logic    staged_seen;
     logic [31:0] status;
     int      tensor;
+    int      held;
+    int      hold_word;
+    int      stall;
+    int      stall_run;
     int      gap;
     int      boundary;
     real     rate;
@@ -748,6 +775,19 @@ module wdec_tb;
     traffic_done = 1'b0;
     busy_seen    = 1'b0;
     staged_seen  = 1'b0;
+    stall        = 0;
+    stall_run    = 0;
+
+    // output held inside the tensor after the measured one until every queue
+    // behind m_axis is full and the input stalls on credits
+    tensor = header_count >= 3 ? 1 : 0;
+    held   = tensor + 1;
+    if (held >= header_count || header_words[held] < 256) begin
+      fail("virus case needs a tensor of 256 words or more after the measured one");
+      return;
+    end
+    hold_word = case_first_word + words_from(0) - words_from(held) + header_words[held] / 8;
+    u_sink.hold(hold_word, OutputHold);
     u_source.start(0, beat_count);
     fork
       begin
@@ -761,15 +801,25 @@ module wdec_tb;
         if ((status & StatusStaged) == StatusStaged)
           fail("STATUS.TABLES_STAGED reads 3");
       end
+      while (!traffic_done) begin
+        @(negedge core_clk);
+        stall_run = u_sink.holding && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b0 ? stall_run + 1 : 0;
+        if (stall_run > stall)
+          stall = stall_run;
+      end
     join
     finish_case("virus");
     if (!busy_seen)
       fail("STATUS.BUSY never seen during the virus");
     if (header_count > 1 && !staged_seen)
       fail("STATUS.TABLES_STAGED never seen nonzero during the virus");
+    if (!u_sink.offered_held)
+      fail("no word offered while m_axis_tready was held low in the virus case");
+    $display("%t input stalled for %0d of the %0d cycles of the output hold", $realtime, stall, OutputHold);
+    if (stall < OutputHold / 2)
+      fail($sformatf("input stalled for only %0d cycles while the output was held for %0d", stall, OutputHold));
 
     // rate inside one tensor whose successor stages meanwhile
-    tensor = header_count >= 3 ? 1 : 0;
     tensor_rate(tensor, rate, start_time, end_time);
     gap = 0;
     for (int next = 1; next < header_count; next++) begin
@@ -867,6 +917,44 @@ module wdec_tb;
     $display("FIGURE skew_cycles_per_word %0.3f", rate);
     if (rate > 2.0)
       fail($sformatf("%0.3f cycles per word in the skewed tensor, at most 2.0 allowed", rate));
+    test_lag();
+  endtask
+
+  // ---------------------------------------------------------------- lag
+  // In tensor p the last words of partition p come after the next header and
+  // table, and the input pauses before them. The other partitions finish
+  // first, and the next table must wait for partition p.
+  task automatic test_lag();
+    int         pauses [16];
+    int         count;
+    int         table_words;
+    int         header;
+    logic [7:0] tag;
+
+    prepare_case("lag", 0, 0);
+    count       = 0;
+    table_words = 0;
+    header      = -1;
+    for (int beat = 0; beat < beat_count; beat++)
+      for (int slot = 0; slot < 4; slot++) begin
+        tag = u_source.beats[beat][256 + 8 * slot +: 8];
+        if (tag[7:6] == 2'd3) begin
+          header++;
+          table_words = 0;
+        end else if (tag[7:6] == 2'd2) begin
+          table_words++;
+          if (table_words == 256 && header > 0 && count < 16) begin
+            pauses[count] = beat + 1;
+            count++;
+          end
+        end
+      end
+    if (count < 4)
+      fail($sformatf("lag case: %0d tables after the first, 4 expected", count));
+    u_source.pause(pauses, count, LagPause);
+    u_source.start(0, beat_count);
+    finish_case("lag");
+    u_source.pause(pauses, 0, 0);
   endtask
 
   // ---------------------------------------------------------------- framing
@@ -1006,9 +1094,9 @@ module wdec_tb;
 
   task automatic test_framing();
     test_framing_case("a");
-    flush("between framing cases");
+    flush_once("between framing cases");
     test_framing_case("b");
-    flush("between framing cases");
+    flush_once("between framing cases");
     test_framing_case("c");
     poll_reg(RegStatus, StatusFields, StatusLink, "STATUS after the framing cases");
   endtask
@@ -1206,12 +1294,7 @@ module wdec_tb;
     reg_write(RegIrqEnable, 32'h1);
     expect_reg(RegIrqEnable, 32'h1, 32'h1, "IRQ_ENABLE after a sweep reset");
     reg_write(RegIrqEnable, 32'h0);
-    flushes_before = flush_episodes;
-    flush("flush after a sweep reset");
-    core_cycles(60);
-    if (flush_episodes - flushes_before != 1)
-      fail($sformatf("%s reset at %0d: %0d flushes seen from the next request", core_side ? "core" : "fabric",
-                     offset, flush_episodes - flushes_before));
+    flush_once($sformatf("flush after a %s reset at %0d", core_side ? "core" : "fabric", offset));
 
     // four data words in the drop state reach DROPPED_WORDS
     old_dropped = dropped_expected;

@@ -12,7 +12,8 @@ module wdec_tb_source (
   output logic [31:0]  s_axis_tuser
 );
 
-  localparam int MaxBeats = 1 << 16;
+  localparam int MaxBeats  = 1 << 16;
+  localparam int MaxPauses = 16;
 
   // {tuser, tdata} of every beat of the loaded file
   logic [287:0] beats [MaxBeats];
@@ -23,6 +24,9 @@ module wdec_tb_source (
   int          jump_index   = 0;
   int          jump_count   = 0;
   int          drop_count   = 0;
+  int          pause_count  = 0;
+  int          pause_cycles = 0;
+  int          pause_beat [MaxPauses];
   logic [31:0] random_state = 32'h2545_f491;
 
   // State, written by the clocked process only
@@ -30,12 +34,21 @@ module wdec_tb_source (
   int taken      = 0;
   int jumps_done = 0;
   int drops_done = 0;
+  int pause_left = 0;
+  int paused     = -1;
 
   initial begin
     s_axis_tvalid = 1'b0;
     s_axis_tdata  = '0;
     s_axis_tuser  = '0;
   end
+
+  function automatic logic pause_before(input int beat);
+    for (int index = 0; index < pause_count; index++)
+      if (pause_beat[index] == beat)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   function automatic int draw_percent();
     random_state ^= random_state << 13;
@@ -58,11 +71,20 @@ module wdec_tb_source (
       s_axis_tvalid <= 1'b1;
       {s_axis_tuser, s_axis_tdata} <= beats[jump_index];
       next_beat     <= jump_index + 1;
+      pause_left    <= 0;
+      paused        <= jump_index;
     end else if (drops_done != drop_count) begin
       drops_done    <= drop_count;
       s_axis_tvalid <= 1'b0;
     end else if (!s_axis_tvalid || s_axis_tready) begin
-      if (next_beat < send_end && draw_percent() >= idle_percent) begin
+      if (next_beat < send_end && paused != next_beat && pause_before(next_beat)) begin
+        s_axis_tvalid <= 1'b0;
+        paused        <= next_beat;
+        pause_left    <= pause_cycles - 1;
+      end else if (pause_left > 0) begin
+        s_axis_tvalid <= 1'b0;
+        pause_left    <= pause_left - 1;
+      end else if (next_beat < send_end && draw_percent() >= idle_percent) begin
         s_axis_tvalid <= 1'b1;
         {s_axis_tuser, s_axis_tdata} <= beats[next_beat];
         next_beat     <= next_beat + 1;
@@ -90,6 +112,13 @@ module wdec_tb_source (
     send_end   = last;
     jump_index = first;
     jump_count++;
+  endtask
+
+  // Present nothing for a number of cycles before each listed beat
+  task automatic pause(input int beats_before [MaxPauses], input int count, input int cycles);
+    pause_beat   = beats_before;
+    pause_count  = count;
+    pause_cycles = cycles;
   endtask
 
   // Present no new beat; a presented beat stays until taken
