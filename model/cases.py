@@ -190,6 +190,21 @@ def skew():
     return case
 
 
+MAXBITS_WORDS = 256
+
+
+def maxbits():
+    rng = random.Random(1012)
+
+    # 9 bits every step, the most that a table can ask of the word buffer
+    tensors = [Tensor.random_bits(raw_table(rng, 9), MAXBITS_WORDS, 1, rng)]
+    beats = pack_beats(schedule(tensors, [None]))
+    case = Case("maxbits")
+    case.add_input("", beats, tensors)
+    case.add_output("", expected(tensors))
+    return case
+
+
 VIRUS_TENSORS = 4
 VIRUS_WORDS = 256
 
@@ -346,6 +361,7 @@ def all_cases():
         skew(),
         lag(),
         virus(),
+        maxbits(),
         framing("a", 1005),
         framing("b", 1006),
         framing("c", 1007),

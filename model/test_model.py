@@ -123,7 +123,7 @@ class StreamTest(unittest.TestCase):
 
 class CaseTest(unittest.TestCase):
 
-    def test_virus_and_skew_tables(self):
+    def test_rate_case_tables(self):
         tensors = cases.virus().inputs[0][2]
         self.assertGreaterEqual(len(tensors), 3)
         for tensor in tensors:
@@ -140,6 +140,12 @@ class CaseTest(unittest.TestCase):
         for bits in widths.values():
             counts[min(bits)] = counts.get(min(bits), 0) + 1
         self.assertEqual(counts, {7: 1, 8: 253, 9: 2})
+
+        tensors = cases.maxbits().inputs[0][2]
+        self.assertEqual(len(tensors), 1)
+        self.assertGreaterEqual(tensors[0].count, 256)
+        self.assertEqual(tensors[0].table.nbits_used(), [9])
+        self.assertEqual(tensors[0].bits, 32 * (9 + 9 * tensors[0].count))
 
     def test_cases_deterministic_and_current(self):
         self.assertTrue(os.path.isdir(CASES), "no %s: run make model" % CASES)

@@ -918,6 +918,26 @@ module wdec_tb;
     if (rate > 2.0)
       fail($sformatf("%0.3f cycles per word in the skewed tensor, at most 2.0 allowed", rate));
     test_lag();
+    test_maxbits();
+  endtask
+
+  // ---------------------------------------------------------------- maxbits
+  // Every step reads 9 bits, so each partition needs 0.5625 words a cycle
+  // from its word buffer, more than the virus does
+  task automatic test_maxbits();
+    real     rate;
+    realtime start_time;
+    realtime end_time;
+
+    run_case("maxbits", 0, 0);
+    if (header_count != 1 || header_words[0] < 64) begin
+      fail("maxbits case needs one tensor of 64 words or more");
+      return;
+    end
+    tensor_rate(0, rate, start_time, end_time);
+    $display("FIGURE maxbits_cycles_per_word %0.3f", rate);
+    if (rate > 2.0)
+      fail($sformatf("%0.3f cycles per word with 9 bits every step, at most 2.0 allowed", rate));
   endtask
 
   // ---------------------------------------------------------------- lag
