@@ -134,6 +134,7 @@ module wdec_tb;
 
   wdec_tb_sink u_sink (
     .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),
     .m_axis_tdata  (m_axis_tdata),

@@ -6,6 +6,7 @@
 
 module wdec_tb_sink (
   input  logic         core_clk,
+  input  logic         core_rst_n,
   input  logic         m_axis_tvalid,
   output logic         m_axis_tready,
   input  logic [255:0] m_axis_tdata,
@@ -34,6 +35,10 @@ module wdec_tb_sink (
   logic [31:0] random_state   = 32'h6c8e_9cf5;
 
   // State, written by the clocked process only
+  // Words are taken and judged only after the first reset has held for 8
+  // core edges, since the outputs mean nothing before the reset has acted.
+  int     reset_edges    = 0;
+  logic   armed          = 1'b0;
   longint cycle          = 0;
   int     accepted       = 0;
   int     tlasts         = 0;
@@ -76,6 +81,11 @@ module wdec_tb_sink (
     logic [263:0] got;
 
     cycle <= cycle + 1;
+    if (!core_rst_n && !armed) begin
+      reset_edges <= reset_edges + 1;
+      if (reset_edges + 1 >= 8)
+        armed <= 1'b1;
+    end
     index = check_next;
     if (range_seen != range_count) begin
       range_seen <= range_count;
@@ -83,7 +93,7 @@ module wdec_tb_sink (
     end
 
     next_accepted = accepted;
-    if (m_axis_tvalid && m_axis_tready) begin
+    if (armed && m_axis_tvalid && m_axis_tready) begin
       next_accepted = accepted + 1;
       accepted <= next_accepted;
       if (m_axis_tlast)
@@ -127,7 +137,7 @@ module wdec_tb_sink (
       if (hold_left <= 0)
         hold_armed = 1'b0;
     end else begin
-      m_axis_tready <= draw_percent() >= stall_percent;
+      m_axis_tready <= armed && (draw_percent() >= stall_percent);
       holding       <= 1'b0;
     end
   end
