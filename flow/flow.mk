@@ -45,8 +45,9 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 .PHONY: partition-synth partition-floorplan partition-pdn partition-io partition-place \
-        partition-equiv-synth partition-equiv-place partition-check partition-macro-liberty \
-        partition-ci
+        partition-cts partition-route partition-finish partition-gds partition-views \
+        partition-layout partition-picture partition-equiv-synth partition-equiv-place partition-check \
+        partition-macro-liberty partition-ci
 
 partition-synth:
 	$(call when_changed,synth,tools/synth.tcl $(PARTITION_RTL) $(PARTITION_SDC),\
@@ -72,6 +73,62 @@ partition-place: partition-io
 	$(call when_changed,place,$(PARTITION_SETUP) $(PARTITION_FLOW)/place.tcl $(PARTITION_BUILD)/io.odb,\
 	  $(call layout,$(PARTITION_FLOW)/place.tcl,$(PARTITION_BUILD)/place.log),\
 	  $(PARTITION_BUILD)/place.odb $(PARTITION_BUILD)/place.def)
+
+partition-cts: partition-place
+	$(call when_changed,cts,$(PARTITION_SETUP) $(PARTITION_FLOW)/cts.tcl $(PARTITION_BUILD)/place.odb,\
+	  $(call layout,$(PARTITION_FLOW)/cts.tcl,$(PARTITION_BUILD)/cts.log),\
+	  $(PARTITION_BUILD)/cts.odb $(PARTITION_BUILD)/cts.def)
+
+partition-route: partition-cts
+	$(call when_changed,route,$(PARTITION_SETUP) $(PARTITION_FLOW)/route.tcl $(PARTITION_BUILD)/cts.odb,\
+	  $(call layout,$(PARTITION_FLOW)/route.tcl,$(PARTITION_BUILD)/route.log),\
+	  $(PARTITION_BUILD)/route.odb $(PARTITION_BUILD)/route.def)
+
+partition-finish: partition-route
+	$(call when_changed,finish,$(PARTITION_SETUP) $(PARTITION_FLOW)/finish.tcl $(PARTITION_BUILD)/route.odb,\
+	  $(call layout,$(PARTITION_FLOW)/finish.tcl,$(PARTITION_BUILD)/finish.log),\
+	  $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.v \
+	  $(PARTITION_BUILD)/final.sdc)
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# The macros ship no layout, so they stand in the GDS as black boxes.
+PARTITION_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                       $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                       $(foreach macro,fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+PARTITION_CELL_GDS  := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+partition-gds: partition-finish
+	$(call when_changed,gds,flow/common/stream_gds.py $(PARTITION_BUILD)/final.def,\
+	  $(PYTHON) flow/common/stream_gds.py --def $(PARTITION_BUILD)/final.def --top $(PARTITION) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(PARTITION_CELL_LEFS)) \
+	    $(addprefix --gds ,$(PARTITION_CELL_GDS)) --allow-empty 'fake.*' \
+	    --out $(PARTITION_BUILD)/final.gds > $(PARTITION_BUILD)/gds.log 2>&1,\
+	  $(PARTITION_BUILD)/final.gds)
+
+# Liberty, parasitics and the abstract, each corner in a session of its own
+PARTITION_VIEW_CORNERS := SS TT FF
+PARTITION_VIEWS := $(PARTITION_BUILD)/views
+
+partition-views: partition-finish
+	$(call when_changed,views,$(PARTITION_SETUP) $(PARTITION_FLOW)/views.tcl $(PARTITION_BUILD)/final.odb \
+	    $(PARTITION_BUILD)/final.sdc,\
+	  $(foreach corner,$(PARTITION_VIEW_CORNERS),VIEW_CORNER=$(corner) \
+	    $(call layout,$(PARTITION_FLOW)/views.tcl,$(PARTITION_BUILD)/views_$(corner).log) &&) true,\
+	  $(PARTITION_BUILD)/$(PARTITION).lef $(PARTITION_VIEWS)/$(PARTITION).v $(PARTITION_VIEWS)/$(PARTITION).sdc \
+	  $(foreach corner,$(PARTITION_VIEW_CORNERS),$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib \
+	    $(PARTITION_VIEWS)/$(PARTITION)_$(corner).spef))
+
+partition-layout: partition-gds partition-views partition-macro-liberty
+
+# Picture for the README, drawn by OpenROAD's own viewer without a display
+OPENROAD ?= openroad
+
+partition-picture: partition-finish
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(PARTITION_FLOW)/picture.tcl \
+	  > $(PARTITION_BUILD)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -4,3 +4,16 @@ partition-place-q32,2026-12-23,c82b780,wdec_partition,placement,-4.6,-4.6,-5.1,,
 partition-synth-q48,2026-12-23,0968ec5,wdec_partition,synthesis,,,,,,6240,20573,SYMBOL_QUEUE_DEPTH 48; 5013 registers
 partition-place-q48,2026-12-23,0968ec5,wdec_partition,placement,16.7,0.0,-4.5,,,,20573,outline 135.648 x 88.56; 55.5% after scan swap and taps
 top-synth-own,2026-12-23,73671e5,wdec_top,synthesis,,,,,,,20354,own logic with the partitions as black boxes
+top-route-banks16,2026-12-23,6d1d7a9,wdec_top,global route,,,,2584,,,,staging banks 16 um apart behind the splitter; horizontal overflow around the eastern bank
+top-route-banks30,2026-12-23,6d1d7a9,wdec_top,detailed route,,,,1666,10270,,,banks 30 um apart; router stalled with M6 shorts over the eastern bank
+top-route-m6cut,2026-12-23,6d1d7a9,wdec_top,detailed route,,,,0,4105,,,M6 straps cut over both banks
+top-route-west,2026-12-23,6d1d7a9,wdec_top,detailed route,,,,0,1357,,,banks at the west end; shorts at the partition pins against the abstract's obstruction
+top-route-window50,2026-12-23,6d1d7a9,wdec_top,detailed route,,,,0,1640,,,partition clock buffers; pin windows of 50 nm left M5 spacing markers
+top-final,2026-12-23,6d1d7a9,wdec_top,final,30.9,0.0,6.1,0,0,55977,42402,pin windows of 150 nm; port buffers; scan_en repaired; setup at SS and hold at FF with the partition models
+partition-route-gap10nm,2026-12-23,c82b780,wdec_partition,detailed route,,,,0,12,,,back-to-back lane tables 10 nm apart; spacing markers on M1 to M4 between their obstructions
+partition-signoff-1,2026-12-23,ce0c5b5,wdec_partition,final,14.5,0.0,9.1,0,0,7031,23231,tables 72 nm apart; sign-off fails port_buffers (163 ports) and lvs wells (251); bench lacked the top's macro models
+partition-signoff-2,2026-12-23,ce0c5b5,wdec_partition,final,31.2,0.0,10.5,0,0,7041,23319,port buffers and filled pin strips; IR 0.55% VDD and 0.56% VSS in the lower bus band
+partition-ir-m5-2p7,2026-12-23,6d1d7a9,wdec_partition,final,20.4,0.0,8.3,0,0,,,M5 straps at 2.7 um; IR 0.41% VDD and 0.40% VSS
+partition-signoff-4,2026-12-23,6d1d7a9,wdec_partition,final,31.4,0.0,10.1,0,0,7023,23288,M5 straps 0.216 um wide; IR VDD passes and VSS 0.49% at the row ends west of the word buffer
+partition-signoff-5,2026-12-24,6d1d7a9,wdec_partition,final,24.2,0.0,5.8,0,0,7034,23340,M5 pair midway beside the word buffer; IR 0.27% VDD and 0.24% VSS
+partition-signoff-6,2026-12-24,6d1d7a9,wdec_partition,final,26.2,0.0,12.5,0,0,7080,23871,hold repair margin 15 ps; IR 0.27% VDD and 0.24% VSS; open only mutants (25 of 30)

@@ -37,6 +37,11 @@ proc on_sites {x} {
   return [expr {round($x / $::site_width) * $::site_width}]
 }
 
+# The odd table of one cluster stands back to back with the even table of the
+# next. Their obstructions need the wide-metal spacing of M4 and M5 (72 nm)
+# between them, so the odd table steps back to the site below that gap.
+set table_gap 0.072
+
 set pin_strips {}
 foreach inst [instances_of fakeram7_256x32] {
   if {![regexp {g_lane\\?\[([0-9]+)\\?\].*u_table_(even|odd)} [$inst getName] -> lane parity]} {
@@ -48,7 +53,7 @@ foreach inst [instances_of fakeram7_256x32] {
     set orient MY
     set strip_x [expr {$x + $table_width + $macro_halo}]
   } else {
-    set x [on_sites [expr {$cluster_x + $cluster_width - $table_width}]]
+    set x [expr {floor(($cluster_x + $cluster_width - $table_width - $table_gap) / $site_width) * $site_width}]
     set orient R0
     set strip_x [expr {$x - $macro_halo - $pin_strip_width}]
   }

@@ -18,11 +18,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 # ----------------------------------------------------------------------------
 # M6 straps are the partition's supply pins. The bus bands carry M6
-# obstructions from the floorplan, so no M6 strap is laid inside them.
+# obstructions from the floorplan, so no M6 strap is laid inside them. Below
+# a band the nearest M6 strap is up to 7.4 um away, so the M5 straps stand at
+# half the M6 pitch and at the second width of the layer's width table to
+# carry the current of the fetchers and queues out to it.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -32,11 +35,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Lane clusters
 # ----------------------------------------------------------------------------
 # Every lane reads its tables each cycle under the power virus, so the
-# clusters get straps between the core ones: M6 across the height of the
-# tables (the bus bands drop those that fall inside them), and M5 down the
-# lane logic between the two tables of each cluster.
+# clusters get M6 straps between the core ones across the height of the
+# tables (the bus bands drop those that fall inside them).
 set strap_pitch 5.4
-set m5_offset   0.3
 set m6_offset   0.513
 set half_pitch  [expr {$strap_pitch / 2.0}]
 
@@ -49,25 +50,25 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pi
   -offset [expr {$m6_offset + $half_pitch + $first * $strap_pitch}] \
   -number_of_straps [expr {$last - $first + 1}]
 
-foreach table $tables {
-  if {[$table getOrient] ne "MY"} {
-    continue
-  }
-  set logic_low [expr {[um [[$table getBBox] xMax]] + $macro_halo}]
-  set logic_high $outline_width
-  foreach other $tables {
-    set edge [um [[$other getBBox] xMin]]
-    if {[$other getOrient] eq "R0" && $edge > $logic_low && $edge < $logic_high} {
-      set logic_high [expr {$edge - $macro_halo}]
-    }
-  }
-  set first [expr {int(ceil(($logic_low - $m5_offset - $half_pitch) / $strap_pitch))}]
-  set last  [expr {int(floor(($logic_high - $m5_offset - $half_pitch - 0.312) / $strap_pitch))}]
-  if {$last >= $first} {
-    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
-      -offset [expr {$m5_offset + $half_pitch + $first * $strap_pitch}] \
-      -number_of_straps [expr {$last - $first + 1}]
-  }
+# ----------------------------------------------------------------------------
+# Beside the word buffer
+# ----------------------------------------------------------------------------
+# The clock pin sits beside the word buffer, so the root of the clock tree
+# gathers at the ends of the rows on either side of it. The M5 pairs at 2.7 um
+# leave one rail of those rows ending 2.5 um past its last strap, so a pair
+# with the ground strap first stands midway between the core pairs next to
+# each side of the halo.
+set m5_pitch  2.7
+set m5_offset 0.3
+set buffer [lindex [instances_of fakeregfile_128x64] 0]
+set west_edge [expr {[um [[$buffer getBBox] xMin]] - $macro_halo}]
+set east_edge [expr {[um [[$buffer getBBox] xMax]] + $macro_halo}]
+set midway [expr {$m5_offset + $m5_pitch / 2.0}]
+set west [expr {$midway + $m5_pitch * floor(($west_edge - $midway - 0.5) / $m5_pitch)}]
+set east [expr {$midway + $m5_pitch * ceil(($east_edge - $midway + 0.1) / $m5_pitch)}]
+foreach x [list $west $east] {
+  add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch $m5_pitch \
+    -offset $x -number_of_straps 1 -starts_with GROUND
 }
 
 # ----------------------------------------------------------------------------

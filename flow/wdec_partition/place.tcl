@@ -26,6 +26,9 @@ write_verilog $build_dir/global_place.v
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
+# Every port gets a buffer of its own, so that the wire across the channel
+# meets one cell and the top sees the same load on every pin.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 

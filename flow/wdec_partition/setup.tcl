@@ -106,3 +106,12 @@ proc read_stage {name} {
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
 }
+
+# Behind the clock tree the port budgets count from the registers' mean clock
+# arrival, which the constraints can find only once the tree is timed.
+proc read_stage_after_tree {name} {
+  read_stage $name
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc_strict $::sdc_file
+}
