@@ -2,15 +2,17 @@
 WDEC Design Review
 ==================
 
-Each row below is a failing case found by review of the architecture, with
-its severity, the fix or the reason for none, and the bench run (by its
-plusarg) or flow check that covers it. Sections are those of the WDEC
-Specification, and coverage stays planned until its run is recorded in
-``runs/``.
+Each row below is a failing case with its severity, the fix or the reason for
+none, and the bench run or check that covers it with its state. Rows R1 to
+R11 and C1 to C6 were found by review of the architecture before the RTL was
+written, and row B1 was found later by the testbench. Sections are those of
+the WDEC Specification. Bench runs are named by their plusargs, and layout
+runs as in the table of runs in ``runs/``. All twelve bench runs pass on the
+RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 9 30 23
+   :widths: 5 31 9 28 27
 
    * - Id
      - Failing case
@@ -24,10 +26,10 @@ Specification, and coverage stays planned until its run is recorded in
        load loses the broadcast writes.
      - serious
      - Each gate enable includes the domain's reset, and a lane's enable
-       includes the table load. The minimum reset length covers the gate
-       latch (section 7.4).
-     - Four-state simulation after reset, ``test=basic``,
-       ``test=reset_min`` (planned)
+       includes the table load. The gate latch adds no cycle to the reset
+       (section 7.4).
+     - Passed: four-state check (``make check-xsim``), ``test=basic`` with
+       tables loaded into idle lanes, ``test=reset_min`` with seeds 5 and 6.
    * - R2
      - A core reset in mid-tensor with the stream running leaves the rest of
        the tensor stalled on credits or shifts all later tensors. Data
@@ -35,17 +37,19 @@ Specification, and coverage stays planned until its run is recorded in
      - serious
      - Drop mode after a reset or flush (refined by C2). Framing errors are
        sticky, raise the interrupt and stop the input until a flush.
-     - ``test=core_reset``, ``test=framing`` (planned)
+     - Passed: ``test=core_reset``, ``test=framing``.
    * - R3
      - The core samples CONTROL while the host writes it or while the fabric
        resets, and keeps mixed bits for a whole tensor. After a short reset
        of one side the first transfer looks acknowledged.
      - moderate
      - Configuration reaches the core only through the handshake, with the
-       rules after a reset of section 7.3 (refined by C5).
-     - ``test=edge`` with a CONTROL write as a header arrives,
-       ``test=core_reset``, ``test=fabric_reset``, crossing check with the
-       handshake as a qualified crossing (planned)
+       rules after a reset of section 7.3 (refined by C5 and B1).
+     - Passed: ``test=basic`` with ENABLE cleared while a header is offered,
+       ``test=core_reset`` and ``test=fabric_reset`` with an access in the
+       first cycle after, ``test=reset_sweep``. The crossing check of the
+       top's sign-off passes with the handshake data as a qualified
+       crossing.
    * - R4
      - The Liberty's internal power of 2.85 mW a macro clock pin is added to
        the stated macro power, so macro power is about three times too high
@@ -53,22 +57,28 @@ Specification, and coverage stays planned until its run is recorded in
      - moderate
      - Run-time Liberty copies without internal power, with the stated
        figures as the macro power (section 9.3).
-     - Power report of both levels, IR runs (planned)
+     - Partition passed: 27.2 mW over the workload window
+       (partition-signoff-6). Top open: no power report of the routed top
+       yet.
    * - R5
      - An IR split of 0.6% and 1.8% leaves the top short, since about 1.9%
        is expected there even with a bump at every grid point, and the
        checkerboard gives about 13 bumps a rail.
      - moderate
-     - Split of 0.4% in the partition and 2.0% in the top. M8 and M9 sized
-       from the first top IR run.
-     - IR runs at both levels with the bumps as placed, IR maps (planned)
+     - Split of 0.4% in the partition and 2.0% in the top. M7 to M9 sized
+       from a drop analysis of the top.
+     - Partition passed: 0.27% VDD and 0.24% VSS against 0.4%
+       (partition-signoff-6). Top open: no drop analysis of the routed top
+       with the 13 VDD and 12 VSS bumps yet.
    * - R6
      - The platform memory models OR a write into the old word and start
        as X, so each table load after the first corrupts entries.
      - moderate
      - Behavioural models of the project in which a write replaces the
        word (section 5).
-     - ``test=basic`` on RTL and netlists (planned)
+     - Passed: ``test=basic`` on the RTL, and every bench run on both
+       netlists of the partition (partition-signoff-6). Open: gate-level
+       simulation of the top.
    * - R7
      - The queues cannot hide a table load, so each tensor boundary shows
        256 cycles plus the pipeline, and a rate window across it reads 2.07
@@ -76,32 +86,36 @@ Specification, and coverage stays planned until its run is recorded in
      - minor
      - The gap is stated, and ``cycles_per_word`` is measured inside one
        tensor (section 4.5).
-     - ``test=workload`` with the rate and gap figures (planned)
+     - Passed: ``test=workload``, 2.000 cycles a word inside one tensor and
+       a gap of 269 cycles.
    * - R8
      - With the next table sent after a tensor's last data word, the virus
        kept the lanes busy through staging by only 3 to 30 cycles.
      - minor
      - The next two headers and tables may be interleaved with the data.
-     - ``test=workload`` (planned)
+     - Passed: ``test=workload`` with each table interleaved with the data
+       of the tensor before, 2.000 cycles a word.
    * - R9
      - A registered ``scan_en`` at the partition boundary would be a scan
        flop itself and break all chains.
      - minor
      - Clocks and ``scan_en`` are not registered, and ``scan_en`` has its
        separate buffer tree.
-     - Scan shift simulation through all 19 chains (planned)
+     - Passed: scan shift check (``make check-scan``) through the 4 chains
+       of the partition and the 19 chains of the top.
    * - R10
      - Macro orientations limited to R0 and MY conflict with the MX south
        row, whose macros appear as MX or R180.
      - minor
      - Allowed orientations are R0, MY, MX and R180, with no rotation.
-     - Floorplan check in CI (planned)
+     - Passed: floorplan check of the partition in CI and of the top.
    * - R11
      - The partition clock pin and the word buffer were both placed at the
        middle of the port edge.
      - minor
      - The clock pin sits beside the word buffer, clear of it.
-     - Floorplan check of pin sides, partition clock tree report (planned)
+     - Passed: floorplan check of pin sides, and the partition's clock tree
+       with a skew of 9.4 ps at SS (partition-signoff-6).
    * - C1
      - A valid table of one 7-bit, two 9-bit and 253 8-bit symbols, with
        partition p's substreams starting with 16p 7-bit symbols, gives runs
@@ -111,7 +125,8 @@ Specification, and coverage stays planned until its run is recorded in
      - serious
      - An 8-word queue for each partition after the credit check. A beat is
        taken in one cycle when its words fit.
-     - ``test=skew`` with the rate figure (planned)
+     - Passed: ``test=skew``, 2.000 cycles a word on the skew case and on
+       the maxbits case.
    * - C2
      - A restart at a header interleaved with the previous tensor's data
        decodes that data as the new tensor, because data words carry no
@@ -119,16 +134,17 @@ Specification, and coverage stays planned until its run is recorded in
      - serious
      - Restart flag in the header. After a reset or flush the splitter
        drops words until a flagged header.
-     - ``test=core_reset`` on the restart stream (planned)
+     - Passed: ``test=core_reset`` on the restart case.
    * - C3
      - While the MAC array holds ``m_axis_tready`` low, waiting words take
        the next tensor's format and ``m_axis_tlast``. The FIFOs carry no
        tensor tag and can hold 64 one-word tensors.
      - serious
-     - Output descriptor queue of four {W, format}, popped at the last
-       word. The sequencer waits while it is full.
-     - ``test=edge`` and ``test=random`` with ``m_axis`` back-pressure
-       (planned)
+     - Output descriptor queue of four {W, format}, popped as the last word
+       enters the output skid buffer. The sequencer waits while it is full.
+     - Passed: ``test=edge`` and ``test=random`` with seeds 2 and 3 under
+       ``m_axis`` back-pressure, and ``test=workload`` with
+       ``m_axis_tready`` held low for 1,500 cycles.
    * - C4
      - A third header ahead of the current tensor's data waits for a
        staging macro that frees only after that data has been decoded, and
@@ -137,8 +153,9 @@ Specification, and coverage stays planned until its run is recorded in
      - None in hardware. Input rules 4 and 5 (section 3.2) require header
        n + 3 after tensor n's last data word and table n before tensor n's
        data, and are not detected.
-     - ``test=workload``, ``test=random`` with streams at the interleave
-       limit (planned)
+     - Passed: the reference model checks both rules in every stream that
+       it writes, and ``test=edge`` and ``test=random`` with seed 3 run
+       streams with two tables staged ahead, at the limit of rule 5.
    * - C5
      - After a reset of one domain, a synchronizer reset to 0 reads the
        acknowledge as low while the real one is still high, and the stale
@@ -146,10 +163,10 @@ Specification, and coverage stays planned until its run is recorded in
      - serious
      - Synchronizers have no reset. After its own reset each side ignores
        its synchronized input for 3 cycles, and a requester then waits for
-       it to be low. The minimum reset
-       length covers the handshake's return to idle (section 7.4).
-     - ``test=reset_sweep``, ``test=reset_min``, ``test=core_reset``,
-       ``test=fabric_reset`` (planned)
+       it to be low, so the handshake does not depend on the reset length
+       (sections 7.3 and 7.4).
+     - Passed: ``test=reset_sweep``, ``test=reset_min`` with seeds 5 and 6,
+       ``test=core_reset``, ``test=fabric_reset``.
    * - C6
      - A flush clears the output skid buffer and withdraws
        ``m_axis_tvalid`` before the word is taken, which AXI4-Stream
@@ -157,5 +174,17 @@ Specification, and coverage stays planned until its run is recorded in
      - moderate
      - The flush spares the skid buffer, so offered words stay valid and
        stable until taken.
-     - ``test=framing`` with ``m_axis_tready`` low across the flush, stream
-       protocol assertions in all runs (planned)
+     - Passed: ``test=framing`` with ``m_axis_tready`` low across each
+       flush, and the stream assertions in all twelve runs.
+   * - B1
+     - A fabric reset 15 fabric cycles after a flush request: the fabric
+       reset dropped the request while the core's synchronizer still showed
+       it, and the core took the sender's reset data (ENABLE 0). It held
+       ``s_axis_tready`` low as if a second flush ran.
+     - moderate
+     - The sender's data resets to CONTROL's reset value (ENABLE 1, no
+       flush), so a late capture sees either the old or the reset
+       configuration (section 7.3, commit 3fbe5a8).
+     - Passed: ``test=reset_sweep``, which found the case, with every
+       flush giving exactly one ``s_axis_tready`` low stretch of 16 to 20
+       cycles.

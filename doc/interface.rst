@@ -117,13 +117,18 @@ ordering rules of the WDEC Specification, section 3.2.
 2.5 Acceptance
 --------------
 
-A beat is taken in one cycle when all of its words fit. A data word needs a
-credit of its substream and room in its partition's queue, a table word needs
-room in the table-word queue and a header needs a free staging macro.
-Otherwise ``s_axis_tready`` stays low and no slot of the beat is taken.
-``s_axis_tready`` is also low while CONTROL.ENABLE, as held by the core, is
-0, after a framing error until a flush, during a flush and during the core
-reset.
+The port takes beats into a two-entry input buffer. ``s_axis_tready`` is a
+register. It is 1 when, as of the previous edge, the buffer's spare entry is
+free, CONTROL.ENABLE as held by the core is 1 and no framing error is set.
+It is also low during a flush and during the core reset.
+
+The splitter takes the beat at the head of the buffer in one cycle when all
+of its words fit. A data word needs a credit of its substream and room in
+its partition's queue, a table word needs room in the table-word queue and a
+header needs a free staging macro. Otherwise the beat waits whole and no slot
+of it is taken, the buffer fills and ``s_axis_tready`` falls. ENABLE = 0
+holds only ``s_axis_tready`` low, and the beats already in the buffer are
+processed.
 
 2.6 Framing Errors
 ------------------
@@ -135,12 +140,15 @@ a. a table word when no table is being loaded, that is after 256 table words
 b. a header while the previous table has fewer than 256 words,
 c. a header with W = 0.
 
-The beat that holds the offending slot is refused whole, including any slots
-before it. ``s_axis_tready`` stays low until a flush. STATUS.FRAMING_ERROR is
-set and stays set until the flush, and ``ahb_irq`` follows it when
-IRQ_ENABLE bit 0 is set. Decoding of the words already taken goes on, and
-their output words are delivered. Several conditions in one beat give one
-error.
+The splitter refuses the beat that holds the offending slot whole, including
+any slots before it, and processes no later beat. Because ``s_axis_tready``
+is a register, the port can take the offending beat and up to two more
+before ``s_axis_tready`` stays low. These beats wait in the input buffer and
+the splitter, and the flush discards them. ``s_axis_tready`` stays low until
+a flush. STATUS.FRAMING_ERROR is set and stays set until the flush, and
+``ahb_irq`` follows it when IRQ_ENABLE bit 0 is set. Decoding of the words
+already taken goes on, and their output words are delivered. Several
+conditions in one beat give one error.
 
 2.7 Drop Mode
 -------------
@@ -167,8 +175,8 @@ carries the tensor's format on each word of it. Once ``m_axis_tvalid`` is
 flush as well. Only the core reset withdraws it.
 
 The decoder delivers one word every two cycles within a tensor, and pauses
-between tensors for the table load. It stops without loss while
-``m_axis_tready`` is low.
+between tensors for the table load (WDEC Specification, section 4.5). It
+stops without loss while ``m_axis_tready`` is low.
 
 
 4 Registers
@@ -217,38 +225,59 @@ The CONTROL fields are listed below.
 =====  ======  ======  =====  ===========================================================
 Bit    Name    Access  Reset  Meaning
 =====  ======  ======  =====  ===========================================================
-0      ENABLE  RW      1      0 holds ``s_axis_tready`` low, so the splitter takes nothing
+0      ENABLE  RW      1      0 holds ``s_axis_tready`` low, beats already taken are processed
 1      FLUSH   RW      0      writing 1 requests a flush, reads 1 until the core takes it
 =====  ======  ======  =====  ===========================================================
 
 Writing 0 to FLUSH has no effect, and a request cannot be withdrawn. A write
 of 1 sets a pending request, which the next configuration transfer carries to
-the core. The core starts a flush when it takes a transfer with the request,
-and FLUSH reads 0 once that transfer is acknowledged, unless 1 has been
-written again after the transfer started. Several writes of 1 before a
-transfer starts give one flush.
+the core. The core starts a flush in the cycle after it takes a transfer
+with the request, and FLUSH reads 0 once that transfer is acknowledged.
+Several writes of 1 before a transfer with the request starts give one
+flush. A write of 1 after that transfer has started keeps FLUSH at 1 and
+gives a second flush with a later transfer. A read in the data phase of a
+CONTROL write returns the written value.
 
-A flush resets the core data path for 16 core cycles: the splitter, the table
-staging, the sequencer, the partitions, the realign FIFOs, the output
-descriptor queue and the framing error. The output skid buffer, the
-crossings, the core-side configuration and the counters are kept.
-``s_axis_tready`` is low during the flush, and the splitter is in drop mode
-after it.
+A flush resets the core data path for 16 core cycles: the input buffer, the
+splitter, the table staging, the sequencer, the partitions, the realign
+FIFOs, the output descriptor queue and the framing error. The output skid
+buffer, the crossings, the core-side configuration and the counters are
+kept. ``s_axis_tready`` is low for one stretch of 16 to 20 cycles, the flush
+and the reset pipeline, and the splitter is in drop mode after it.
 
 4.4 STATUS
 ----------
 
-The STATUS fields are listed below. Each is a snapshot from the core.
+The STATUS fields are listed below. Each is a snapshot from the core, and all
+are read-only with reset value 0.
 
-=====  ==============  ======  =====  =============================================================
-Bit    Name            Access  Reset  Meaning
-=====  ==============  ======  =====  =============================================================
-0      FRAMING_ERROR   RO      0      a framing error has stopped the input, cleared by a flush
-1      DROPPING        RO      0      the splitter is in drop mode, waiting for a restart header
-2      BUSY            RO      0      a tensor is in the lanes or its table is being broadcast
-5:4    TABLES_STAGED   RO      0      staging macros holding or receiving a table not yet broadcast, 0 to 2
-8      LINK            RO      0      a status transfer has arrived since the fabric reset
-=====  ==============  ======  =====  =============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - FRAMING_ERROR
+     - A framing error has stopped the input. Cleared by a flush.
+   * - 1
+     - DROPPING
+     - The splitter is in drop mode, waiting for a restart header.
+   * - 2
+     - BUSY
+     - A staging macro has been given a header and its broadcast has not
+       ended, a broadcast is running, or a broadcast has ended and some
+       partition has not yet made its last table read of that tensor.
+       Words in the symbol queues, the realign FIFOs or the skid buffer do
+       not count.
+   * - 5:4
+     - TABLES_STAGED
+     - Staging macros that hold a complete table (all 256 words written)
+       whose broadcast has not ended, 0 to 2.
+   * - 8
+     - LINK
+     - A status transfer has arrived since the fabric reset.
 
 4.5 Interrupt
 -------------
@@ -299,24 +328,28 @@ flight when a reset starts may be lost.
    * - Reset
      - Behaviour at the ports
    * - ``core_rst_n``
-     - ``s_axis_tready`` and ``m_axis_tvalid`` are 0 from at the latest the
-       fifth rising ``core_clk`` edge after the pin falls until the core has
-       left the reset. The core-side ENABLE is 0 after the reset, so
-       ``s_axis_tready`` rises only after a configuration transfer has
-       delivered ENABLE = 1, and the splitter is then in drop mode. The
-       register file keeps its values and serves AHB-Lite transfers with
-       zero wait states. The status registers hold their last snapshot until
-       a new status transfer arrives, and the counters then read from 0. A
-       flush request stays pending until the core takes it.
+     - ``m_axis_tvalid`` is 0 from at the latest the fifth and
+       ``s_axis_tready`` from the sixth rising ``core_clk`` edge after the
+       pin falls, until the core has left the reset. The count allows one
+       edge for the synchronizer to capture the fall. The core-side ENABLE
+       is 0 after the reset, so ``s_axis_tready`` rises only after a
+       configuration transfer has delivered ENABLE = 1, and the splitter is
+       then in drop mode. The register file keeps its values and serves
+       AHB-Lite transfers with zero wait states. The status registers hold
+       their last snapshot until a new status transfer arrives. The first
+       one may carry all fields 0, and the counters read from 0. A flush
+       request stays pending until the core takes it.
    * - ``fabric_rst_n``
-     - ``ahb_hreadyout`` is 0 from at the latest the fourth rising
-       ``fabric_clk`` edge after the pin falls until the register file has
-       left the reset, so no transfer is accepted. ``ahb_irq`` is 0. The
-       registers take their reset values, and STATUS and the counters read 0
-       with LINK 0 until the first status transfer arrives. The core keeps
-       decoding with its last ENABLE until the next configuration transfer,
-       which carries ENABLE = 1. A flush request that the core has not taken
-       is lost.
+     - ``ahb_hreadyout`` is 0 from at the latest the fifth rising
+       ``fabric_clk`` edge after the pin falls, and rises on the fourth or
+       fifth edge after the pin rises, so no transfer is accepted in
+       between. ``ahb_irq`` is 0. The registers take their reset values, and
+       STATUS and the counters read 0 with LINK 0 until the first status
+       transfer arrives. The core keeps decoding with its last ENABLE until
+       the next configuration transfer, which carries ENABLE = 1. A transfer
+       in flight at the reset is taken with either its old data or CONTROL's
+       reset value, so a flush request in it gives at most one flush. A
+       flush request that had not started a transfer is lost.
    * - Both
      - Both of the above. The first status transfer sets LINK.
 
@@ -330,8 +363,10 @@ first cycle after the core reset is not taken.
 
 ``wdec_partition`` decodes substreams s = p + 4k for k = 0 to 7, where p is
 the partition number. All ports are on ``core_clk``, and each data and
-control port is registered inside the partition, so each adds one cycle. The
-ports are listed below.
+control port is registered inside the partition, so each adds one cycle.
+``core_rst_n`` passes two registers inside the partition, so its outputs are
+0 from the third edge after the port falls. The top holds it low for at
+least 16 cycles. The ports are listed below.
 
 ================  ===  =====  ==================================================================
 Port              Dir  Width  Description
@@ -406,10 +441,13 @@ below.
    * - A CONTROL write during a configuration transfer
      - The transfer keeps its data, and the new value goes with the next
        transfer.
-   * - A write of FLUSH = 1 while a flush request is in flight, or in the
-       cycle its acknowledge clears it
-     - The new request is kept, and FLUSH stays 1 until a flush that starts
-       after the write.
+   * - A write of FLUSH = 1 while a transfer with a flush request is in
+       flight, or in the cycle its acknowledge clears it
+     - The new request is kept, FLUSH stays 1, and a second flush follows
+       with a later transfer.
+   * - A fabric reset while a configuration transfer is in flight
+     - The core takes either the transfer's data or CONTROL's reset value
+       (ENABLE 1, no flush), so the transfer gives at most one flush.
    * - A read of a status register in the cycle its snapshot changes
      - The read returns the snapshot held in the address phase.
    * - A read in the data phase of a write to the same register

@@ -20,20 +20,23 @@ input (``s_axis``), and decoded words leave on a 256-bit AXI4-Stream output
 status registers. Ports, word formats and registers are given in the WDEC
 Interface document.
 
-The main figures are listed below.
+The main figures are listed below. Measured results, each with its run, are
+collected in section 13.
 
-===========================  ================================================
+===========================  ======================================================
 Item                         Value
-===========================  ================================================
+===========================  ======================================================
 Core clock                   ``core_clk``, 943.4 ps (1.06 GHz) at SS, 0.63 V, 100 C
 Fabric clock                 ``fabric_clk``, 1876 ps (533 MHz), asynchronous
 Scan shift                   10 ns (100 MHz) on both clocks
 Sustained output rate        one word every 2 core cycles, 135.7 Gbit/s
 Substreams                   32, eight a partition, two a lane
 Macros                       42, nine a partition and six at the top
-Cells                        about 23,000 a partition and 14,000 at the top (planned)
-Die, first cut               280 x 224 um
-===========================  ================================================
+Cells, partition             20,573 from synthesis (estimate 23,000)
+Cells, top's own logic       about 22,400 from synthesis (estimate 14,000)
+Partition outline            135.648 x 88.56 um (12,013 um²)
+Die                          283.338 x 226.8 um (64,261 um²)
+===========================  ======================================================
 
 The rate is 256 bits in two periods of 943.4 ps, which is 256 / 1.8868 ns =
 135.7 Gbit/s.
@@ -149,8 +152,11 @@ The splitter detects three framing errors: a table word while no table is
 being loaded, a header while the previous table has fewer than 256 words,
 and a header with W = 0. On an error it refuses the whole beat, sets the
 sticky error bit and holds ``s_axis_tready`` low until software requests a
-flush. The interrupt follows the error bit when enabled. The exact behaviour
-at the ports is given in the WDEC Interface, section 2.6.
+flush. The interrupt follows the error bit when enabled. Because
+``s_axis_tready`` is a register behind a two-entry input buffer, the port can
+take the offending beat and up to two more before it stays low, and the flush
+discards them. The exact behaviour at the ports is given in the WDEC
+Interface, section 2.6.
 
 
 4 Units and Pipeline
@@ -191,13 +197,20 @@ k = 2l + 1. The partition contains the units listed below.
        both addressed by x[8:1].
    * - Symbol queue (8)
      - ``SYMBOL_QUEUE_DEPTH`` entries of 8 bits in flip-flops, written every
-       second cycle. The parameter is set on ``wdec_partition`` to 32 and
+       second cycle. The parameter is set on ``wdec_partition`` to 48 and
        may range from 16 to 48. The top instantiates the partition without
        an override. The depth sizes the partition but not the rate.
    * - Slice assembler
      - Pops all eight queues together into a 64-bit slice when none is empty
        and a slice credit is held. Byte k of the slice is the symbol of
        substream p + 4k.
+
+The depth of 48 is the allowed value nearest the partition's estimate of
+23,000 cells. The partition synthesizes to 20,573 cells at that depth and so
+stays about 10% under the estimate with the parameter at its upper bound. No
+logic was added to reach the estimate. The top's own logic comes to about
+22,400 cells against its estimate of 14,000, and the five eight-entry queues
+of the splitter take most of the difference.
 
 Every data and control port of the partition is registered inside it. The
 clocks and ``scan_en`` are exempt, because ``scan_en`` must reach the scan
@@ -214,10 +227,13 @@ The top level contains the units listed below.
 
    * - Unit
      - Function
-   * - Input register
-     - Registers the beat at the west edge.
+   * - Input buffer
+     - Two-entry buffer at the west edge. ``s_axis_tready`` is a register,
+       1 when the spare entry will be free, the core-side ENABLE is 1 and no
+       framing error is set.
    * - Splitter
-     - Decodes the four tags of a beat, checks the framing, runs drop mode,
+     - Decodes the four tags of a beat into a decision register, checks the
+       framing, runs drop mode,
        holds a credit counter of 16 for each substream, and sends data words
        to an 8-word queue for each partition, table words to an 8-entry
        table-word queue and headers to the sequencer. Each partition queue
@@ -232,14 +248,16 @@ The top level contains the units listed below.
        the tensors in the lanes.
    * - Output descriptor queue
      - Four entries of {W, format}, pushed at tensor start and popped when
-       the tensor's last word leaves.
+       the tensor's last word moves from the realign stage into the output
+       skid buffer.
    * - Realign
-     - Four ``fakeregfile_64x64`` FIFOs, one for each partition. A word is
-       issued when all four hold a slice. Byte 4i + p of the word is byte i
-       of partition p's slice.
+     - Four ``fakeregfile_64x64`` FIFOs, one for each partition, and an
+       output register. A word is read when all four hold a slice. Byte
+       4i + p of the word is byte i of partition p's slice.
    * - Output stage
-     - Counts words against the head descriptor, sets ``m_axis_tlast`` and
-       ``m_axis_tuser``, and drives ``m_axis`` from a two-entry skid buffer.
+     - Counts the words read from the FIFOs against the head descriptor,
+       marks the last word and its format, and drives ``m_axis`` from a
+       two-entry skid buffer (the ``m_axis`` register and one spare entry).
    * - Register file
      - AHB-Lite slave in the fabric domain.
    * - Crossings
@@ -247,8 +265,8 @@ The top level contains the units listed below.
        fabric, each a request and acknowledge handshake with two-stage
        synchronizers (``wdec_sync``).
    * - Reset
-     - One synchronizer for each reset and the reset pipeline to the
-       partitions.
+     - One synchronizer for each reset, the flush counter and the reset
+       pipeline to the partitions (section 7).
 
 Every top signal to or from a partition is registered in the spine next to
 that partition, so each boundary path is one register-to-register hop.
@@ -256,7 +274,9 @@ that partition, so each boundary path is one register-to-register hop.
 4.3 Data Path
 -------------
 
-The splitter takes a beat in one cycle when all of its words fit. A data word
+The splitter classifies the beat at the head of the input buffer into its
+decision register, and takes it from there in one cycle when all of its words
+fit. A data word
 needs a credit of its substream and a place in its partition queue, with
 several words of a beat for one partition counted together. A table word
 needs a place in the table-word queue, and a header needs a free staging
@@ -294,10 +314,11 @@ broadcasts the table, one word a cycle for 256 cycles, to all lanes,
 pushes {W, format} into the descriptor queue and starts the lanes. The
 staging macro is free again when its broadcast ends.
 
-The output stage counts the words of the tensor at the head of the
-descriptor queue, marks the W-th with ``m_axis_tlast`` and pops the entry
-when that word leaves. Each word carries the tensor's format on
-``m_axis_tuser``. The realign FIFOs carry no tensor tag, so the queue is the
+The output stage counts the words read from the realign FIFOs against the
+tensor at the head of the descriptor queue and marks the W-th as the last.
+The entry is popped when that word moves from the realign output register
+into the output skid buffer, from where it leaves with ``m_axis_tlast``.
+Each word carries the tensor's format on ``m_axis_tuser``. The realign FIFOs carry no tensor tag, so the queue is the
 only record of tensor boundaries at the output. Four entries cover the
 tensors that can be between the lanes and the output while the MAC array
 holds ``m_axis_tready`` low. The sequencer waits while the queue is full.
@@ -317,10 +338,12 @@ The output can take a word every cycle while decode fills one every two, so
 the symbol queues and realign FIFOs hold about one entry in steady state and
 do not hide a table load. At each tensor boundary the output therefore pauses
 for the 256 cycles of the broadcast plus the pipeline latency from the last
-table read of a tensor to the first word of the next (planned figure, from
-the workload run). The rate of one word every two cycles holds within a
-tensor, and ``cycles_per_word`` is measured inside one tensor with a limit of
-2.0.
+table read of a tensor to the first word of the next. The workload run
+(``test=workload``) measures this gap at 269 cycles. The rate of one word
+every two cycles holds within a tensor, and ``cycles_per_word`` is measured
+inside one tensor with a limit of 2.0. The workload run measures 2.000 on the
+power virus, and the skew run (``test=skew``) measures 2.000 on the skew case
+and on the maxbits case, in which every step reads 9 bits.
 
 Back-pressure on ``m_axis`` stops the decoder without loss. The skid buffer,
 the realign FIFOs, the symbol queues and the word buffers fill in turn, the
@@ -385,20 +408,27 @@ asynchronous, and only the two handshake crossings join them.
 
 ``core_clk`` enters at the south edge, runs up the vertical channel to the
 centre of the spine and is distributed from there to the spine's registers
-and macros and to the four partition clock pins. The partition's tree is
-built inside the partition, and the top's tree allows for the latency given
-by the partition's timing model. The skew target of 100 ps holds across the
-hierarchy, because the realign paths cross partitions, and is measured by
-flat timing of the whole design. ``fabric_clk`` enters beside ``core_clk``
-and serves the register file in the middle of the spine.
+and macros and to the four partition clock pins. Each partition clock pin
+is driven by a ``BUFx12f`` of its own in the spine beside it, placed before
+the top's tree is built, so that the tree balances the pin against the
+insertion delay of the partition's timing model. The skew target of 100 ps
+holds across the hierarchy, because the realign paths cross partitions, and
+is measured by flat timing of the whole design. ``fabric_clk`` enters beside
+``core_clk`` and serves the register file in the middle of the spine.
+
+The partition's tree is built at the slow corner to a slew of 60 ps at the
+register pins with a skew bound of 30 ps. The macro clock pins stay on the
+tree, and the clock stage fails if one lies more than the skew bound from the
+registers' mean arrival. The resulting trees are given in section 13.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``wdec_clock_gate``,
 with the test enable on ``scan_en``. They gate each symbol-queue entry, each
-fetcher, each idle lane, the staging writes and the register file. Each gate
-enable includes the domain's reset (for the data path, the core reset or a
-flush), so that gated registers take the synchronous reset. A lane's enable
-also includes the table load, so that an idle lane takes the broadcast
-writes.
+entry of the splitter's word and table-word queues, each fetcher, each idle
+lane, the partition's slice output register, the staging write register, and
+the register file's snapshot and read data. Each gate enable includes the
+domain's reset (for the data path, the core reset or a flush), so that gated
+registers take the synchronous reset. A lane's enable also includes the table
+load and the tensor start, so that an idle lane takes the broadcast writes.
 
 
 7 Reset
@@ -409,16 +439,32 @@ writes.
 
 Every register has a synchronous reset. ``core_rst_n`` and ``fabric_rst_n``
 are asynchronous and active low at the pins. Each passes a two-flop
-synchronizer (``wdec_sync``, which has no reset). The synchronized
-core reset passes the spine reset register next to each partition to the
-partition port ``core_rst_n``, where it is registered once more and
-distributed. The synchronized fabric reset goes to the register file and the
-fabric side of the crossings.
+synchronizer (``wdec_sync``, which has no reset). The core reset then passes
+the registers listed below, counted from the pin.
 
-The data path reset of the partitions, splitter, staging, sequencer,
-descriptor queue and realign FIFOs is the synchronized core reset or a flush.
-A flush holds it for 16 core cycles. The output skid buffer, the crossings,
-the core-side configuration and the counters take only the core reset.
+=====  ==============================  ==============================================================
+Stage  Register                        Serves
+=====  ==============================  ==============================================================
+1, 2   synchronizer
+3      core reset                      core-side configuration, counters, status crossing, output skid buffer
+3      data path reset                 synchronized reset and no flush running
+4      unit copies                     input buffer, splitter, staging, sequencer, realign, descriptor queue
+4      spine reset beside a partition  spine boundary registers and the partition port ``core_rst_n``
+5, 6   partition reset pipeline        every register of the partition
+=====  ==============================  ==============================================================
+
+The top therefore takes 4 core cycles from the pin to the partition ports,
+and the partition adds two registers of its own. The fabric reset passes its
+synchronizer and one register, which resets the register file and the fabric
+side of both crossings.
+
+A flush starts in the cycle after the core takes a configuration transfer
+that carries a flush request. A counter then holds the data path reset
+register low for 16 core cycles, and the reset reaches the units and the
+partitions through the same pipeline as the core reset. The output skid
+buffer, the crossings, the core-side configuration and the counters take only
+the core reset. At the port a flush shows as one stretch of
+``s_axis_tready`` low of 16 to 20 cycles, the flush and the reset pipeline.
 
 7.2 Reset of One Domain
 -----------------------
@@ -435,16 +481,19 @@ The effect of each reset is listed below.
      - The whole core domain is reset. ``m_axis_tvalid`` and
        ``s_axis_tready`` are low, and the splitter is in drop mode
        afterwards. The register file keeps its values. The status registers
-       keep their last snapshot until a new status transfer arrives. The
-       core-side ENABLE is 0 until the configuration crossing delivers
-       CONTROL again, so no beat is taken before the core has its
-       configuration.
+       keep their last snapshot until a new status transfer arrives, and the
+       first one after the reset may carry all fields 0, because the core's
+       status data resets to 0. The core-side ENABLE is 0 until the first
+       configuration transfer after the reset delivers CONTROL again, so no
+       beat is taken before the core has its configuration.
    * - ``fabric_rst_n`` alone
      - The register file is reset (CONTROL = 0x1, IRQ_ENABLE = 0, status
        snapshots and LINK 0) and ``ahb_hreadyout`` is low during the reset.
        The core keeps decoding with its last ENABLE until the next
-       configuration transfer, which carries ENABLE = 1. A flush request
-       that the core has not taken is lost.
+       configuration transfer, which carries ENABLE = 1. A transfer that was
+       in flight at the reset is taken by the core with either its old data
+       or CONTROL's reset value (section 7.3), so it gives at most one
+       flush. A flush request that had not yet started a transfer is lost.
    * - Both resets
      - Both domains are reset and both crossings start idle.
    * - Flush
@@ -462,71 +511,60 @@ on the configuration crossing and the core side requests on the status
 crossing, and both repeat their transfers without pause. The synchronizers
 have no reset, so after a reset they may still show a value from before it.
 
-After its own reset, a requesting side ignores its synchronized acknowledge
-for 3 cycles, while the synchronizer refills, and then waits until it reads
+After its own reset, each side ignores its synchronized input for 3 cycles
+while the synchronizer refills. A requesting side then waits until it reads
 the acknowledge low before it raises a new request. This keeps a stale high
 acknowledge from completing a new transfer before its data has been taken.
-After its own reset, an acknowledging side ignores its synchronized request
-for 3 cycles and then acknowledges a request that is high. The requester
-holds that request's data stable until it sees the acknowledge, so the data
-is valid. A configuration transfer may then be applied twice, once before and
-once after the core reset. This is harmless, because ENABLE is a level, and
-a repeated flush follows a reset that has already cleared the data path,
-with no beat taken in between since the core-side ENABLE is 0 after the
-reset.
+An acknowledging side does not wait, and acknowledges a request that is high
+after the refill. The requester holds that request's data stable until it
+sees the acknowledge, so the data is valid. A configuration transfer may then
+be applied twice, once before and once after the core reset. This is
+harmless, because ENABLE is a level, and a repeated flush follows a reset
+that has already cleared the data path, with no beat taken in between since
+the core-side ENABLE is 0 after the reset.
+
+A reset of the requesting side drops its request, while the other side's
+synchronizer can still show it high for two cycles and take the data. The
+sender's data register therefore resets to the source's own reset value. For
+the configuration crossing that is CONTROL's reset value (ENABLE 1, no
+flush), so a capture after a fabric reset sees either the old or the reset
+configuration. With a data reset of 0, a fabric reset 15 fabric cycles after
+a flush request let the core take ENABLE = 0 and hold ``s_axis_tready`` low
+as if a second flush ran (design review, row B1).
 
 7.4 Minimum Reset Length
 ------------------------
 
-Each reset must be held long enough for the whole domain to be in reset at
-once and for the other side of each crossing to return to idle. The terms are
-added one after the other, which is conservative, since the crossing
-registers enter reset before the partitions do. The core reset needs the
-cycles listed below.
+Each reset must be held long enough for every register of its domain to be in
+reset at the same time. The core reset reaches its registers through the
+pipeline of section 7.1, so they enter the reset on different edges. The
+edges are listed below, counted from the pin's fall, with one edge allowed
+for the synchronizer to capture it.
 
-=====================================================  ============  =============
-Term                                                   Time          core cycles
-=====================================================  ============  =============
-Capture of the asynchronous edge                                     1
-Reset synchronizer                                                   2
-Spine reset register                                                 1
-Partition port register                                              1
-Clock-gate latch                                                     0
-Partition outputs back through the spine registers                   1
-Fabric side drops its acknowledge (3 fabric edges)     5628 ps
-Core synchronizer shows it low (2 core edges)          1887 ps
-Handshake return to idle, total                        7515 ps       8
-Sum                                                                  14
-=====================================================  ============  =============
+=====================================================================  ==========
+Registers                                                              First edge
+=====================================================================  ==========
+core-side configuration, counters, status sender, output skid buffer   5
+input buffer, splitter, staging, sequencer, realign, spine boundary    6
+partition registers                                                    8
+=====================================================================  ==========
 
-The gate latch adds no cycle, because the enable, which includes the reset,
-passes the latch while the clock is low and the gated registers take the
-reset on the same edge as ungated ones. The fabric side of the status
-crossing drops its acknowledge at the latest on its third edge after the
-request falls (two synchronizer stages and the acknowledge register,
-3 x 1876 ps), and the core's
-synchronizer needs two core edges (2 x 943.4 ps) to show the low
-acknowledge. The minimum length of ``core_rst_n`` is 16 core_clk cycles
-(15.1 ns), which leaves 2 cycles of margin.
+A reset held for N cycles at the pin keeps each register in reset for N
+cycles from its first edge, so the whole domain is in reset together for
+N - 3 cycles. The clock gates add no cycle, because each enable includes the
+reset and passes the gate latch while the clock is low. The crossings add no
+term, because after its own reset each side relies on the refill and, on the
+requesting side, on the acknowledge reading low (section 7.3), not on the
+length of the reset. The minimum length of ``core_rst_n`` is 16 core_clk
+cycles (15.1 ns), which keeps the whole domain in reset together for 13
+cycles.
 
-The fabric reset needs the cycles listed below.
-
-=====================================================  ============  =============
-Term                                                   Time          fabric cycles
-=====================================================  ============  =============
-Capture of the asynchronous edge                                     1
-Reset synchronizer                                                   2
-Core side drops its acknowledge (3 core edges)         2830 ps
-Fabric synchronizer shows it low (2 fabric edges)      3752 ps
-Handshake return to idle, total                        6582 ps       4
-Sum                                                                  7
-=====================================================  ============  =============
-
-The minimum length of ``fabric_rst_n`` is 16 fabric_clk cycles (30.0 ns),
-which leaves 9 cycles of margin. Both minimum lengths hold with the resets
-alone, together and in any cycle of a transfer between the clocks. A flush
-holds the data path reset for 16 core cycles, which covers the 3 cycles of
-the pipeline to the partitions and back. The flush does not touch the
+Every register of the fabric domain takes the reset from the same register,
+on the fifth edge after the pin falls at the latest. The minimum length of
+``fabric_rst_n`` is 16 fabric_clk cycles (30.0 ns). Both minimum lengths
+hold with the resets alone, together and in any cycle of a transfer between
+the clocks, and the testbench applies exactly these lengths. A flush holds
+the data path reset for 16 core cycles in the same way and does not touch the
 crossings.
 
 
@@ -537,35 +575,53 @@ crossings.
 ----------------------
 
 The top is a landscape die of 5:4. The four partitions sit in a 2x2 grid
-around a horizontal spine of 50 um between the two rows, and a vertical
-channel of 12 um separates the two columns. The north row is placed R0 and
-the south row MX, so that the port edge of each partition faces the spine.
+around a horizontal spine between the two rows, and a vertical channel of
+12 um separates the two columns. The north row is placed R0 and the south
+row MX, so that the port edge of each partition faces the spine. Die and
+core coincide in the partition, so the partitions abut the spine and the
+channel directly.
 
-The first cut is a die of 280 x 224 um with partitions of 134 x 87 um, so
-that 2 x 134 + 12 = 280 and 2 x 87 + 50 = 224. These areas will be replaced
-by areas from the first synthesis, and the outlines are fixed at RTL freeze.
-The rule for the replacement is as follows:
+The outlines were derived from the first synthesis at
+``SYMBOL_QUEUE_DEPTH`` = 48 as listed below.
 
-* The partition area is the sum of its macro area and its standard-cell
-  area, divided by the start utilization of 52%.
-* The macro area of a partition is 8 x 8.36 x 42.0 + 8.36 x 33.6 = 3090 um².
-* The die keeps its 5:4 aspect with the 50 um spine and the 12 um channel,
-  so that ``(2w + 12) / (2h + 50) = 5 / 4`` for partitions of w x h.
+=============================================  ==================================
+Quantity                                       Value
+=============================================  ==================================
+Macro area of a partition                      8 x 8.36 x 42.0 + 8.36 x 33.6 = 3,090 um²
+Standard-cell area from synthesis              3,150 um²
+Synthesized area with macros                   6,240 um²
+Partition area at 52% utilization              12,000 um²
+Partition at the planned aspect of 134:87      135.6 x 88.6 um
+Partition outline, on the grid                 135.648 x 88.56 um (12,013 um²)
+Die width, two partitions and the channel      283.338 um
+Spine, from a 5:4 die                          49.68 um
+Die height, two partitions and the spine       226.8 um
+Die                                            283.338 x 226.8 um (64,261 um²)
+=============================================  ==================================
 
-The first cut corresponds to 0.52 x 11,658 - 3090 = 2970 um² of standard
-cells in a partition, about 0.13 um² a cell for 23,000 cells. The spine and
-channel cover 16,088 um², and the top's six macros take 2341 um² of it.
+The partition width is a multiple of 0.432 um (sites and M5 tracks) and its
+height a multiple of 2.16 um (rows and M4 tracks). The east column starts on
+the M5 pin grid 12 um east of the west column, and the die width is rounded
+to whole sites. The spine takes the height that a 5:4 die leaves between the
+rows, 283.338 / 1.25 - 2 x 88.56 = 49.55 um, rounded to the 2.16 um grid on
+which the north row then stands. The die is 1.249:1. The spine and channel
+cover 16,209 um², and the top's six macros take 2,341 um² of it.
 
 8.2 Spine and Channel
 ---------------------
 
 The spine holds the top logic and macros in data-flow order from west to
-east: input registers and splitter, table staging macros and sequencer,
-register file, then the realign FIFOs and output stage. The register file
-sits at the channel, where the AHB signals, clocks and resets come up from
-the south edge. The boundary registers of each partition sit in the spine
-next to it, on the spine's side nearest that partition. The channel carries
-only routes and clock buffers.
+east: input registers, the two table staging macros, splitter and sequencer,
+register file, then the realign FIFOs in two facing pairs and the output
+stage. The staging macros stand at the west end, turned MY with their pins
+east, where only the input stream crosses them. Placed between the splitter
+and the realign FIFOs, a staging macro was crossed by some 670 nets and
+stalled the detailed router. The M6 straps over each staging macro are cut
+back to its halo for the same reason. The register file sits at the channel,
+where the AHB signals, clocks and resets come up from the south edge. The
+boundary registers of each partition sit in the spine next to it, on the
+spine's side nearest that partition. The channel carries only routes and
+clock buffers.
 
 8.3 Partition
 -------------
@@ -573,22 +629,27 @@ only routes and clock buffers.
 Inside a partition each lane is a cluster of its two table macros with the
 lane logic between them. The macros face each other, MY on the left and R0
 on the right, so that both pin edges face the lane logic. The four clusters
-stand in a row along the edge away from the spine. The word buffer stands at
-the middle of the port edge, with the fetchers and symbol queues between it
-and the lanes. The clock pin sits on the port edge beside the word buffer,
-clear of it.
+stand in a row along the edge away from the spine, lane 0 to the west. The
+odd table of one cluster and the even table of the next stand at least
+72 nm apart, the wide-metal spacing of M4 and M5, because their obstructions
+at 10 nm broke the metal spacing. The word buffer stands at the middle of
+the port edge, with the fetchers and symbol queues between it and the lanes.
+The clock pin sits on the port edge 2 um east of the word buffer's halo.
+A strip of 3 um along the pin edge of every macro is kept at half density
+for the hold buffers of the macro inputs.
 
 8.4 Activation Bus
 ------------------
 
 The NPU's activation bus owns one third of the M6 tracks over each
-partition. It runs west to east in horizontal bands that together take one
-third of the partition height (29 um of 87 um in the first cut), at the same
-heights in both columns. The bands are placed symmetric about the partition's
-horizontal centre line, so that one partition layout serves the R0 and the MX
-row. The top keeps M6 free in the same bands across the channel. Partitions
-route signals on M2 to M6 outside the bands, and the top routes up to M7 and
-crosses partitions on M7 only.
+partition. It runs west to east in two horizontal bands, from 14.76 to
+29.52 um and from 59.04 to 73.8 um in the partition's own coordinates, which
+together take 29.52 um, one third of the 88.56 um height. The bands are
+placed symmetric about the partition's horizontal centre line, so that one
+partition layout serves the R0 and the MX row at the same heights. The top
+keeps M6 free in the same bands across the channel. Partitions route signals
+on M2 to M6 outside the bands, and the top routes up to M7 and crosses
+partitions on M7 only.
 
 8.5 Pins
 --------
@@ -604,12 +665,15 @@ South    ``ahb_*``, ``core_clk``, ``fabric_clk``, both resets     87
 North    ``scan_*``                                               39
 =======  =======================================================  ====
 
-The west and east pins are placed on the spine's part of the edge. The south
-and north pins are centred on the channel, and those that do not fit beside
-it reach the spine over the partitions on M7. The partition's 248 pins are all
-on its port edge, in the spine's order from west to east: word and credit
-ports, table and tensor ports, then slice ports. Placement MX keeps this
-order in the south row.
+The west and east pins are placed on the spine's part of the edge. The
+south pins come up the channel with the clocks and resets in their middle,
+and the north pins come down it. The partition's 248 pins are all on its
+port edge on M5. The clock pin is placed first, and the others follow a
+rough placement of the cells that read them, with none under the word
+buffer or next to the clock pin. The top reads a copy of the partition
+abstract whose obstructions are clipped to the outline and opened around
+every pin on M5, 150 nm beside and 100 nm past it, because the abstract's
+own obstruction covered the pins.
 
 
 9 Power Grid and IR Budget
@@ -618,15 +682,35 @@ order in the south row.
 9.1 Grid
 --------
 
-M1 and M2 carry the cell rails. A partition has M5 vertical and M6
-horizontal straps, the M6 straps only outside the bus bands, and extra M5
-and M6 straps over the lane clusters. The partition's power pins are its M6
-straps. The top has M7 vertical straps that join the partition pins, and an
-M8 and M9 mesh fed from the VDD and VSS bump array at 50 um pitch. The bumps
-form a checkerboard aligned to the die centre, which gives 5 x 5 sites on
-the first-cut die, 13 for one rail and 12 for the other. Each bump is
-modelled as feed points on the M9 straps under a 16 um landing pad. The M8
-and M9 strap widths are sized from the first IR run of the top (planned).
+M1 and M2 carry the cell rails. The straps of both levels are listed below.
+
+=========  =====  ==========  ===========  ================================================
+Level      Layer  Width (um)  Pitch (um)   Notes
+=========  =====  ==========  ===========  ================================================
+Partition  M5     0.216       2.7          vertical, one extra pair beside each side of the word buffer
+Partition  M6     0.288       5.4          horizontal, outside the bus bands, the partition's supply pins
+Partition  M6     0.288       5.4          extra straps between the core ones over the lane clusters
+Top        M5     0.12        2.16         vertical, spine and channel
+Top        M6     0.288       4.32         horizontal, cut back over the staging macros
+Top        M7     0.544       5.4          vertical, joins the partition's M6 pins
+Top        M8     1.6         6.25         horizontal mesh
+Top        M9     1.6         6.25         vertical mesh, carries the bumps
+=========  =====  ==========  ===========  ================================================
+
+The pitch is that of one VDD and VSS pair. No M6 strap of the partition may
+run inside the bus bands, so below a band the nearest M6 strap is up to
+7.4 um away. The partition's M5 straps therefore stand at half the M6 pitch
+and at the second width of the layer's width table. The extra pair beside
+the word buffer feeds the row ends at the root of the clock tree, whose
+rails otherwise ran 2.5 um past their last strap.
+
+The top's M8 and M9 mesh is fed from the VDD and VSS bump array at 50 um
+pitch. The bumps form a checkerboard with a VDD bump on the die centre, and
+a bump is kept only where its whole landing pad lies on the die, which gives
+13 VDD and 12 VSS bumps. Each bump is modelled as feed points 4 um apart on
+the M9 straps of its net under its 16 um landing pad. The M9 straps repeat
+every 6.25 um, an eighth of the bump pitch, so every pad covers straps of its
+own net alike.
 
 9.2 IR Budget
 -------------
@@ -645,9 +729,11 @@ Top        2.0%          the whole die current reaches the grid through about 13
 Sum        2.4%          3% at 1.25 times the virus power
 =========  ============  ==========================================================
 
-The first power estimate is 30 mW a partition and 25 mW for the top, 145 mW
-in all, which is about 2.3 W/mm² over the 0.0627 mm² die (planned figures,
-replaced by the power reports).
+The first power estimate was 30 mW a partition and 25 mW for the top. The
+power report of the partition gives 27.2 mW over the window of the workload
+run, an estimate because its macros count at the stated figures. With the
+top still at its planned 25 mW, the die takes about 134 mW, or about
+2.1 W/mm² over 0.0643 mm².
 
 9.3 Macro Power
 ---------------
@@ -682,8 +768,10 @@ Chain    Level          Domain  Ports
 
 The top passes the 16 partition chains through to its north pins. The chains
 exist only in the stitched netlist, so in RTL the partition's
-``scan_out`` and the top's three scan outputs are tied to 0. The chain
-lengths follow from the flop counts of the first synthesis (planned).
+``scan_out`` and the top's three scan outputs are tied to 0. As stitched, a
+partition's four chains hold 1,253 or 1,254 flops (5,013 in all), the top's
+core chains 16 and 17 hold 3,044 flops each, and its fabric chain 18 holds
+163.
 
 
 11 Timing Budgets
@@ -736,8 +824,8 @@ Partition side (943.4 - 566 - 28)           349 ps
 
 The partition is therefore constrained with an input delay and an output
 delay of 566 ps (60% of the period) on all data and control ports, and 0 ps
-minimum. In shift mode its ports take 2.5 ns as at the top. ``scan_en`` is
-held constant in the functional mode and timed in shift only.
+minimum. In shift mode the same share of the 10 ns period gives 6.0 ns.
+``scan_en`` is held constant in the functional mode and timed in shift only.
 
 11.3 State Loop
 ---------------
@@ -758,9 +846,69 @@ B        left for parity select, bit extraction, add and state setup     675 ps
 =======  ==============================================================  =========
 
 Cycle B is the critical one. Its path is estimated at about 600 ps with
-uncertainty and OCV, which leaves about 340 ps (planned figure). The window
-update follows the bit count out of the macro in cycle B, and the top-up from
-the staged word goes into the idle cycle. The state registers must sit close
-to their macro pins, which is why each lane is a cluster with its macros.
+uncertainty and OCV, which leaves about 340 ps. The window update follows
+the bit count out of the macro in cycle B, and the top-up from the staged
+word goes into the idle cycle. The state registers must sit close to their
+macro pins, which is why each lane is a cluster with its macros. The routed
+partition meets setup at SS over all its paths, the state loop included
+(section 13), and paths through the macros are estimates because their
+timing views are typical only.
+
 Placed timing at SS, with scan flops, clock gates, OCV and uncertainty, must
-be within 5% of the period (47 ps) before routing starts.
+be within 5% of the period (47 ps) before routing starts. Placement gave
++16.7 ps in the partition and +62.6 ps at the top.
+
+
+12 RTL Freeze
+=============
+
+The RTL is frozen at the commit named in the README. From that commit on,
+the partition outline of 135.648 x 88.56 um (12,013 um²) and the die of
+283.338 x 226.8 um (64,261 um², 5:4) are fixed, with the activation bus
+bands at 14.76 to 29.52 um and 59.04 to 73.8 um in the partition. The
+outline comes from 52% utilization of the synthesized area with macros
+(6,240 um²) at the aspect of 134:87, and the die from two partition widths
+and the 12 um channel by two partition heights and the 49.68 um spine
+(section 8.1). An RTL change after the freeze needs a reason from a report,
+a review or a failing test, and its commit names that reason.
+
+
+13 Results
+==========
+
+The measured figures are listed below against their targets. Runs are named
+as in the table of runs in ``runs/``. The bench figures come from the
+testbench run named, as executed in the partition's sign-off run. Figures
+marked (est.) rest on the typical-only timing views or on the stated power
+of the SRAM macros, so they are estimates.
+
+=================================  =====================  ==================================  ======================
+Figure                             Target                 Measured                            Run
+=================================  =====================  ==================================  ======================
+Output rate, power virus           2.0 cycles a word      2.000                               ``test=workload``
+Output rate, skew case             2.0 cycles a word      2.000                               ``test=skew``
+Output rate, maxbits case          2.0 cycles a word      2.000                               ``test=skew``
+Gap between tensors                256 plus pipeline      269 cycles                          ``test=workload``
+Partition cells                    estimate 23,000        20,573                              partition-synth-q48
+Top's own cells                    estimate 14,000        about 22,400                        top synthesis
+Partition placed setup, SS         at least -47 ps        +16.7 ps                            partition-place-q48
+Partition setup, SS                at least 0             +26.2 ps (est.)                     partition-signoff-6
+Partition hold, FF                 at least 0             +12.5 ps (est.)                     partition-signoff-6
+Partition IR drop                  0.4%                   0.27% VDD, 0.24% VSS (est.)         partition-signoff-6
+Partition power, workload window   30 mW planned          27.2 mW (est.)                      partition-signoff-6
+Partition clock tree, SS           skew bound 30 ps       skew 9.4 ps, latency 270 to 279 ps  partition-signoff-6
+Partition clock, TT                slew 60 ps             skew 12.9 ps, slew 35.8 ps          partition-signoff-6
+Top placed setup, SS               at least -47 ps        +62.6 ps                            top placement
+Top setup SS, hold FF              at least 0             +14.6 ps, +10.0 ps (est.)           top-final
+Flat setup SS, hold FF             at least 0             +23.7 ps, +10.0 ps (est.)           top-final, flat timing
+Core clock skew, flat, SS          100 ps                 85.8 ps                             top-final, flat timing
+Top IR drop                        2.0%                   not yet run
+SLVT share                         25% of cells           0.0%                                SLVT check
+=================================  =====================  ==================================  ======================
+
+The top's setup and hold use the partition's timing models, and the flat
+timing joins both levels' netlists and parasitics. Neither level is signed
+off yet. The partition's sign-off run passes every check except the mutants
+check, which caught 25 of 30 mutants against a bar of 85%. The top's
+sign-off is in progress, and its drop analysis, power report and
+gate-level simulation are not yet run.
