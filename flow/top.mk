@@ -11,18 +11,20 @@ TOP_FLOW  := flow/$(TOP)
 TOP_BUILD := build/$(TOP)
 
 TOP_SDC       ?= constraints/$(TOP)_func.sdc
-PARTITION_LEF ?= build/wdec_partition/wdec_partition.lef
-PARTITION_LIB ?= build/wdec_partition/views/wdec_partition_SS.lib
-TOP_NETLIST   ?= $(TOP_BUILD)/synth/synth.v
+PARTITION_ABSTRACT ?= build/wdec_partition/wdec_partition.lef
+PARTITION_LEF      := $(TOP_BUILD)/wdec_partition.lef
+PARTITION_VIEWS    ?= build/wdec_partition/views
+TOP_NETLIST     ?= $(TOP_BUILD)/synth/synth.v
 
-export TOP_SDC PARTITION_LEF PARTITION_LIB TOP_NETLIST
+export TOP_SDC PARTITION_LEF PARTITION_VIEWS TOP_NETLIST
 
 TOP_COMMON  := $(sort $(wildcard flow/common/*.tcl))
 TOP_RTL     := $(sort $(wildcard rtl/*.sv))
 TOP_BOX     := $(TOP_BUILD)/synth/wdec_partition_box.sv
 TOP_SDCS    := $(TOP_SDC) constraints/$(TOP).sdc constraints/wdec_common.sdc
+TOP_PARTITION_LIBS := $(foreach corner,SS TT FF,$(PARTITION_VIEWS)/wdec_partition_$(corner).lib)
 TOP_SETUP   := $(TOP_COMMON) $(TOP_FLOW)/setup.tcl flow/wdec_partition/bus_bands.tcl \
-               $(PARTITION_LEF) $(PARTITION_LIB) $(TOP_SDCS)
+               $(PARTITION_LEF) $(TOP_PARTITION_LIBS) $(TOP_SDCS)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -53,7 +55,8 @@ endef
 # The partitions are black boxes in the top's netlist: their RTL gives way
 # to its port list. Each layout stage starts from the database of the one
 # before.
-.PHONY: top-synth top-floorplan top-pdn top-io top-place top-bumps top-ir top-check top-ci
+.PHONY: top-synth top-lef top-floorplan top-pdn top-io top-place top-cts top-route top-finish top-gds \
+        top-layout top-picture top-bumps top-ir top-check top-ci
 
 top-synth:
 	$(call top_when_changed,synth,tools/synth.tcl $(TOP_FLOW)/partition_box.py $(TOP_RTL) $(TOP_SDCS),\
@@ -62,7 +65,14 @@ top-synth:
 	  $(call synthesize,$(TOP),$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_BOX) \
 	    $(filter-out rtl/wdec_partition.sv,$(TOP_RTL)),$(TOP_BUILD)/synth.log))
 
-top-floorplan: top-synth
+# The partition's abstract with windows in its obstructions over the pins,
+# which the top's wires have to reach
+top-lef:
+	$(call top_when_changed,lef,$(TOP_FLOW)/partition_lef.py $(PARTITION_ABSTRACT),\
+	  $(PYTHON) $(TOP_FLOW)/partition_lef.py --lef $(PARTITION_ABSTRACT) --out $(PARTITION_LEF) \
+	    > $(TOP_BUILD)/lef.log 2>&1)
+
+top-floorplan: top-synth top-lef
 	$(call top_when_changed,floorplan,$(TOP_SETUP) $(TOP_FLOW)/floorplan.tcl $(TOP_NETLIST),\
 	  $(call layout,$(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/floorplan.log))
 
@@ -78,14 +88,62 @@ top-place: top-io
 	$(call top_when_changed,place,$(TOP_SETUP) $(TOP_FLOW)/place.tcl $(TOP_BUILD)/io.odb,\
 	  $(call layout,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/place.log))
 
-# Feed points of the bumps for the sign-off configuration's power.sources
+top-cts: top-place
+	$(call top_when_changed,cts,$(TOP_SETUP) $(TOP_FLOW)/cts.tcl $(TOP_BUILD)/place.odb,\
+	  $(call layout,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/cts.log))
+
+top-route: top-cts
+	$(call top_when_changed,route,$(TOP_SETUP) $(TOP_FLOW)/route.tcl $(TOP_BUILD)/cts.odb,\
+	  $(call layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/route.log))
+
+top-finish: top-route
+	$(call top_when_changed,finish,$(TOP_SETUP) $(TOP_FLOW)/finish.tcl $(TOP_BUILD)/route.odb,\
+	  $(call layout,$(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/finish.log))
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The partition's own GDS fills its instances. The memories ship no layout,
+# so they stand in the GDS as black boxes.
+TOP_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(foreach macro,fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+                 $(abspath $(PARTITION_LEF))
+TOP_CELL_GDS  := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PARTITION_GDS ?= build/wdec_partition/final.gds
+PARTITION_MERGE_GDS := $(TOP_BUILD)/wdec_partition_merge.gds
+
+top-gds: top-finish
+	$(call top_when_changed,gds,flow/common/stream_gds.py $(TOP_FLOW)/partition_gds.py $(PARTITION_LEF) \
+	    $(TOP_BUILD)/final.def $(PARTITION_GDS),\
+	  $(PYTHON) $(TOP_FLOW)/partition_gds.py --gds $(PARTITION_GDS) --top wdec_partition \
+	    $(addprefix --kit-gds ,$(TOP_CELL_GDS)) --out $(PARTITION_MERGE_GDS) > $(TOP_BUILD)/gds.log 2>&1 && \
+	  $(PYTHON) flow/common/stream_gds.py --def $(TOP_BUILD)/final.def --top $(TOP) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(TOP_CELL_LEFS)) \
+	    $(addprefix --gds ,$(TOP_CELL_GDS) $(PARTITION_MERGE_GDS)) --allow-empty 'fake.*' \
+	    --out $(TOP_BUILD)/final.gds >> $(TOP_BUILD)/gds.log 2>&1)
+
+top-layout: top-gds
+
+# Picture for the README, drawn by OpenROAD's own viewer without a display
+OPENROAD ?= openroad
+
+top-picture: top-finish
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(TOP_FLOW)/picture.tcl \
+	  > $(TOP_BUILD)/picture.log 2>&1
+
+# Feed points of the bumps, written as the power.sources that the sign-off
+# configuration includes
+TOP_BUMPS_TOML := signoff/$(TOP)_bumps.toml
+
 top-bumps: top-pdn
 	$(call top_when_changed,bumps,$(TOP_SETUP) $(TOP_FLOW)/bumps.tcl $(TOP_BUILD)/pdn.odb,\
-	  $(call layout,$(TOP_FLOW)/bumps.tcl,$(TOP_BUILD)/bumps.log))
+	  BUMPS_TOML=$(abspath $(TOP_BUMPS_TOML)) $(call layout,$(TOP_FLOW)/bumps.tcl,$(TOP_BUILD)/bumps.log))
 
 top-ir: top-place top-bumps
 	$(call top_when_changed,ir,$(TOP_SETUP) $(TOP_FLOW)/ir.tcl $(TOP_BUILD)/place.odb \
-	    $(TOP_BUILD)/power_sources.toml,\
+	    $(TOP_BUMPS_TOML),\
 	  $(call layout,$(TOP_FLOW)/ir.tcl,$(TOP_BUILD)/ir.log))
 	@grep -E '^(Net|Percentage drop)' $(TOP_BUILD)/ir.log
 

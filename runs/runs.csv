@@ -9,7 +9,7 @@ top-route-banks30,2026-12-23,6d1d7a9,wdec_top,detailed route,,,,1666,10270,,,ban
 top-route-m6cut,2026-12-23,6d1d7a9,wdec_top,detailed route,,,,0,4105,,,M6 straps cut over both banks
 top-route-west,2026-12-23,6d1d7a9,wdec_top,detailed route,,,,0,1357,,,banks at the west end; shorts at the partition pins against the abstract's obstruction
 top-route-window50,2026-12-23,6d1d7a9,wdec_top,detailed route,,,,0,1640,,,partition clock buffers; pin windows of 50 nm left M5 spacing markers
-top-final,2026-12-23,6d1d7a9,wdec_top,final,30.9,0.0,6.1,0,0,55977,42402,pin windows of 150 nm; port buffers; scan_en repaired; setup at SS and hold at FF with the partition models
+top-final,2026-12-23,6d1d7a9,wdec_top,final,4.7,0.0,9.8,0,0,55968,42170,pin windows of 150 nm; port buffers; scan_en repaired; memory clock buffers; setup at SS and hold at FF with the partition models
 partition-route-gap10nm,2026-12-23,c82b780,wdec_partition,detailed route,,,,0,12,,,back-to-back lane tables 10 nm apart; spacing markers on M1 to M4 between their obstructions
 partition-signoff-1,2026-12-23,ce0c5b5,wdec_partition,final,14.5,0.0,9.1,0,0,7031,23231,tables 72 nm apart; sign-off fails port_buffers (163 ports) and lvs wells (251); bench lacked the top's macro models
 partition-signoff-2,2026-12-23,ce0c5b5,wdec_partition,final,31.2,0.0,10.5,0,0,7041,23319,port buffers and filled pin strips; IR 0.55% VDD and 0.56% VSS in the lower bus band

@@ -37,8 +37,10 @@ signoff_step() {
 # Reference model
 step model_selftest make model-test
 
-# Lock, design description and testbench on the RTL
-signoff_step top_function signoff/wdec_top.toml --only lock,design,bench --out build/ci/top_function
+# Lock, design description, testbench, coverage and mutants on the RTL
+signoff_step top_function signoff/wdec_top.toml --only lock,design,bench,coverage,mutants \
+  --out build/ci/top_function
+signoff_step partition_mutants signoff/wdec_partition.toml --only mutants --out build/ci/partition_mutants
 
 # Partition flow through placement, floorplan rules and equivalence
 step partition_flow make partition-ci

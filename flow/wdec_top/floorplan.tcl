@@ -79,14 +79,19 @@ foreach inst $partitions place $partition_places {
 # ----------------------------------------------------------------------------
 # Spine macros
 # ----------------------------------------------------------------------------
-# West to east: input registers and splitter, the two table staging banks
-# facing each other across the sequencer, the register file at the channel,
-# then the realign FIFOs in two facing pairs and the output stage. Pins are
-# on the left edge, so MY turns them east.
+# West to east: the input registers, the two table staging banks, the
+# splitter and sequencer, the register file at the channel, then the realign
+# FIFOs in two facing pairs and the output stage. Pins are on the left edge,
+# so MY turns them east.
+#
+# Every wire along the spine crosses a bank on M6 or in the narrow strips
+# beside it. Between the splitter and the realign FIFOs some 670 nets cross,
+# and a bank there stalled the detailed router, so the banks stand at the
+# west end, where only the input stream crosses them.
 set staging [instances_of fakeram_256x64]
 set realign [instances_of fakeregfile_64x64]
 
-set splitter_width 36.0
+set input_width    12.0
 set output_width   34.0
 set logic_gap      16.0
 set pair_gap       6.0
@@ -99,8 +104,8 @@ set pair_step     [expr {2 * $realign_width + $logic_gap + $pair_gap}]
 set realign_x     [expr {$die_width - $output_width - 2 * $pair_step + $pair_gap}]
 
 set staging_places [list \
-  [list $splitter_width                       MY] \
-  [list [expr {$splitter_width + $bank_step}] R0]]
+  [list $input_width                       MY] \
+  [list [expr {$input_width + $bank_step}] MY]]
 set realign_places [list \
   [list $realign_x                                    MY] \
   [list [expr {$realign_x + $fifo_step}]              R0] \

@@ -71,6 +71,62 @@ define_pdn_grid -name spine_macros -macro -cells {fakeram_256x64 fakeregfile_64x
 add_pdn_connect -grid spine_macros -layers {M4 M5}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# M6 over the staging banks
+# ----------------------------------------------------------------------------
+# Every horizontal wire along the spine crosses the staging banks on M6 or in
+# the narrow strips beside them, and with the straps in place the detailed
+# router stalled at some 10,000 violations over the eastern bank. The M6
+# straps over each bank are cut back to its halo, with their vias, so the
+# bank's M5 straps are fed from the M6 straps in the strips.
+set tech [ord::get_db_tech]
+set m6   [$tech findLayer M6]
+set cut_straps 0
+foreach inst [instances_of fakeram_256x64] {
+  set box [$inst getBBox]
+  set cut_x0 [expr {[$box xMin] - [dbu $macro_halo]}]
+  set cut_x1 [expr {[$box xMax] + [dbu $macro_halo]}]
+  set cut_y0 [$box yMin]
+  set cut_y1 [$box yMax]
+  foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox xMin] >= $cut_x1 || [$sbox xMax] <= $cut_x0} {
+          continue
+        }
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          if {"M6" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] &&
+              [$sbox xMin] >= $cut_x0 && [$sbox xMax] <= $cut_x1 &&
+              [$sbox yMin] >= $cut_y0 && [$sbox yMax] <= $cut_y1} {
+            odb::dbSBox_destroy $sbox
+          }
+          continue
+        }
+        set centre_y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        if {[$sbox getTechLayer] ne $m6 || $centre_y <= $cut_y0 || $centre_y >= $cut_y1} {
+          continue
+        }
+        lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] [$sbox getWireShapeType]] \
+          x0 y0 x1 y1 shape
+        odb::dbSBox_destroy $sbox
+        if {$x0 < $cut_x0} {
+          odb::dbSBox_create $swire $m6 $x0 $y0 $cut_x0 $y1 $shape
+        }
+        if {$x1 > $cut_x1} {
+          odb::dbSBox_create $swire $m6 $cut_x1 $y0 $x1 $y1 $shape
+        }
+        incr cut_straps
+      }
+    }
+  }
+}
+puts "M6 straps cut over the staging banks: $cut_straps"
+
 check_grid {VDD VSS}
 
 write_stage pdn

@@ -33,6 +33,10 @@ write_verilog $build_dir/global_place.v
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Sign-off wants a buffer at every port that switches, so that the port sees
+# one known load and drive.
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -19,10 +19,10 @@ set_thread_count [env_or THREADS 4]
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-set partition_cell wdec_partition
-set partition_lef  [env_or PARTITION_LEF $project_dir/build/$partition_cell/$partition_cell.lef]
-set partition_lib  [env_or PARTITION_LIB $project_dir/build/$partition_cell/views/${partition_cell}_SS.lib]
-set macro_masters  {fakeram_256x64 fakeregfile_64x64}
+set partition_cell  wdec_partition
+set partition_lef   [env_or PARTITION_LEF $project_dir/build/$partition_cell/$partition_cell.lef]
+set partition_views [env_or PARTITION_VIEWS $project_dir/build/$partition_cell/views]
+set macro_masters   {fakeram_256x64 fakeregfile_64x64}
 set threshold_flavours {RVT LVT}
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -34,19 +34,42 @@ foreach macro $macro_masters {
 }
 read_lef $partition_lef
 
-# SS for timing, TT for power and drop
-set corner  [env_or CORNER SS]
 set lib_dir $platform_dir/lib/NLDM
-foreach vt $threshold_flavours {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+
+proc corner_libraries {corner} {
+  set files {}
+  foreach vt $::threshold_flavours {
+    lappend files $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files [lindex [lsort [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+    }
+  }
+  foreach macro $::macro_masters {
+    lappend files $::lib_dir/$macro.lib
+  }
+  lappend files $::partition_views/${::partition_cell}_${corner}.lib
+  return $files
+}
+
+# Stages up to placement time the slow corner alone, and the drop analysis
+# the typical one. Later stages name their corners in timing_corners before
+# sourcing this file. Each corner reads the partition's timing model of that
+# corner, and the macros' typical view serves every corner.
+if {![info exists timing_corners]} {
+  set timing_corners [env_or CORNER SS]
+}
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+} else {
+  foreach file [corner_libraries $timing_corners] {
+    read_liberty $file
   }
 }
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
-}
-read_liberty $partition_lib
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -89,4 +112,15 @@ proc read_stage {name} {
   read_sdc_strict $::sdc_file
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
+}
+
+# Behind the clock tree the port budgets count from the registers' mean clock
+# arrival, which the constraints can find only once the tree is timed.
+proc read_stage_after_tree {name} {
+  read_stage $name
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc_strict $::sdc_file
+  set_propagated_clock [all_clocks]
 }

@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+# ============================================================================
+# partition_lef.py -- partition abstract with its pins opened to the top
+# ============================================================================
+"""Copy the partition's abstract LEF for the top's layout.
+
+The abstract covers the whole outline with obstructions, 23 nm past its
+edges and over its own pins, so that every wire of the top that reaches a
+pin shorts with the obstruction. The copy clips each obstruction to the
+outline and, on the layers of the signal pins, leaves a window over every
+pin on the outline's edge, wide enough for the spacing of a wire to the
+obstruction beside it."""
+
+import argparse
+import re
+import sys
+
+
+def parse_rect(line):
+    values = [float(value) for value in line.split()[1:5]]
+    return values
+
+
+def subtract_windows(rect, windows):
+    """Pieces of rect outside every window; windows lie along its bottom edge."""
+    x0, y0, x1, y1 = rect
+    inside = [w for w in windows if w[0] < x1 and w[2] > x0 and w[1] < y1 and w[3] > y0]
+    if not inside:
+        return [rect]
+    band_top = max(w[3] for w in inside)
+    pieces = []
+    if band_top < y1:
+        pieces.append([x0, band_top, x1, y1])
+    cursor = x0
+    for w in sorted(inside):
+        if w[0] > cursor:
+            pieces.append([cursor, y0, w[0], band_top])
+        cursor = max(cursor, w[2])
+    if cursor < x1:
+        pieces.append([cursor, y0, x1, band_top])
+    return pieces
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--side-margin", type=float, default=0.15, help="um beside each pin")
+    parser.add_argument("--depth-margin", type=float, default=0.1, help="um past each pin's inner end")
+    args = parser.parse_args()
+
+    text = open(args.lef).read()
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M)
+    if not size:
+        sys.exit("partition_lef: no SIZE in %s" % args.lef)
+    width, height = float(size.group(1)), float(size.group(2))
+
+    # Signal pins on the outline's edge, by layer
+    windows = {}
+    for pin in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", text, re.M | re.S):
+        if re.search(r"USE (POWER|GROUND)", pin.group(2)):
+            continue
+        layer = None
+        for line in pin.group(2).splitlines():
+            line = line.strip()
+            if line.startswith("LAYER"):
+                layer = line.split()[1]
+            elif line.startswith("RECT") and layer:
+                x0, y0, x1, y1 = parse_rect(line)
+                if y0 <= 1e-6:
+                    windows.setdefault(layer, []).append(
+                        [x0 - args.side_margin, 0.0, x1 + args.side_margin, y1 + args.depth_margin])
+
+    # Obstructions clipped and opened
+    obs = re.search(r"^(\s*OBS\s*\n)(.*?)(^\s*END\s*\n)", text, re.M | re.S)
+    if not obs:
+        sys.exit("partition_lef: no OBS in %s" % args.lef)
+    lines = []
+    layer = None
+    opened = 0
+    for line in obs.group(2).splitlines():
+        stripped = line.strip()
+        if stripped.startswith("LAYER"):
+            layer = stripped.split()[1]
+            lines.append(line)
+            continue
+        if not stripped.startswith("RECT"):
+            lines.append(line)
+            continue
+        x0, y0, x1, y1 = parse_rect(stripped)
+        rect = [max(x0, 0.0), max(y0, 0.0), min(x1, width), min(y1, height)]
+        pieces = subtract_windows(rect, windows.get(layer, []))
+        opened += len(pieces) - 1
+        for piece in pieces:
+            lines.append("     RECT  %s ;" % " ".join("%.3f" % value for value in piece))
+
+    result = text[:obs.start(2)] + "\n".join(lines) + "\n" + text[obs.end(2):]
+    with open(args.out, "w") as stream:
+        stream.write(result)
+    print("partition_lef: %d pin windows on %s, %d obstruction pieces added, wrote %s" % (
+        sum(len(w) for w in windows.values()), " ".join(sorted(windows)), opened, args.out))
+
+
+if __name__ == "__main__":
+    main()

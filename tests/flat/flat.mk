@@ -1,0 +1,47 @@
+# ============================================================================
+# flat.mk -- flat timing and skew across the hierarchy
+# ============================================================================
+
+FLAT_BUILD             ?= build/flat
+FLAT_CORNERS           ?= SS FF
+FLAT_MODES             ?= func shift
+FLAT_SKEW_LIMIT_PS     ?= 100
+FLAT_TOP_NETLIST       ?= build/wdec_top/final.v
+FLAT_TOP_SPEF          ?= build/wdec_top/final.spef
+FLAT_PARTITION_NETLIST ?= build/wdec_partition/final.v
+FLAT_PARTITION_SPEF    ?= build/wdec_partition/views/wdec_partition_SS.spef
+FLAT_INSTANCES         ?= u_partition_0 u_partition_1 u_partition_2 u_partition_3
+FLAT_PARTITION_SPEFS   ?= $(foreach instance,$(FLAT_INSTANCES),$(instance)=$(FLAT_PARTITION_SPEF))
+
+.PHONY: check-flat
+
+# ----------------------------------------------------------------------------
+# One session a corner and mode
+# ----------------------------------------------------------------------------
+# The extraction rules are the same at every corner, so one parasitics file
+# of each level serves both corners. The sessions run side by side and every
+# PASS and FAIL line is gathered at the end.
+check-flat:
+	@mkdir -p $(FLAT_BUILD); \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) FLAT_BUILD=$(FLAT_BUILD) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEFS="$(FLAT_PARTITION_SPEFS)" \
+	      sta -no_splash -exit tests/flat/flat_timing.tcl > $(FLAT_BUILD)/$${corner}_$$mode.log 2>&1 & \
+	  done; \
+	done; \
+	wait; \
+	status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    log=$(FLAT_BUILD)/$${corner}_$$mode.log; \
+	    grep -E '^(PASS|FAIL) flat' $$log; \
+	    if grep -q '^FAIL flat' $$log || ! grep -q '^PASS flat .* skew:' $$log; then \
+	      grep -qE '^(PASS|FAIL) flat' $$log || echo "FAIL flat $$corner/$$mode: no result, see $$log"; \
+	      status=1; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS check-flat"; else echo "FAIL check-flat"; fi; \
+	exit $$status
