@@ -45,7 +45,8 @@ signoff_step partition_mutants signoff/wdec_partition.toml --only mutants --out 
 # Partition flow through placement, floorplan rules and equivalence
 step partition_flow make partition-ci
 
-# Constraints and taps before routing
+# Constraints and taps before routing, with the macro views that sign-off reads
+step macro_liberty make partition-macro-liberty
 signoff_step partition_early signoff/wdec_partition.toml --early build/wdec_partition/place.def \
   --out build/ci/partition_early
 step top_synth make top-synth
