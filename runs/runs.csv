@@ -17,3 +17,5 @@ partition-ir-m5-2p7,2026-12-23,6d1d7a9,wdec_partition,final,20.4,0.0,8.3,0,0,,,M
 partition-signoff-4,2026-12-23,6d1d7a9,wdec_partition,final,31.4,0.0,10.1,0,0,7023,23288,M5 straps 0.216 um wide; IR VDD passes and VSS 0.49% at the row ends west of the word buffer
 partition-signoff-5,2026-12-24,6d1d7a9,wdec_partition,final,24.2,0.0,5.8,0,0,7034,23340,M5 pair midway beside the word buffer; IR 0.27% VDD and 0.24% VSS
 partition-signoff-6,2026-12-24,6d1d7a9,wdec_partition,final,26.2,0.0,12.5,0,0,7080,23871,hold repair margin 15 ps; IR 0.27% VDD and 0.24% VSS; open only mutants (25 of 30)
+partition-signoff-final,2026-12-24,c22ade3,wdec_partition,sign-off,26.2,0.0,12.5,0,0,7080,23871,SIGNOFF OPEN; only the partition's mutant draw open (25 of 30); IR 0.27%
+top-signoff-final,2026-12-24,c22ade3,wdec_top,sign-off,21.9,0.0,9.5,0,1571,55968,38344,SIGNOFF FAIL; IR VDD 2.15% beside staging bank 1; M4.W.3 1569 and M4.S.2 2 markers; levels open
