@@ -25,3 +25,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# ---------------------------------------------------------------- goals
+# outline fixed at RTL freeze: 135.648 x 88.56 um, from 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 12013.1

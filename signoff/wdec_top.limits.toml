@@ -84,3 +84,8 @@ load_ff   = 10
 [[goal]]
 figure = "bench_cycles_per_word"
 max    = 2.0
+
+# outline fixed at RTL freeze: 283.338 x 226.8 um, four partitions around the spine
+[[goal]]
+figure = "die_area_um2"
+max    = 64261.1
