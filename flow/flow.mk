@@ -109,14 +109,17 @@ partition-gds: partition-finish
 
 # Liberty, parasitics and the abstract, each corner in a session of its own
 PARTITION_VIEW_CORNERS := SS TT FF
-PARTITION_VIEWS := $(PARTITION_BUILD)/views
+PARTITION_VIEWS    := $(PARTITION_BUILD)/views
+PARTITION_ABSTRACT := $(PARTITION_VIEWS)/$(PARTITION).lef
 
 partition-views: partition-finish
-	$(call when_changed,views,$(PARTITION_SETUP) $(PARTITION_FLOW)/views.tcl $(PARTITION_BUILD)/final.odb \
-	    $(PARTITION_BUILD)/final.sdc,\
+	$(call when_changed,views,$(PARTITION_SETUP) $(PARTITION_FLOW)/views.tcl $(PARTITION_FLOW)/abstract.py \
+	    $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.sdc,\
 	  $(foreach corner,$(PARTITION_VIEW_CORNERS),VIEW_CORNER=$(corner) \
-	    $(call layout,$(PARTITION_FLOW)/views.tcl,$(PARTITION_BUILD)/views_$(corner).log) &&) true,\
-	  $(PARTITION_BUILD)/$(PARTITION).lef $(PARTITION_VIEWS)/$(PARTITION).v $(PARTITION_VIEWS)/$(PARTITION).sdc \
+	    $(call layout,$(PARTITION_FLOW)/views.tcl,$(PARTITION_BUILD)/views_$(corner).log) &&) \
+	  $(PYTHON) $(PARTITION_FLOW)/abstract.py --lef $(PARTITION_VIEWS)/$(PARTITION)_covered.lef \
+	    --out $(PARTITION_ABSTRACT) > $(PARTITION_BUILD)/views_abstract.log 2>&1,\
+	  $(PARTITION_ABSTRACT) $(PARTITION_VIEWS)/$(PARTITION).v $(PARTITION_VIEWS)/$(PARTITION).sdc \
 	  $(foreach corner,$(PARTITION_VIEW_CORNERS),$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib \
 	    $(PARTITION_VIEWS)/$(PARTITION)_$(corner).spef))
 

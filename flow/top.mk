@@ -11,9 +11,8 @@ TOP_FLOW  := flow/$(TOP)
 TOP_BUILD := build/$(TOP)
 
 TOP_SDC       ?= constraints/$(TOP)_func.sdc
-PARTITION_ABSTRACT ?= build/wdec_partition/wdec_partition.lef
-PARTITION_LEF      := $(TOP_BUILD)/wdec_partition.lef
 PARTITION_VIEWS    ?= build/wdec_partition/views
+PARTITION_LEF      ?= $(PARTITION_VIEWS)/wdec_partition.lef
 TOP_NETLIST     ?= $(TOP_BUILD)/synth/synth.v
 
 export TOP_SDC PARTITION_LEF PARTITION_VIEWS TOP_NETLIST
@@ -55,7 +54,7 @@ endef
 # The partitions are black boxes in the top's netlist: their RTL gives way
 # to its port list. Each layout stage starts from the database of the one
 # before.
-.PHONY: top-synth top-lef top-floorplan top-pdn top-io top-place top-cts top-route top-finish top-gds \
+.PHONY: top-synth top-floorplan top-pdn top-io top-place top-cts top-route top-finish top-gds \
         top-layout top-picture top-bumps top-ir top-check top-ci
 
 top-synth:
@@ -65,14 +64,7 @@ top-synth:
 	  $(call synthesize,$(TOP),$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_BOX) \
 	    $(filter-out rtl/wdec_partition.sv,$(TOP_RTL)),$(TOP_BUILD)/synth.log))
 
-# The partition's abstract with windows in its obstructions over the pins,
-# which the top's wires have to reach
-top-lef:
-	$(call top_when_changed,lef,$(TOP_FLOW)/partition_lef.py $(PARTITION_ABSTRACT),\
-	  $(PYTHON) $(TOP_FLOW)/partition_lef.py --lef $(PARTITION_ABSTRACT) --out $(PARTITION_LEF) \
-	    > $(TOP_BUILD)/lef.log 2>&1)
-
-top-floorplan: top-synth top-lef
+top-floorplan: top-synth
 	$(call top_when_changed,floorplan,$(TOP_SETUP) $(TOP_FLOW)/floorplan.tcl $(TOP_NETLIST),\
 	  $(call layout,$(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/floorplan.log))
 

@@ -15,7 +15,7 @@ gds   = "build/wdec_top/final.gds"
 # The hardened partition, by the views of its own routed layout
 [[macro]]
 name  = "wdec_partition"
-lef   = "build/wdec_top/wdec_partition.lef"
+lef   = "build/wdec_partition/views/wdec_partition.lef"
 gds   = "build/wdec_partition/final.gds"
 lib   = { slow = "build/wdec_partition/views/wdec_partition_SS.lib", typical = "build/wdec_partition/views/wdec_partition_TT.lib", fast = "build/wdec_partition/views/wdec_partition_FF.lib" }
 

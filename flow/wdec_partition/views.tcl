@@ -47,9 +47,10 @@ report_checks -path_delay min_max -format slack_only
 # Abstract, netlist and constraints
 # ----------------------------------------------------------------------------
 # These do not depend on the corner and are written with the slow one.
+# The router's abstract is opened over the pins by abstract.py in the same
+# stage, which writes the partition's one LEF beside it.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/${design}_covered.lef
   write_verilog $views_dir/$design.v
   file copy -force $build_dir/final.sdc $views_dir/$design.sdc
-  file copy -force $views_dir/$design.lef $build_dir/$design.lef
 }

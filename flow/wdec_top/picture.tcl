@@ -14,7 +14,7 @@ foreach vt {R L} {
 foreach macro {fakeram_256x64 fakeregfile_64x64} {
   read_lef $platform_dir/lef/$macro.lef
 }
-read_lef $project_dir/build/wdec_partition/wdec_partition.lef
+read_lef $project_dir/build/wdec_partition/views/wdec_partition.lef
 read_def $build_dir/final.def
 
 # ----------------------------------------------------------------------------

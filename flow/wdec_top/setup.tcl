@@ -20,7 +20,7 @@ set_thread_count [env_or THREADS 4]
 # Libraries
 # ----------------------------------------------------------------------------
 set partition_cell  wdec_partition
-set partition_lef   [env_or PARTITION_LEF $project_dir/build/$partition_cell/$partition_cell.lef]
+set partition_lef   [env_or PARTITION_LEF $project_dir/build/$partition_cell/views/$partition_cell.lef]
 set partition_views [env_or PARTITION_VIEWS $project_dir/build/$partition_cell/views]
 set macro_masters   {fakeram_256x64 fakeregfile_64x64}
 set threshold_flavours {RVT LVT}

@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 # ============================================================================
-# partition_lef.py -- partition abstract with its pins opened to the top
+# abstract.py -- partition abstract with every pin reachable
 # ============================================================================
-"""Copy the partition's abstract LEF for the top's layout.
+"""Open the router's abstract of the partition to the top's wires.
 
-The abstract covers the whole outline with obstructions, 23 nm past its
-edges and over its own pins, so that every wire of the top that reaches a
-pin shorts with the obstruction. The copy clips each obstruction to the
+The router's abstract covers the whole outline with obstructions, 23 nm past
+its edges and over the partition's own pins, so that every wire that reaches
+a pin shorts with the obstruction. This clips each obstruction to the
 outline and, on the layers of the signal pins, leaves a window over every
 pin on the outline's edge, wide enough for the spacing of a wire to the
-obstruction beside it."""
+obstruction beside it. The result is the one abstract of the partition: the
+top's layout reads it and it is handed to integration."""
 
 import argparse
 import re
@@ -52,7 +53,7 @@ def main():
     text = open(args.lef).read()
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M)
     if not size:
-        sys.exit("partition_lef: no SIZE in %s" % args.lef)
+        sys.exit("abstract: no SIZE in %s" % args.lef)
     width, height = float(size.group(1)), float(size.group(2))
 
     # Signal pins on the outline's edge, by layer
@@ -74,7 +75,7 @@ def main():
     # Obstructions clipped and opened
     obs = re.search(r"^(\s*OBS\s*\n)(.*?)(^\s*END\s*\n)", text, re.M | re.S)
     if not obs:
-        sys.exit("partition_lef: no OBS in %s" % args.lef)
+        sys.exit("abstract: no OBS in %s" % args.lef)
     lines = []
     layer = None
     opened = 0
@@ -97,7 +98,7 @@ def main():
     result = text[:obs.start(2)] + "\n".join(lines) + "\n" + text[obs.end(2):]
     with open(args.out, "w") as stream:
         stream.write(result)
-    print("partition_lef: %d pin windows on %s, %d obstruction pieces added, wrote %s" % (
+    print("abstract: %d pin windows on %s, %d obstruction pieces added, wrote %s" % (
         sum(len(w) for w in windows.values()), " ".join(sorted(windows)), opened, args.out))
 
 
