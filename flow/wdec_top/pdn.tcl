@@ -76,31 +76,74 @@ pdngen
 # M6 over the staging banks
 # ----------------------------------------------------------------------------
 # Every horizontal wire along the spine crosses the staging banks on M6 or in
-# the narrow strips beside them, and with the straps in place the detailed
-# router stalled at some 10,000 violations over the eastern bank. The M6
-# straps over each bank are cut back to its halo, with their vias, so the
-# bank's M5 straps are fed from the M6 straps in the strips.
+# the narrow strips beside them, and with every strap in place the detailed
+# router stalled at some 10,000 violations over the eastern bank. With none,
+# the bank's M5 straps carried its current 21 um to the strips and dropped
+# 2.1%. So only every third M6 pair stays over a bank, which cuts the M5 runs
+# to a third and leaves nine tenths of the M6 tracks to the router.
+set keep_every 3
 set tech [ord::get_db_tech]
 set m6   [$tech findLayer M6]
+set m6_pitch_dbu [dbu 4.32]
+set m6_offset_dbu [dbu 0.5]
 set cut_straps 0
+set kept_straps 0
+
+proc via_touches_m6 {sbox} {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getBlockVia]
+  }
+  return [expr {"M6" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
+}
+
 foreach inst [instances_of fakeram_256x64] {
   set box [$inst getBBox]
   set cut_x0 [expr {[$box xMin] - [dbu $macro_halo]}]
   set cut_x1 [expr {[$box xMax] + [dbu $macro_halo]}]
   set cut_y0 [$box yMin]
   set cut_y1 [$box yMax]
+  set first_pitch [expr {($cut_y0 - $m6_offset_dbu) / $m6_pitch_dbu + 1}]
+
+  # Kept pairs, by their band of y
+  set kept {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $m6} {
+          continue
+        }
+        set centre_y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        if {[$sbox xMin] >= $cut_x1 || [$sbox xMax] <= $cut_x0 ||
+            $centre_y <= $cut_y0 || $centre_y >= $cut_y1} {
+          continue
+        }
+        set pitch_index [expr {($centre_y - $m6_offset_dbu) / $m6_pitch_dbu - $first_pitch}]
+        if {$pitch_index % $keep_every == 1} {
+          lappend kept [list [$sbox yMin] [$sbox yMax]]
+        }
+      }
+    }
+  }
+
   foreach net_name {VDD VSS} {
     foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
       foreach sbox [$swire getWires] {
         if {[$sbox xMin] >= $cut_x1 || [$sbox xMax] <= $cut_x0} {
           continue
         }
-        if {[$sbox isVia]} {
-          set via [$sbox getTechVia]
-          if {$via eq "NULL"} {
-            set via [$sbox getBlockVia]
+        set in_kept 0
+        foreach band $kept {
+          if {[$sbox yMin] >= [lindex $band 0] && [$sbox yMax] <= [lindex $band 1]} {
+            set in_kept 1
           }
-          if {"M6" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] &&
+        }
+        if {$in_kept} {
+          incr kept_straps [expr {![$sbox isVia]}]
+          continue
+        }
+        if {[$sbox isVia]} {
+          if {[via_touches_m6 $sbox] &&
               [$sbox xMin] >= $cut_x0 && [$sbox xMax] <= $cut_x1 &&
               [$sbox yMin] >= $cut_y0 && [$sbox yMax] <= $cut_y1} {
             odb::dbSBox_destroy $sbox
@@ -125,7 +168,7 @@ foreach inst [instances_of fakeram_256x64] {
     }
   }
 }
-puts "M6 straps cut over the staging banks: $cut_straps"
+puts "M6 straps over the staging banks: $kept_straps kept, $cut_straps cut"
 
 check_grid {VDD VSS}
 
