@@ -8,6 +8,7 @@ include tools/tools.mk
 include model/model.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/handoff.mk
 include tests/checks.mk
 include tests/flat/flat.mk
 include tests/ir/ir.mk
@@ -16,20 +17,7 @@ include tests/ir/ir.mk
 
 .PHONY: all handoff ci bench signoff
 
-# ----------------------------------------------------------------------------
-# Hand-off views of both levels
-# ----------------------------------------------------------------------------
-# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of the partition, and
-# GDS, netlist, SPEF and SDC of the top, gathered in build/handoff.
-HANDOFF := build/handoff
-
 all: handoff
-
-handoff: partition-layout top-layout
-	@mkdir -p $(HANDOFF)/wdec_partition $(HANDOFF)/wdec_top
-	cp build/wdec_partition/final.gds build/wdec_partition/views/* $(HANDOFF)/wdec_partition/
-	cp build/wdec_top/final.gds build/wdec_top/final.v build/wdec_top/final.sdc $(HANDOFF)/wdec_top/
-	cp tests/cases/virus.in.hex tests/cases/virus.out.hex $(HANDOFF)/
 
 # ----------------------------------------------------------------------------
 # Whole sign-off from the committed files
