@@ -1,0 +1,379 @@
+========================
+WDEC Integration Notes
+========================
+
+1 Design
+========
+
+``wdec_top`` is delivered as a hard macro of 283.338 x 226.8 um in ASAP7. It
+holds four instances of the hardened partition ``wdec_partition``, each
+135.648 x 88.56 um, in a 2x2 grid around a horizontal spine of top logic, with
+a vertical channel of 12 um between the columns. The NPU's activation bus
+crosses the macro on M6 in four horizontal bands, and the supply arrives from
+a VDD and VSS bump array on M9. Function, ports and registers are given in the
+WDEC Specification and the WDEC Interface. This document gives what the chip
+integration needs beyond them.
+
+Every figure below names the run that made it, as listed in the table of runs
+in ``runs/`` or as the make target that printed it. Figures of the top come
+from the layout of run top-final and its sign-off run top-signoff-final, and
+figures of the partition from partition-signoff-final. Neither level is
+signed off (README, section Status), so the hand-off is taken from the best
+routed layouts.
+
+
+2 Hand-off Views
+================
+
+``make handoff`` builds both levels from the checkout and gathers the views
+in ``build/handoff``, with a ``SHA256SUMS`` file over all of them. The views
+are listed below.
+
+==============  ==================================  =======================================
+View            wdec_top                            wdec_partition
+==============  ==================================  =======================================
+Layout          ``wdec_top.gds``, partitions in it  ``wdec_partition.gds``
+Abstract        ``wdec_top.lef``                    ``wdec_partition.lef``
+Netlist         ``wdec_top.v``                      ``wdec_partition.v``
+Timing model    ``wdec_top_SS.lib``, TT, FF         ``wdec_partition_SS.lib``, TT, FF
+Parasitics      ``wdec_top_SS.spef``, TT, FF        ``wdec_partition_SS.spef``, TT, FF
+Constraints     ``wdec_top_func.sdc``, ``_shift``   ``wdec_partition_func.sdc``, ``_shift``
+Static IR maps  ``ir_top_vdd.png``, ``_vss``        ``ir_partition_vdd.png``, ``_vss``
+==============  ==================================  =======================================
+
+The power-virus stimulus is in ``stimulus/``: ``virus.in.hex`` holds the
+input beats, ``virus.out.hex`` the expected output words and
+``virus.len.hex`` their counts, in the formats of the Reference Model,
+sections 2 and 3.4. The IR maps are those of the sign-off runs named in
+section 5.3. The SRAM macros ship no layout, so they stand in both GDS
+files as empty cells of the platform's names.
+
+The top's netlist instantiates ``wdec_partition``, so a gate-level
+simulation or flat timing of the top reads both netlists. The partition's
+parasitics then attach to each instance ``u_partition_0`` to
+``u_partition_3`` by path.
+
+
+3 Pins
+======
+
+3.1 Top Level
+-------------
+
+Every signal pin of ``wdec_top`` is a 24 x 84 nm rectangle on the die edge.
+The pins are placed by edge and layer as listed below, with their span along
+the edge measured from the south-west corner of the die. The pin figures of
+this section are read from the abstracts that ``make top-views`` and the
+partition's views wrote on the layouts of top-final and
+partition-signoff-final.
+
+=====  =====  ======================================================  ====  ==================
+Edge   Layer  Ports                                                   Pins  Span (um)
+=====  =====  ======================================================  ====  ==================
+West   M4     ``s_axis_*``                                            290   y 89.676 to 137.1
+East   M4     ``m_axis_*``                                            260   y 89.676 to 119.916
+South  M5     ``ahb_*``, ``core_clk``, ``fabric_clk``, both resets    87    x 136.236 to 146.316
+North  M5     ``scan_*``                                              39    x 136.236 to 147.084
+=====  =====  ======================================================  ====  ==================
+
+The west and east pins lie on the spine's part of the edge, and the south and
+north pins at the mouth of the channel. The clocks and resets stand in the
+middle of the south group, ``core_clk`` at x = 142.464 um,
+``fabric_clk`` at 140.448 um, ``core_rst_n`` at 139.68 um and
+``fabric_rst_n`` at 139.776 um.
+
+The abstract blocks every layer that the top uses over the whole die. It
+leaves open a window in front of each signal pin on the pin's layer, from the
+die edge to 100 nm past the pin's inner end and 150 nm beside it, the M6
+bands of section 4 and the M9 supply straps of section 5. A wire of the
+parent must therefore reach a signal pin on its own layer from outside the
+die.
+
+3.2 Partition
+-------------
+
+The partition has 248 signal pins on M5, all on its port edge, which is the
+south edge in its own coordinates, between x = 0.924 and 128.028 um. The clock
+pin is at x = 75.12 um and 192 nm long, and the other pins are 84 nm long.
+Its supply pins are its M6 straps (section 5.1). The instances are placed as
+listed below, with the origin of each outline in die coordinates.
+
+=================  =====================  ===========  ==========
+Instance           Origin (um)            Orientation  Row
+=================  =====================  ===========  ==========
+``u_partition_0``  0, 138.24              R0           north-west
+``u_partition_1``  147.648, 138.24        R0           north-east
+``u_partition_2``  0, 0                   MX           south-west
+``u_partition_3``  147.648, 0             MX           south-east
+=================  =====================  ===========  ==========
+
+The partition abstract blocks M1 to M6 over its whole outline and over its
+own pins. The top's layout reads a copy of it whose obstructions are opened
+around every pin (WDEC Specification, section 8.5).
+
+
+4 Activation Bus Bands
+======================
+
+The NPU owns one third of the M6 tracks over the decoder. It may route
+horizontal M6 wires from the west edge of ``wdec_top`` to its east edge in
+the four bands listed below, in die coordinates. Each band runs across the
+whole die width, over both partitions of its row and the channel between
+them.
+
+====  ===============  ===================  =====================
+Band  Row              y (um)               Partition band (um)
+====  ===============  ===================  =====================
+1     south            14.76 to 29.52       59.04 to 73.8
+2     south            59.04 to 73.8        14.76 to 29.52
+3     north            153.0 to 167.76      14.76 to 29.52
+4     north            197.28 to 212.04     59.04 to 73.8
+====  ===============  ===================  =====================
+
+The south row is mirrored, so its bands appear in reverse order against the
+partition's own coordinates. Each band is 14.76 um high and holds 230 tracks
+of the M6 pitch of 64 nm. M5 and M7 inside the die belong to the decoder, so
+the bus can neither change layer nor take a via inside the bands. Its wires
+must keep the M6 spacing of 32 nm to the obstruction at the band edges.
+
+The partition keeps the bands free by routing blockages on M6, and the top
+by blockages in the channel and by its own grid, whose M6 straps stay outside
+them. The views stage of the top (``make top-views``) checks the final
+layout and stops when any M6 shape of the top lies in a band. On the layout
+of top-final it found none among 18,199 M6 shapes.
+
+The parasitics of both levels were extracted without the bus in place, so
+the coupling of the bus wires to the decoder's M5 and M7 wires is in no
+SPEF, and the decoder has not been timed with a bus route present.
+
+
+5 Power
+=======
+
+5.1 Supply Pins and Grid
+------------------------
+
+The supply pins of ``wdec_top`` are its M9 straps, 1.6 um wide, with one VDD
+and one VSS strap every 6.25 um across the die. The abstract leaves M9 open
+exactly over them. The pins also list the ends of the M1, M2, M6 and M8
+straps at the die edge, which lie under the abstract's obstructions and must
+not be used, so the supply connects on M9 alone. The M8 mesh below has the
+same width and pitch. The top's M7 straps (0.544 um at 5.4 um) join the
+partitions' supply pins, which are their M6 straps (0.288 um at 5.4 um) outside
+the bus bands. The straps of both levels are given in the WDEC
+Specification, section 9.1.
+
+5.2 Bump Array
+--------------
+
+The bumps form a checkerboard at 50 um pitch with a VDD bump on the die centre
+at (141.669, 113.4) um, and a bump is kept only where its whole 16 um landing
+pad lies on the die. This gives 13 VDD and 12 VSS bumps, at the positions
+listed below.
+
+=============  ======  ======  =======  =======  =======
+y \\ x (um)    41.669  91.669  141.669  191.669  241.669
+=============  ======  ======  =======  =======  =======
+213.4          VDD     VSS     VDD      VSS      VDD
+163.4          VSS     VDD     VSS      VDD      VSS
+113.4          VDD     VSS     VDD      VSS      VDD
+63.4           VSS     VDD     VSS      VDD      VSS
+13.4           VDD     VSS     VDD      VSS      VDD
+=============  ======  ======  =======  =======  =======
+
+The drop analysis models each bump as feed points 4 um apart on every M9
+strap of its net under its pad, 195 points for VDD and 180 for VSS
+(``signoff/wdec_top_bumps.toml``, written by ``make top-bumps``). A package
+that lands its bumps elsewhere must be analysed again.
+
+5.3 IR Budget
+-------------
+
+The limit is 3% static drop per rail at 1.25 times the power-virus power.
+Static drop scales with current, so at the virus power itself the two levels
+together may drop 2.4%, which is shared as listed below with the measured
+drop at the virus power, as a share of the 0.7 V supply of the analysis.
+
+=============  ======  ==================  ==================  =======================
+Level          Budget  VDD                 VSS                 Run
+=============  ======  ==================  ==================  =======================
+Partition      0.4%    0.27% (est.)        0.24% (est.)        partition-signoff-final
+Top            2.0%    **2.15% (est.)**    1.11% (est.)        top-signoff-final
+Sum            2.4%    **2.42%**           1.35%
+At 1.25 times  3.0%    **3.03%**           1.69%
+=============  ======  ==================  ==================  =======================
+
+The VDD drop of the top misses its share by 0.15% beside the second table
+staging macro, where the M6 straps are cut back so that the router can cross
+the spine. This is an open item of the top's sign-off (``signoff/pending``).
+The virus power over the measured window is 27.2 mW a partition and 137.5 mW
+for the whole macro (est., top-signoff-final). All drop and power figures are
+estimates, because the macro power is the stated figure of the WDEC
+Specification, section 5.
+
+
+6 Clocks and Resets
+===================
+
+The clocks and resets are listed below. Their behaviour is given in the WDEC
+Specification, sections 6 and 7, and the behaviour at the ports in the WDEC
+Interface, section 5.
+
+================  ======  ==================================================================
+Port              Kind    Requirement
+================  ======  ==================================================================
+``core_clk``      clock   943.4 ps (1.06 GHz), asynchronous to ``fabric_clk``
+``fabric_clk``    clock   1876 ps (533 MHz), asynchronous to ``core_clk``
+``core_rst_n``    reset   active low, asynchronous, held at least 16 core_clk cycles (15.1 ns)
+``fabric_rst_n``  reset   active low, asynchronous, held at least 16 fabric_clk cycles (30.0 ns)
+``scan_en``       static  0 in functional mode, 1 in scan shift
+================  ======  ==================================================================
+
+Each reset passes a two-flop synchronizer of its own domain, so either edge
+may come at any time. The minimum lengths count cycles of the running clock,
+and they hold with the resets applied alone or together and in any cycle of
+a transfer between the clocks.
+
+The core clock enters at the foot of the channel and is balanced across both
+levels. The insertion delay from each clock pin to the registers, as the
+top's timing model gives it at an input slew of 0 ps, is listed below, as
+the earliest and the latest arrival with OCV.
+
+===========  ================  ================  ================
+Clock        SS                TT                FF
+===========  ================  ================  ================
+core_clk     349 to 416 ps     250 to 298 ps     192 to 233 ps
+fabric_clk   101 to 124 ps     71 to 92 ps       54 to 74 ps
+===========  ================  ================  ================
+
+These figures come from top-views on the layout of top-final, and those of
+``core_clk`` rest on the partition models, so they are estimates. The core clock
+skew measured over every register of both levels by flat timing is 32.7 ps at
+SS and 26.9 ps at FF (``make check-flat`` on top-final), within the target of
+100 ps.
+
+
+7 Stream Ordering
+=================
+
+The weight DMA must keep the ordering rules of the WDEC Specification,
+section 3.2. The rules and the outcome of breaking each are listed below.
+
+====  ===============================================  ========================================
+Rule  Subject                                          Outcome when broken
+====  ===============================================  ========================================
+1     bit order within a substream                     wrong data, not detected
+2     order of need across substreams and tensors      the decoder can stop, not detected
+3     256 table words after each header                framing error (section 3.5)
+4     table complete before its tensor's data          the decoder can stop, not detected
+5     at most two headers ahead of the current tensor  the decoder can stop, not detected
+6     restart header after a reset or a flush          words are dropped until it (section 3.4)
+====  ===============================================  ========================================
+
+The restart flag and drop mode are described in the WDEC Specification,
+section 3.4, and the tag and header fields in the WDEC Interface, section 2.
+A framing error holds ``s_axis_tready`` low until software writes
+CONTROL.FLUSH, and the DMA must then restart at a header with the restart
+flag set. The reference model writes its streams in this order, and the
+power-virus stimulus of section 2 is such a stream.
+
+
+8 Scan and Test Mode
+====================
+
+The design has full scan with SDFH flops and one clock domain per chain.
+The mode settings are listed below.
+
+======  =======  =================  ==================================  =====================
+Mode    scan_en  Clocks             Port delays                         Constraints
+======  =======  =================  ==================================  =====================
+func    0        943.4 and 1876 ps  WDEC Specification, section 11.1    ``wdec_top_func.sdc``
+shift   1        10 ns on both      2.5 ns in and out on every port     ``wdec_top_shift.sdc``
+======  =======  =================  ==================================  =====================
+
+In shift the clock gates are held open by their test enable on ``scan_en``,
+which has a buffer tree of its own. The 19 chains are listed below. An SDFH
+flop passes its data inverted, so a chain inverts when it holds an odd number
+of flops.
+
+=========  ===============  ======  =====  =============
+Chain      Level            Clock   Flops  Polarity
+=========  ===============  ======  =====  =============
+4p + 0     u_partition_p    core    1253   inverting
+4p + 1     u_partition_p    core    1253   inverting
+4p + 2     u_partition_p    core    1253   inverting
+4p + 3     u_partition_p    core    1254   not inverting
+16         top              core    3044   not inverting
+17         top              core    3044   not inverting
+18         top              fabric  163    inverting
+=========  ===============  ======  =====  =============
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and p is 0 to 3. The
+lengths and polarities come from ``make check-scan`` on the netlists of
+top-final, which also shifted a pattern through every chain.
+
+
+9 Timing Models
+===============
+
+Each level has a timing model at three corners, listed below. A model is
+written from the final layout at its corner in a session of its own, so a
+fast model never takes the slow corner's clock to output.
+
+======  =======  ===========  ========================================
+Corner  Supply   Temperature  Cells
+======  =======  ===========  ========================================
+SS      0.63 V   100 C        ASAP7 RVT and LVT, slow
+TT      0.70 V   25 C         ASAP7 RVT and LVT, typical
+FF      0.77 V   0 C          ASAP7 RVT and LVT, fast
+======  =======  ===========  ========================================
+
+The models describe the functional mode. They are written from the final
+constraints with ``scan_en`` at 0 and without the ports' driving cell, so
+the parent's own drivers are counted once. The scan paths are therefore not
+in the models, and the shift mode is timed flat (``make check-flat``) and by
+the sign-off. One set of extraction rules serves every corner, so the three
+parasitics files of a level hold the same values. The top's model contains
+the partitions through their models.
+
+The top is timed at the top level on the partition models, and flat timing
+of both netlists checks them. The worst slack of each is listed below in the
+functional mode, as ``make model-against-flat`` printed it for top-final and
+the ``make check-flat`` run on it.
+
+======  =====  =========  =========  ==========
+Corner  Check  On models  Flat       Difference
+======  =====  =========  =========  ==========
+SS      setup  +4.7 ps    +15.7 ps   -11.0 ps
+SS      hold   +23.2 ps   +23.8 ps   -0.6 ps
+FF      setup  +202.6 ps  +227.9 ps  -25.3 ps
+FF      hold   +9.8 ps    +9.8 ps    0.0 ps
+======  =====  =========  =========  ==========
+
+The figures on models rest on the partition's timing model and are
+estimates. The models come out pessimistic against flat timing. The worst
+setup path on the models runs from the last flop of chain 12 in
+``u_partition_3`` to ``scan_out[12]``. The flat run reports its worst slack
+without the path, so the differences compare the two analyses and not one
+path.
+
+
+10 Estimates and Typical-only Views
+===================================
+
+The figures listed below rest on typical-only SRAM views or on estimates, and
+are marked (est.) where they appear.
+
+==========================================  ===================================================
+Figure                                      Rests on
+==========================================  ===================================================
+Timing of paths through the 42 SRAM macros  typical-only Liberty at every corner, with 10% OCV
+Model arcs that involve SRAM paths          the same typical-only views
+Power of either level                       the stated macro power (WDEC Specification, section 5)
+Static IR drop and the IR maps              that power, and the bump model of section 5.2
+Timing of the top on partition models       the partition's timing model, checked by flat timing
+==========================================  ===================================================
+
+The SRAM macros of the platform have no slow or fast views and no layout.
+Where the foundry's memories with their own views replace them, the timing,
+power and drop of both levels must be run again.
