@@ -12,6 +12,7 @@ include flow/handoff.mk
 include tests/checks.mk
 include tests/flat/flat.mk
 include tests/ir/ir.mk
+include tests/timing/timing.mk
 
 .DEFAULT_GOAL := all
 
