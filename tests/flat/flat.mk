@@ -6,6 +6,7 @@ FLAT_BUILD             ?= build/flat
 FLAT_CORNERS           ?= SS FF
 FLAT_MODES             ?= func shift
 FLAT_SKEW_LIMIT_PS     ?= 100
+FLAT_SDC_DIR           ?= constraints
 FLAT_TOP_NETLIST       ?= build/wdec_top/final.v
 FLAT_TOP_SPEF          ?= build/wdec_top/final.spef
 FLAT_PARTITION_NETLIST ?= build/wdec_partition/final.v
@@ -26,6 +27,7 @@ check-flat:
 	for corner in $(FLAT_CORNERS); do \
 	  for mode in $(FLAT_MODES); do \
 	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) FLAT_BUILD=$(FLAT_BUILD) \
+	    FLAT_SDC_DIR=$(FLAT_SDC_DIR) \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	    FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEFS="$(FLAT_PARTITION_SPEFS)" \
 	      sta -no_splash -exit tests/flat/flat_timing.tcl > $(FLAT_BUILD)/$${corner}_$$mode.log 2>&1 & \
@@ -37,10 +39,13 @@ check-flat:
 	  for mode in $(FLAT_MODES); do \
 	    log=$(FLAT_BUILD)/$${corner}_$$mode.log; \
 	    grep -E '^(PASS|FAIL) flat' $$log; \
-	    if grep -q '^FAIL flat' $$log || ! grep -q '^PASS flat .* skew:' $$log; then \
-	      grep -qE '^(PASS|FAIL) flat' $$log || echo "FAIL flat $$corner/$$mode: no result, see $$log"; \
-	      status=1; \
-	    fi; \
+	    grep -q '^FAIL flat' $$log && status=1; \
+	    for item in parasitics setup hold registers skew; do \
+	      if ! grep -qE "^(PASS|FAIL) flat $$corner/$$mode $$item:" $$log; then \
+	        echo "FAIL flat $$corner/$$mode $$item: no result, see $$log"; \
+	        status=1; \
+	      fi; \
+	    done; \
 	  done; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "PASS check-flat"; else echo "FAIL check-flat"; fi; \

@@ -4,7 +4,8 @@
 
 # One corner and one mode a session, from the project's root:
 #   FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_NETLIST
-#   FLAT_PARTITION_SPEFS (INSTANCE=FILE ...) FLAT_SKEW_LIMIT_PS PLATFORM_DIR
+#   FLAT_PARTITION_SPEFS (INSTANCE=FILE ...) FLAT_SKEW_LIMIT_PS FLAT_SDC_DIR
+#   PLATFORM_DIR
 # Each item prints one PASS or FAIL line. A missing input or a net left
 # without parasitics fails the session, because the timing would be
 # optimistic.
@@ -37,7 +38,7 @@ set partition_netlist [setting FLAT_PARTITION_NETLIST]
 set partition_spefs   [setting FLAT_PARTITION_SPEFS]
 set skew_limit        [setting FLAT_SKEW_LIMIT_PS 100]
 set platform_dir      [setting PLATFORM_DIR]
-set sdc_file          constraints/wdec_top_$mode.sdc
+set sdc_file          [setting FLAT_SDC_DIR constraints]/wdec_top_$mode.sdc
 set instances         {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
 
 # ----------------------------------------------------------------------------
@@ -122,6 +123,40 @@ if {[llength $unannotated]} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan enable in shift mode
+# ----------------------------------------------------------------------------
+# The clock gate's only rising CLK to GCLK arc is its unconditional one, and
+# sta drops that arc once a conditional falling arc is known to be enabled,
+# as it is with SE held at 1. Every register behind a gate would then go
+# untimed. scan_en is therefore held at the loads of its buffer tree, and the
+# gates' SE pins are left free. The rising edge then takes the same arc as in
+# the transparent gate, the falling edge the worst of all three, and the
+# gates' enable checks are timed in addition.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set held_pins {}
+  set free_gates 0
+  set nets [list [get_nets scan_en]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_hierarchical]} {
+        lappend nets [get_nets [get_full_name $pin]]
+      } elseif {[get_property $cell is_buffer]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } elseif {[get_property $cell is_clock_gate]} {
+        incr free_gates
+      } else {
+        lappend held_pins $pin
+      }
+    }
+  }
+  set_case_analysis 1 $held_pins
+  puts "scan_en held at [llength $held_pins] pins, free at $free_gates clock gates"
+}
+
+# ----------------------------------------------------------------------------
 # Setup and hold
 # ----------------------------------------------------------------------------
 foreach {item min_max} {setup max hold min} {
@@ -133,6 +168,86 @@ foreach {item min_max} {setup max hold min} {
   } else {
     pass $item $line
   }
+}
+
+# ----------------------------------------------------------------------------
+# Registers clocked and timed
+# ----------------------------------------------------------------------------
+# Every flip-flop and memory samples on the rising edge, so a register is
+# clocked when a rising edge arrives at each of its pins that carry a clock.
+# It is timed when it is clocked and none of its pins is an unconstrained
+# endpoint. sta gives a pin that no rising edge reaches an infinite arrival.
+with_output_to_variable unconstrained_report {check_setup -verbose -unconstrained_endpoints}
+array set unconstrained {}
+set unconstrained_ports {}
+set unconstrained_count 0
+set listed_count 0
+foreach line [split $unconstrained_report "\n"] {
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $name -> unconstrained_count]} {
+    continue
+  }
+  incr listed_count
+  if {[llength [get_pins -quiet $name]]} {
+    set unconstrained([get_full_name [get_cells -of_objects [get_pins $name]]]) $name
+  } elseif {[llength [get_ports -quiet $name]]} {
+    lappend unconstrained_ports $name
+  } else {
+    fail registers "unparsed line of check_setup: $line"
+  }
+}
+if {$listed_count != $unconstrained_count} {
+  fail registers "check_setup counts $unconstrained_count unconstrained endpoints and lists $listed_count"
+}
+
+set registers    [all_registers]
+set untimed      {}
+set memories     0
+set registers_in_partitions 0
+foreach cell $registers {
+  set name [get_full_name $cell]
+  if {[string match fake* [get_property $cell ref_name]]} {
+    incr memories
+  }
+  if {[string match u_partition_* $name]} {
+    incr registers_in_partitions
+  }
+  set clock_pins 0
+  set rising 0
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]]} {
+      incr clock_pins
+      set late  [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if {[string is double -strict $late] && [string is double -strict $early]
+          && abs($late) < 1e6 && abs($early) < 1e6} {
+        incr rising
+      }
+    }
+  }
+  if {$clock_pins == 0 || $rising < $clock_pins} {
+    lappend untimed "$name (unclocked)"
+  } elseif {[info exists unconstrained($name)]} {
+    lappend untimed "$name (unconstrained $unconstrained($name))"
+  }
+}
+
+set total [llength $registers]
+set timed [expr {$total - [llength $untimed]}]
+set line [format "%d of %d registers timed (%d in partitions, %d memories among them), %d unconstrained ports" \
+  $timed $total $registers_in_partitions $memories [llength $unconstrained_ports]]
+if {$total == 0 || [llength $untimed] || [llength $unconstrained_ports]} {
+  set untimed_file [file join [setting FLAT_BUILD build/flat] untimed_${corner}_$mode.txt]
+  file mkdir [file dirname $untimed_file]
+  set channel [open $untimed_file w]
+  puts $channel [join [concat $untimed $unconstrained_ports] "\n"]
+  close $channel
+  fail registers "$line, first [lindex [concat $untimed $unconstrained_ports] 0], list in $untimed_file"
+} else {
+  pass registers $line
 }
 
 # ----------------------------------------------------------------------------
