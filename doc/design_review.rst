@@ -46,10 +46,11 @@ RTL.
      - Configuration reaches the core only through the handshake, with the
        rules after a reset of section 7.3 (refined by C5 and B1).
      - Passed: ``test=basic`` with ENABLE cleared while a header is offered,
-       ``test=core_reset`` and ``test=fabric_reset`` with an access in the
-       first cycle after, ``test=reset_sweep``. The crossing check of the
-       top's sign-off passes with the handshake data as a qualified
-       crossing.
+       ``test=fabric_reset`` with an access in the first cycle after,
+       ``test=core_reset`` with a STATUS read in the first fabric cycle
+       after (section 7.5), ``test=reset_sweep`` with STATUS checked around
+       every reset. The crossing check of the top's sign-off passes with the
+       handshake data as a qualified crossing.
    * - R4
      - The Liberty's internal power of 2.85 mW a macro clock pin is added to
        the stated macro power, so macro power is about three times too high
@@ -57,9 +58,10 @@ RTL.
      - moderate
      - Run-time Liberty copies without internal power, with the stated
        figures as the macro power (section 9.3).
-     - Partition passed: 27.2 mW over the workload window
-       (partition-signoff-6). Top open: no power report of the routed top
-       yet.
+     - Passed: 27.2 mW for the partition over the workload window
+       (partition-signoff-6), and 137.5 mW for the top with the stated
+       figures of its six macros and each partition's own run
+       (top-signoff-final).
    * - R5
      - An IR split of 0.6% and 1.8% leaves the top short, since about 1.9%
        is expected there even with a bump at every grid point, and the
@@ -68,8 +70,9 @@ RTL.
      - Split of 0.4% in the partition and 2.0% in the top. M7 to M9 sized
        from a drop analysis of the top.
      - Partition passed: 0.27% VDD and 0.24% VSS against 0.4%
-       (partition-signoff-6). Top open: no drop analysis of the routed top
-       with the 13 VDD and 12 VSS bumps yet.
+       (partition-signoff-6). Top failed: 2.15% on VDD against 2.0%, beside
+       staging bank 1, with the 13 VDD and 12 VSS bumps
+       (top-signoff-final).
    * - R6
      - The platform memory models OR a write into the old word and start
        as X, so each table load after the first corrupts entries.
@@ -77,8 +80,8 @@ RTL.
      - Behavioural models of the project in which a write replaces the
        word (section 5).
      - Passed: ``test=basic`` on the RTL, and every bench run on both
-       netlists of the partition (partition-signoff-6). Open: gate-level
-       simulation of the top.
+       netlists of the partition (partition-signoff-6) and of the top
+       (top-signoff-final).
    * - R7
      - The queues cannot hide a table load, so each tensor boundary shows
        256 cycles plus the pipeline, and a rate window across it reads 2.07
@@ -94,7 +97,9 @@ RTL.
      - minor
      - The next two headers and tables may be interleaved with the data.
      - Passed: ``test=workload`` with each table interleaved with the data
-       of the tensor before, 2.000 cycles a word.
+       of the tensor before, 2.000 cycles a word and 1.000 table reads a
+       lane a cycle, while the input takes a table word of the next table
+       in 233 cycles of the same window.
    * - R9
      - A registered ``scan_en`` at the partition boundary would be a scan
        flop itself and break all chains.

@@ -349,6 +349,31 @@ Back-pressure on ``m_axis`` stops the decoder without loss. The skid buffer,
 the realign FIFOs, the symbol queues and the word buffers fill in turn, the
 credits run out, and the splitter stops taking beats.
 
+4.6 Word-Buffer Reads
+---------------------
+
+A fetcher requests a read when its staged word is empty, the word buffer
+holds a word of its substream, and no read of its substream is under way. A
+read is under way for the two cycles after its grant, in which the word is
+read from the macro and then loaded into the staged word. The read arbiter
+grants one request a cycle. After a grant to fetcher k it searches the
+fetchers in the order k + 1, k + 2 and so on, modulo 8, and grants the first
+request that it finds. After a reset the last grant counts as fetcher 7, so
+the search starts at fetcher 0.
+
+While a fetcher requests, every other fetcher is granted at most once before
+it, so a request is granted at the latest in its eighth cycle, and the word
+is in the staged register two cycles after the grant. Within a tensor a
+fetcher's staged word runs empty only in a top-up that leaves at least 55
+bits in the window, which last six steps (12 cycles) of its substream. The
+wait of at most 10 cycles from request to staged word therefore never stalls
+a substream whose next word is already in the buffer.
+
+The word-buffer macro is read only in the cycle after a grant, at the
+granted fetcher's read pointer, and in no other cycle. Each read returns one
+credit, so outside a reset the macro's read enable is 1 in exactly the cycles
+before those in which ``credit_valid`` is 1 at the partition port.
+
 
 5 Memories
 ==========
@@ -387,6 +412,11 @@ lane table is written only between the last table read of a tensor and the
 start of the next. A word buffer or realign FIFO entry is read no earlier
 than the cycle after its write. A staging macro is written and broadcast in
 different periods of the ping-pong.
+
+A lane table macro is written only by the table broadcast. It takes a write
+in exactly the cycles after those in which the partition receives
+``table_write`` at its port, so it is never written during a reset. The word
+buffer is read only as section 4.6 states.
 
 
 6 Clocking
@@ -481,11 +511,11 @@ The effect of each reset is listed below.
      - The whole core domain is reset. ``m_axis_tvalid`` and
        ``s_axis_tready`` are low, and the splitter is in drop mode
        afterwards. The register file keeps its values. The status registers
-       keep their last snapshot until a new status transfer arrives, and the
-       first one after the reset may carry all fields 0, because the core's
-       status data resets to 0. The core-side ENABLE is 0 until the first
-       configuration transfer after the reset delivers CONTROL again, so no
-       beat is taken before the core has its configuration.
+       keep their last snapshot, or take the reset data of the status
+       crossing with all fields 0, until the first status transfer after
+       the reset arrives (section 7.5). The core-side ENABLE is 0 until the
+       first configuration transfer after the reset delivers CONTROL again,
+       so no beat is taken before the core has its configuration.
    * - ``fabric_rst_n`` alone
      - The register file is reset (CONTROL = 0x1, IRQ_ENABLE = 0, status
        snapshots and LINK 0) and ``ahb_hreadyout`` is low during the reset.
@@ -566,6 +596,44 @@ hold with the resets alone, together and in any cycle of a transfer between
 the clocks, and the testbench applies exactly these lengths. A flush holds
 the data path reset for 16 core cycles in the same way and does not touch the
 crossings.
+
+7.5 Status After a Core Reset
+-----------------------------
+
+A core reset drops the request of the status crossing and sets its data to
+0. If the fabric side had not yet taken the transfer in flight, it takes
+this reset data instead. The sender enters the reset on the fifth core edge
+after the pin falls at the latest, and the fabric side sees the request
+fall within three fabric edges after that, at most 5 x 943.4 ps +
+3 x 1876 ps = 10.3 ns after the pin falls. A reset of the minimum length
+(15.1 ns) has therefore ended this exchange before the pin rises.
+
+From the first fabric cycle after a core reset until the first status
+transfer after it arrives, the status registers show one of the two values
+listed below.
+
+==============  ==========================================================
+Value           Content
+==============  ==========================================================
+Held snapshot   the last snapshot taken before the reset
+Reset data      LINK 1, every other STATUS field and every counter 0
+==============  ==========================================================
+
+The first status transfer after the reset carries the core's own status. It
+arrives within the latency of a status register (WDEC Interface, section
+4.7), counted from the core reset register on the third core edge after the
+pin rises, that is within 25 ns + 3 x 943.4 ps = 27.8 ns of the pin rising.
+
+Software can tell the reset data from the core's own status. After a core
+reset the core reports DROPPING = 1 until it takes a restart header, and
+BUSY = 1 from that header until the lanes have made the last table read of
+its tensor, which takes at least the table load and the 256-cycle broadcast.
+The core's own status therefore never has FRAMING_ERROR, DROPPING, BUSY and
+TABLES_STAGED all 0 before the first tensor after the reset has been
+decoded, and a STATUS read with all four fields 0 in that time is the reset
+data. The held snapshot carries no such mark, so software that needs the
+status after a core reset reads STATUS no earlier than 27.8 ns after the pin
+rises.
 
 
 8 Floorplan

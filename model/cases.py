@@ -95,12 +95,16 @@ class Case:
         self.name = name
         self.inputs = []
         self.outputs = []
+        self.repeats = []
 
     def add_input(self, suffix, beats, tensors, words=None):
         self.inputs.append((suffix, beats, tensors, words))
 
     def add_output(self, suffix, words, beats=None):
         self.outputs.append((suffix, words, beats))
+
+    def add_repeat(self, suffix, word):
+        self.repeats.append((suffix, word))
 
 
 def expected(tensors):
@@ -202,6 +206,29 @@ def maxbits():
     case = Case("maxbits")
     case.add_input("", beats, tensors)
     case.add_output("", expected(tensors))
+    return case
+
+
+LONG_WORDS = (1 << 16) + 64
+
+
+def long_tensor():
+    rng = random.Random(1013)
+
+    # every state reads no bits and steps to itself, so each substream repeats
+    # the symbol of its initial state and needs one data word for the tensor
+    table = Table.from_entries([(rng.getrandbits(8), 0, state) for state in range(STATES)])
+    tensor = Tensor.random_bits(table, LONG_WORDS, 1, rng)
+    data = 0
+    for substream in range(SUBSTREAMS):
+        symbols = tensor.symbols[substream]
+        if symbols.count(symbols[0]) != len(symbols):
+            raise ValueError("substream %d does not repeat one symbol" % substream)
+        data |= symbols[0] << (8 * substream)
+    beats = pack_beats(schedule([tensor], [None]))
+    case = Case("long")
+    case.add_input("", beats, [tensor], tensor.count)
+    case.add_repeat("", (tensor.fmt << 1, data))
     return case
 
 
@@ -362,6 +389,7 @@ def all_cases():
         lag(),
         virus(),
         maxbits(),
+        long_tensor(),
         framing("a", 1005),
         framing("b", 1006),
         framing("c", 1007),
@@ -397,6 +425,9 @@ def write_case(directory, case):
         if beats is not None:
             write_lines(stem + ".len.hex", ["%x" % beats, "%x" % len(words)])
 
+    for suffix, word in case.repeats:
+        write_lines(os.path.join(directory, case.name + suffix + ".word.hex"), [output_line(word)])
+
 
 def summary(case):
     lines = []
@@ -423,6 +454,10 @@ def main():
             print(line)
         for suffix, _, _ in case.outputs:
             for failure in decoder.check_case(arguments.out, case.name + suffix, verbose=False):
+                print("  FAIL %s" % failure)
+                failed = True
+        for suffix, _ in case.repeats:
+            for failure in decoder.check_repeat(arguments.out, case.name + suffix):
                 print("  FAIL %s" % failure)
                 failed = True
     for failure in decoder.check_lengths(arguments.out):

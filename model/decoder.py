@@ -328,6 +328,41 @@ def check_case(directory, name, verbose=True):
     return failures
 
 
+def check_repeat(directory, name):
+    """NAME.word.hex: the one word that every output of the single tensor of NAME.in.hex carries.
+
+    The line has tlast 0, and the last word of the tensor must carry tlast 1.
+    """
+    path = os.path.join(directory, name + ".in.hex")
+    word_path = os.path.join(directory, name + ".word.hex")
+    for needed in (path, word_path):
+        if not os.path.exists(needed):
+            return ["%s: missing" % needed]
+    words = read_outputs(word_path)
+    if len(words) != 1 or words[0][0] & 1:
+        return ["%s.word.hex: one word with tlast 0 expected" % name]
+    flags, data = words[0]
+    outputs, results = run([path])
+    model = results[0][2]
+    failures = []
+    if model.error is not None:
+        failures.append("%s: framing error %s" % (path, model.error))
+    if model.stalled:
+        failures.append("%s: %s" % (path, model.stalled))
+    failures += ["%s: %s" % (path, problem) for problem in model.order_problems()[:5]]
+    if len(model.headers) != 1:
+        failures.append("%s: %d tensors, one expected" % (path, len(model.headers)))
+        return failures
+    count = model.headers[0].count
+    expected = [(flags, data)] * (count - 1) + [(flags | 1, data)]
+    if outputs != expected:
+        mismatch = next((i for i, pair in enumerate(zip(outputs, expected)) if pair[0] != pair[1]),
+                        min(len(outputs), len(expected)))
+        failures.append("%s: %d words decoded, %d expected, first difference at word %d" % (
+            name, len(outputs), len(expected), mismatch))
+    return failures
+
+
 def check_lengths(directory):
     """NAME.len.hex: beats of NAME.in.hex, then the words of NAME.out.hex or of NAME.in.hex alone."""
     failures = []
@@ -353,7 +388,8 @@ def check_lengths(directory):
 def main():
     parser = argparse.ArgumentParser(description="decode test streams and compare with the expected words")
     parser.add_argument("directory", help="folder of the test cases")
-    parser.add_argument("names", nargs="*", help="expected-output names (default: every NAME.out.hex)")
+    parser.add_argument("names", nargs="*", help="expected-output names (default: every NAME.out.hex and "
+                        "NAME.word.hex)")
     arguments = parser.parse_args()
 
     names = arguments.names
@@ -364,6 +400,11 @@ def main():
         print("no cases in %s" % arguments.directory)
         return 1
 
+    repeats = []
+    if not arguments.names:
+        repeats = sorted(os.path.basename(path)[:-len(".word.hex")]
+                         for path in glob.glob(os.path.join(arguments.directory, "*.word.hex")))
+
     failed = 0
     for name in names:
         print(name)
@@ -371,10 +412,17 @@ def main():
         for failure in failures:
             print("  FAIL %s" % failure)
         failed += bool(failures)
+    for name in repeats:
+        print("%s (one repeated word)" % name)
+        failures = check_repeat(arguments.directory, name)
+        for failure in failures:
+            print("  FAIL %s" % failure)
+        failed += bool(failures)
     failures = check_lengths(arguments.directory)
     for failure in failures:
         print("FAIL %s" % failure)
-    print("%d of %d cases pass, %d length files wrong" % (len(names) - failed, len(names), len(failures)))
+    print("%d of %d cases pass, %d length files wrong" % (len(names) + len(repeats) - failed,
+                                                         len(names) + len(repeats), len(failures)))
     return 1 if failed or failures else 0
 
 

@@ -147,6 +147,14 @@ class CaseTest(unittest.TestCase):
         self.assertEqual(tensors[0].table.nbits_used(), [9])
         self.assertEqual(tensors[0].bits, 32 * (9 + 9 * tensors[0].count))
 
+    def test_long_case(self):
+        case = cases.long_tensor()
+        tensor = case.inputs[0][2][0]
+        self.assertGreaterEqual(tensor.count, 1 << 16)
+        self.assertEqual(tensor.table.nbits_used(), [0])
+        self.assertEqual(tensor.data_words(), 32)
+        self.assertEqual(len(case.repeats), 1)
+
     def test_cases_deterministic_and_current(self):
         self.assertTrue(os.path.isdir(CASES), "no %s: run make model" % CASES)
         scratch = tempfile.mkdtemp()
@@ -165,6 +173,10 @@ class CaseTest(unittest.TestCase):
         self.assertGreaterEqual(len(names), 10)
         for name in names:
             self.assertEqual(decoder.check_case(CASES, name, verbose=False), [], name)
+        repeats = sorted(name[:-len(".word.hex")] for name in os.listdir(CASES) if name.endswith(".word.hex"))
+        self.assertGreaterEqual(len(repeats), 1)
+        for name in repeats:
+            self.assertEqual(decoder.check_repeat(CASES, name), [], name)
         self.assertEqual(decoder.check_lengths(CASES), [])
 
     def test_corrupt_case_file_noticed(self):
@@ -182,6 +194,22 @@ class CaseTest(unittest.TestCase):
             with open(path, "w") as handle:
                 handle.writelines(lines)
             self.assertNotEqual(decoder.check_case(scratch, "basic", verbose=False), [])
+        finally:
+            shutil.rmtree(scratch)
+
+    def test_wrong_repeated_word_noticed(self):
+        scratch = tempfile.mkdtemp()
+        try:
+            for suffix in (".in.hex", ".word.hex"):
+                shutil.copy(os.path.join(CASES, "long" + suffix), scratch)
+            path = os.path.join(scratch, "long.word.hex")
+            with open(path) as handle:
+                lines = handle.readlines()
+            line = lines[-1]
+            lines[-1] = line[:40] + "%x" % (int(line[40], 16) ^ 4) + line[41:]
+            with open(path, "w") as handle:
+                handle.writelines(lines)
+            self.assertNotEqual(decoder.check_repeat(scratch, "long"), [])
         finally:
             shutil.rmtree(scratch)
 

@@ -29,6 +29,7 @@ module wdec_tb;
 
   localparam real         FabricPeriod    = 1.876;
   localparam real         FabricPhase     = 0.4142;
+  localparam real         StatusLatency   = 25.0;
   localparam int          ResetMinimum    = 16;
   localparam int          FlushCycles     = 16;
   localparam int          FlushLongest    = FlushCycles + 4;
@@ -671,15 +672,20 @@ module wdec_tb;
     finish_case(name);
   endtask
 
-  // Cycles per word inside tensor, from its 16th word (or first quarter) to its last
-  task automatic tensor_rate(input int tensor, output real rate, output realtime start_time,
-                             output realtime end_time);
+  // Rate window of a tensor, from its 16th word (or the end of its first quarter) to its last
+  task automatic rate_window(input int tensor, output int first, output int last);
     int start;
-    int first;
-    int last;
     start = case_first_word + words_from(0) - words_from(tensor);
     first = start + (header_words[tensor] / 4 < 16 ? header_words[tensor] / 4 : 16);
     last  = start + header_words[tensor] - 1;
+  endtask
+
+  // Cycles per word inside the rate window of a tensor
+  task automatic tensor_rate(input int tensor, output real rate, output realtime start_time,
+                             output realtime end_time);
+    int first;
+    int last;
+    rate_window(tensor, first, last);
     if (last - first < 8 || last >= MaxWords) begin
       fail($sformatf("tensor %0d of %0d words too short or too late for a rate window", tensor,
                      header_words[tensor]));
@@ -756,6 +762,13 @@ module wdec_tb;
   // ===========================================================================
 
   // ---------------------------------------------------------------- workload
+  function automatic logic holds_table_word(input logic [31:0] tags);
+    for (int slot = 0; slot < 4; slot++)
+      if (tags[8 * slot + 6 +: 2] == 2'd2)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic test_workload();
     logic    traffic_done;
     logic    busy_seen;
@@ -771,6 +784,11 @@ module wdec_tb;
     real     rate;
     realtime start_time;
     realtime end_time;
+    int      first;
+    int      last;
+    real     table_reads;
+    int      staging;
+    longint  table_cycles [$];
 
     prepare_case("virus", 0, 0);
     traffic_done = 1'b0;
@@ -807,6 +825,8 @@ module wdec_tb;
         stall_run = u_sink.holding && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b0 ? stall_run + 1 : 0;
         if (stall_run > stall)
           stall = stall_run;
+        if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && holds_table_word(s_axis_tuser))
+          table_cycles.push_back(u_sink.cycle);
       end
     join
     finish_case("virus");
@@ -834,6 +854,20 @@ module wdec_tb;
     $display("FIGURE virus_end_ns %0.3f", end_time);
     if (rate > 2.0)
       fail($sformatf("%0.3f cycles per word in tensor %0d, at most 2.0 allowed", rate, tensor));
+
+    // Each word is one decode step, so one table read, of both substreams of
+    // every lane. A lane issues at most one read a cycle, so a step rate of 1
+    // leaves no room for a repeated read.
+    rate_window(tensor, first, last);
+    table_reads = 2.0 * real'(last - first) / real'(u_sink.word_cycle[last] - u_sink.word_cycle[first]);
+    staging     = 0;
+    foreach (table_cycles[i])
+      if (table_cycles[i] >= u_sink.word_cycle[first] && table_cycles[i] <= u_sink.word_cycle[last])
+        staging++;
+    $display("FIGURE table_reads_per_lane_cycle %0.3f", table_reads);
+    $display("FIGURE staging_cycles %0d", staging);
+    if (staging == 0)
+      fail("no table word taken inside the rate window, which must cover the staging of the next table");
   endtask
 
   // ---------------------------------------------------------------- basic
@@ -878,12 +912,65 @@ module wdec_tb;
     poll_reg(RegStatus, StatusFields, StatusLink, "STATUS after the random case");
   endtask
 
+  // ---------------------------------------------------------------- long tensor
+  // A tensor of more than 2^16 words, in which every substream repeats the
+  // symbol of its initial state. Every word must equal the one word of
+  // NAME.word.hex, with tlast on the W-th.
+  task automatic test_long(input string name);
+    string        path;
+    logic [31:0]  lengths [2];
+    logic [263:0] words [1];
+    int           error_beat;
+    int           dropped;
+    int           first;
+
+    load_beats(name, beat_count);
+    collect_headers(beat_count);
+    scan_stream(0, beat_count, error_beat, dropped);
+    path = {cases, "/", name, ".word.hex"};
+    if (count_lines(path) != 1) begin
+      fail($sformatf("%s missing or not one line", path));
+      return;
+    end
+    $readmemh(path, words);
+    path = {cases, "/", name, ".len.hex"};
+    if (count_lines(path) != 2) begin
+      fail($sformatf("%s missing or not two lines", path));
+      return;
+    end
+    $readmemh(path, lengths);
+    if (header_count != 1 || header_words[0] < (1 << 16) || error_beat >= 0 || lengths[0] != beat_count ||
+        lengths[1] != header_words[0]) begin
+      fail($sformatf("%s: %0d tensors of %0d words, error beat %0d, %s gives %0d beats and %0d words", name,
+                     header_count, header_words[0], error_beat, path, lengths[0], lengths[1]));
+      return;
+    end
+    $display("%t case %s: %0d beats, one tensor of %0d words", $realtime, name, beat_count, header_words[0]);
+
+    first = u_sink.accepted;
+    dropped_expected += dropped;
+    u_sink.header_check   = 1'b0;
+    u_sink.stall_percent  = 0;
+    u_source.idle_percent = 0;
+    u_sink.expect_repeated(words[0], header_words[0]);
+    u_source.start(0, beat_count);
+    wait_words(first + header_words[0], name);
+    wait_sent(name);
+    core_cycles(300);
+    if (u_sink.accepted != first + header_words[0])
+      fail($sformatf("%s: %0d words accepted, %0d expected", name, u_sink.accepted - first, header_words[0]));
+    check_counters(name);
+  endtask
+
   // ---------------------------------------------------------------- edge
-  // Output held for 600 cycles across the boundary into a one-word tensor
+  // The long tensor, then the edge case with the output held for 600 cycles
+  // across the boundary into a one-word tensor. The edge case can start only
+  // once every lane has finished the long tensor.
   task automatic test_edge();
     int tensor;
     int boundary;
 
+    test_long("long");
     prepare_case("edge", 25, 10);
     tensor = -1;
     for (int header = 1; header < header_count && tensor < 0; header++)
@@ -1123,6 +1210,46 @@ module wdec_tb;
   endtask
 
   // ---------------------------------------------------------------- core reset
+  // STATUS from the first fabric cycle after a core reset alone. Until the
+  // first status transfer after the reset arrives, STATUS holds the snapshot
+  // from before the reset or the reset data of the crossing (every field 0
+  // and LINK 1). The next value must be the core's own status, within the
+  // latency of a status register counted from the core reset register.
+  task automatic status_after_core_reset(input realtime release_time, input logic [31:0] held,
+                                         input logic [31:0] own);
+    logic [31:0] first;
+    logic [31:0] data;
+    logic [31:0] held_mask;
+    string       shown;
+    realtime     limit;
+
+    held_mask = StatusFraming | StatusDropping | StatusBusy | StatusLink;
+    reg_read(RegStatus, first);
+    first &= StatusFields;
+    if (first !== StatusLink && (first & held_mask) !== (held | StatusLink))
+      fail($sformatf("STATUS reads 0x%03h first after a core reset, 0x%03h or 0x%03h under mask 0x%03h expected",
+                     first, StatusLink, held | StatusLink, held_mask));
+    data = first;
+    for (int attempt = 0; attempt < 40 && data === first; attempt++) begin
+      reg_read(RegStatus, data);
+      data &= StatusFields;
+    end
+    shown = "the held snapshot";
+    if (first === StatusLink)
+      shown = "the reset data";
+    $display("%t STATUS after a core reset: 0x%03h, %s, from the first cycle, then 0x%03h %0.3f ns after the pin",
+             $realtime, first, shown, data, $realtime - release_time);
+    if (data !== own)
+      fail($sformatf("STATUS reads 0x%03h after 0x%03h following a core reset, 0x%03h expected", data, first,
+                     own));
+
+    // the read that saw the change ended at most one read after it
+    limit = StatusLatency + 3.0 * core_period + 2.0 * FabricPeriod;
+    if ($realtime - release_time > limit)
+      fail($sformatf("core status reached STATUS %0.3f ns after a core reset, at most %0.3f ns allowed",
+                     $realtime - release_time, limit));
+  endtask
+
   // Core reset in the middle of tensor 1; the DMA restarts at header 2 while
   // the core is in reset. Only the tensors from the next restart header on
   // are expected, and every word before them is dropped.
@@ -1133,6 +1260,7 @@ module wdec_tb;
     int          error_beat;
     int          dropped;
     logic [31:0] data;
+    realtime     release_time;
 
     load_case("restart");
     collect_headers(beat_count);
@@ -1163,6 +1291,11 @@ module wdec_tb;
     if (u_sink.tlasts != 0)
       fail("restart case: tensor 1 ended before the reset");
 
+    // Five more cycles put the reset on a status transfer in flight, so the
+    // fabric side takes the reset data of the crossing. The held snapshot is
+    // seen with no delay, and either outcome passes.
+    core_cycles(5);
+
     // reset with the DMA restarting at header 2 from the 8th edge
     @(posedge core_clk);
     #0.1;
@@ -1170,16 +1303,21 @@ module wdec_tb;
     core_cycles(8);
     u_source.start(header_beat[1], beat_count);
     core_cycles(12);
+
+    // The pin rises just after a fabric edge, so that the status read below
+    // has its address phase in the first fabric cycle after the reset.
+    @(posedge fabric_clk);
     #0.1;
     core_rst_n = 1'b1;
+    release_time = $realtime;
     note_core_reset();
     u_sink.expect_words(before_words, word_count, 1'b1);
 
-    // access in the first fabric cycle after the reset
+    // tensor 1 was in the lanes before the reset, and drop mode follows it
+    status_after_core_reset(release_time, StatusBusy, StatusDropping | StatusLink);
     reg_read(RegControl, data);
     if (data !== ControlEnable)
       fail($sformatf("CONTROL reads 0x%08h after a core reset, 0x1 expected", data));
-    expect_reg(RegStatus, StatusLink, StatusLink, "STATUS.LINK after a core reset");
     wait_words(words_base + after_words, "restart, after the reset");
     wait_sent("restart");
     core_cycles(500);
@@ -1260,12 +1398,29 @@ module wdec_tb;
   endtask
 
   // ---------------------------------------------------------------- reset sweep
+  // Drop mode holds throughout the sweep, so STATUS shows it before and after
+  // each reset. Around a core reset it may also show the reset data of the
+  // status crossing.
+  int reset_data_reads = 0;
+
+  function automatic void sweep_status(input logic core_side, input int offset, input logic [31:0] value);
+    string side;
+    side = "fabric";
+    if (core_side)
+      side = "core";
+    if (core_side && value === StatusLink)
+      reset_data_reads++;
+    else if (value !== (StatusDropping | StatusLink))
+      fail($sformatf("%s reset at %0d: STATUS reads 0x%03h", side, offset, value));
+  endfunction
+
   // A reset of one side starts in each cycle of a window around a flush
   // request and status reads. The request must be taken at most once and
   // never stay pending, and both crossings must work afterwards.
   task automatic sweep_step(input logic core_side, input int offset);
     int          flushes_before;
     logic [31:0] data;
+    logic [31:0] status;
     logic [31:0] unused;
     logic        error;
     logic        aborted;
@@ -1281,8 +1436,11 @@ module wdec_tb;
             fabric_cycles(-offset);
         end
         u_ahb.transfer(1'b1, RegControl, 3'b010, ControlEnable | ControlFlush, unused, error, aborted);
-        for (int read = 0; read < 3 && !aborted; read++)
-          u_ahb.transfer(1'b0, RegStatus, 3'b010, 32'h0, unused, error, aborted);
+        for (int read = 0; read < 3 && !aborted; read++) begin
+          u_ahb.transfer(1'b0, RegStatus, 3'b010, 32'h0, status, error, aborted);
+          if (!aborted)
+            sweep_status(core_side, offset, status & StatusFields);
+        end
       end
       begin
         if (offset > 0) begin
@@ -1341,6 +1499,8 @@ module wdec_tb;
       sweep_step(1'b1, offset);
     for (int offset = -4; offset < 16; offset++)
       sweep_step(1'b0, offset);
+    $display("%t sweep: STATUS read as the reset data of the status crossing %0d times", $realtime,
+             reset_data_reads);
     run_case("basic", 0, 0);
   endtask
 

@@ -22,12 +22,16 @@ module wdec_tb_sink (
   // {tuser, tlast} of every expected word, from the headers of the input
   logic [1:0]   header_flags [MaxWords];
 
+  // {flags, tdata} of the word that a repeated range expects
+  logic [257:0] repeat_word;
+
   // Controls, written by the tasks only
   int          stall_percent  = 0;
   int          range_first    = 0;
   int          range_end      = 0;
   int          range_count    = 0;
   logic        range_strict   = 1'b1;
+  logic        range_repeat   = 1'b0;
   logic        header_check   = 1'b0;
   int          hold_from      = 0;
   int          hold_cycles    = 0;
@@ -104,11 +108,14 @@ module wdec_tb_sink (
       end
       got = {6'b0, m_axis_tuser, m_axis_tlast, m_axis_tdata};
       if (index < range_end) begin
-        want = {6'b0, expected[index][257:256], expected[index][255:0]};
+        if (range_repeat)
+          want = {6'b0, repeat_word[257], index == range_end - 1, repeat_word[255:0]};
+        else
+          want = {6'b0, expected[index][257:256], expected[index][255:0]};
         if (got !== want)
           report($sformatf("word %0d: expected tlast %b tuser %b tdata %h, got tlast %b tuser %b tdata %h",
                            index, want[256], want[257], want[255:0], got[256], got[257], got[255:0]));
-        if (header_check && {m_axis_tuser, m_axis_tlast} !== header_flags[index])
+        if (header_check && !range_repeat && {m_axis_tuser, m_axis_tlast} !== header_flags[index])
           report($sformatf("word %0d: tuser %b tlast %b, the headers give tuser %b tlast %b",
                            index, m_axis_tuser, m_axis_tlast, header_flags[index][1], header_flags[index][0]));
         checked <= checked + 1;
@@ -160,6 +167,17 @@ module wdec_tb_sink (
     range_first  = first;
     range_end    = last;
     range_strict = strict;
+    range_repeat = 1'b0;
+    range_count++;
+  endtask
+
+  // Compare the next count accepted words with one word, tlast only on the last
+  task automatic expect_repeated(input logic [263:0] word, input int count);
+    repeat_word  = word[257:0];
+    range_first  = 0;
+    range_end    = count;
+    range_strict = 1'b1;
+    range_repeat = 1'b1;
     range_count++;
   endtask
 
