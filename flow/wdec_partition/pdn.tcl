@@ -72,20 +72,51 @@ foreach x [list $west $east] {
 }
 
 # ----------------------------------------------------------------------------
-# Lane tables
+# Lane tables and word buffer
 # ----------------------------------------------------------------------------
+# The memories' M4 pins are 96 nm tall, and a via that fills the pin's height
+# leaves an M4 shape of twice the even width rule wherever the pins are not
+# drawn, as in the top's GDS, where the memories stay black boxes. The
+# single-cut via keeps the rule on its own.
 define_pdn_grid -name lane_tables -macro -cells fakeram7_256x32 -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid lane_tables -layers {M4 M5}
+add_pdn_connect -grid lane_tables -layers {M4 M5} -fixed_vias VIA45
 
-# ----------------------------------------------------------------------------
-# Word buffer
-# ----------------------------------------------------------------------------
 define_pdn_grid -name word_buffer -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid word_buffer -layers {M4 M5}
+add_pdn_connect -grid word_buffer -layers {M4 M5} -fixed_vias VIA45
 
 pdngen
+
+# A via at the end of a memory's supply pin stands within the end-to-end
+# spacing of a wire that reaches the signal pin on the same track, once the
+# pin is not drawn. Vias within 0.15 um of a memory's side are removed; the
+# other straps over the memory feed its pins.
+set edge_keepout [dbu 0.15]
+set removed_vias 0
+foreach memory [concat [instances_of fakeram7_256x32] [instances_of fakeregfile_128x64]] {
+  set box [$memory getBBox]
+  foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [$sbox xMax] <= [$box xMin] || [$sbox xMin] >= [$box xMax] ||
+            [$sbox yMax] <= [$box yMin] || [$sbox yMin] >= [$box yMax]} {
+          continue
+        }
+        set via [$sbox getTechVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M4"} {
+          continue
+        }
+        set centre_x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        if {$centre_x - [$box xMin] < $edge_keepout || [$box xMax] - $centre_x < $edge_keepout} {
+          odb::dbSBox_destroy $sbox
+          incr removed_vias
+        }
+      }
+    }
+  }
+}
+puts "supply vias removed at the memories' sides: $removed_vias"
 
 check_supply_pins
 check_grid {VDD VSS}

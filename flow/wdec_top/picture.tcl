@@ -20,14 +20,28 @@ read_def $build_dir/final.def
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
-# The supply mesh covers everything above M6, so this session drops the
-# supply wiring from its copy of the layout and hides the fill cells, which
-# leaves the partitions, the spine and its wiring in view.
+# This session's copy of the layout keeps the partitions, the spine macros,
+# the pins and the M9 straps of the supply mesh, and drops the standard
+# cells, the signal wires and the lower supply layers, so that the floorplan
+# and the grid can be told apart in a small picture.
 set block [ord::get_db_block]
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    odb::dbSWire_destroy $swire
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} {
+          odb::dbSBox_destroy $sbox
+        }
+      }
+    }
+  } elseif {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 file mkdir [file dirname $picture]
-save_image -width 600 -display_option {{Instances/Physical/Fill cell} false} $picture
+save_image -width 800 $picture
