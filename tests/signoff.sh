@@ -27,10 +27,11 @@ run check_xsim make check-xsim
 run check_slvt make check-slvt
 run check_flat make check-flat
 run ir_maps make ir-maps
+run ir_instances make ir-instances
 
 echo
 for name in "${failed[@]}"; do
   echo "failed: $name"
 done
-echo "$(( 7 - ${#failed[@]} )) passed, ${#failed[@]} failed"
+echo "$(( 8 - ${#failed[@]} )) passed, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ]
