@@ -19,3 +19,8 @@ partition-signoff-5,2026-12-24,6d1d7a9,wdec_partition,final,24.2,0.0,5.8,0,0,703
 partition-signoff-6,2026-12-24,6d1d7a9,wdec_partition,final,26.2,0.0,12.5,0,0,7080,23871,hold repair margin 15 ps; IR 0.27% VDD and 0.24% VSS; open only mutants (25 of 30)
 partition-signoff-final,2026-12-24,c22ade3,wdec_partition,sign-off,26.2,0.0,12.5,0,0,7080,23871,SIGNOFF OPEN; only the partition's mutant draw open (25 of 30); IR 0.27%
 top-signoff-final,2026-12-24,c22ade3,wdec_top,sign-off,21.9,0.0,9.5,0,1571,55968,38344,SIGNOFF FAIL; IR VDD 2.15% beside staging bank 1; M4.W.3 1569 and M4.S.2 2 markers; levels open
+top-ir-m6-third,2026-12-24,c20769d,wdec_top,sign-off ir,22.5,0.0,8.7,0,0,,,every third M6 pair over the staging banks; drop 0.57% VDD and 0.68% VSS (was 2.15% and 1.40%); eight threads
+top-drc-macro-lef,2026-12-24,c22ade3,wdec_top,sign-off drc,,,,,1571,,,the partition memories' LEF named in the top's macro entries; markers unchanged
+partition-drc-drawn-pins,2026-12-24,c20769d,wdec_partition,sign-off drc,,,,,146,,,uncommitted trial: memory LEF pins drawn into the GDS; M4.S.2 102 and M4.W.5 44 at the memories' own pins; withdrawn
+partition-single-cut,2026-12-24,f086f87,wdec_partition,final,22.9,0.0,11.0,0,0,,,single-cut supply vias on the memories and none within 0.15 um of their sides; drc lvs grid and ir pass; drop 0.27% VDD and 0.25% VSS
+top-single-cut,2026-12-24,f086f87,wdec_top,final,31.9,0.0,10.3,0,0,,,on the single-cut partition; drc and ir pass; drop 0.75% VDD and 0.76% VSS; four threads
