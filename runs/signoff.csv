@@ -3,38 +3,42 @@ wdec_partition,bench_cycles,5031
 wdec_partition,bench_cycles_per_word,2
 wdec_partition,bench_maxbits_cycles_per_word,2
 wdec_partition,bench_skew_cycles_per_word,2
+wdec_partition,bench_staging_cycles,233
+wdec_partition,bench_table_reads_per_lane_cycle,1
 wdec_partition,bench_tensor_gap_cycles,269
 wdec_partition,bench_virus_end_ns,1773.3
 wdec_partition,bench_virus_start_ns,1322.07
-wdec_partition,cell_area_um2,3924.6
+wdec_partition,cell_area_um2,3926.77
 wdec_partition,core_area_um2,12013
 wdec_partition,die_area_um2,12013
 wdec_partition,excepted_endpoints,0
 wdec_partition,exceptions,1
-wdec_partition,hold_slack_ns,0.012495
+wdec_partition,hold_slack_ns,0.009944
 wdec_partition,period_ns,0.9434
-wdec_partition,power_mw,27.1772
-wdec_partition,setup_slack_ns,0.026164
+wdec_partition,power_mw,27.1931
+wdec_partition,setup_slack_ns,0.028005
 wdec_partition,synth_cells,20676
 wdec_partition,timed_endpoints,21826
-wdec_partition,wire_length_um,163277
+wdec_partition,wire_length_um,163898
 wdec_top,bench_cycles,5031
 wdec_top,bench_cycles_per_word,2
 wdec_top,bench_maxbits_cycles_per_word,2
 wdec_top,bench_skew_cycles_per_word,2
+wdec_top,bench_staging_cycles,233
+wdec_top,bench_table_reads_per_lane_cycle,1
 wdec_top,bench_tensor_gap_cycles,269
 wdec_top,bench_virus_end_ns,1773.3
 wdec_top,bench_virus_start_ns,1322.07
-wdec_top,cell_area_um2,5463.97
+wdec_top,cell_area_um2,5408.86
 wdec_top,core_area_um2,64261.1
 wdec_top,die_area_um2,64261.1
 wdec_top,excepted_endpoints,436
 wdec_top,exceptions,7
-wdec_top,hold_slack_ns,0.009487
+wdec_top,hold_slack_ns,0.009404
 wdec_top,max_delays_ns,10.9434
 wdec_top,period_ns,0.9434
-wdec_top,power_mw,137.511
-wdec_top,setup_slack_ns,0.021946
+wdec_top,power_mw,137.518
+wdec_top,setup_slack_ns,0.04659
 wdec_top,synth_cells,22363
 wdec_top,timed_endpoints,28014
-wdec_top,wire_length_um,341950
+wdec_top,wire_length_um,342485
