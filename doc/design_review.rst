@@ -59,9 +59,9 @@ RTL.
      - Run-time Liberty copies without internal power, with the stated
        figures as the macro power (section 9.3).
      - Passed: 27.2 mW for the partition over the workload window
-       (partition-signoff-6), and 137.5 mW for the top with the stated
+       (partition-signoff-clean), and 137.5 mW for the top with the stated
        figures of its six macros and each partition's own run
-       (top-signoff-final).
+       (top-signoff-clean).
    * - R5
      - An IR split of 0.6% and 1.8% leaves the top short, since about 1.9%
        is expected there even with a bump at every grid point, and the
@@ -69,10 +69,11 @@ RTL.
      - moderate
      - Split of 0.4% in the partition and 2.0% in the top. M7 to M9 sized
        from a drop analysis of the top.
-     - Partition passed: 0.27% VDD and 0.24% VSS against 0.4%
-       (partition-signoff-6). Top failed: 2.15% on VDD against 2.0%, beside
-       staging bank 1, with the 13 VDD and 12 VSS bumps
-       (top-signoff-final).
+     - Passed: 0.27% VDD and 0.25% VSS against 0.4% in the partition
+       (partition-signoff-clean), and 0.96% VDD and 1.04% VSS against 2.0%
+       in the top with the 13 VDD and 12 VSS bumps (top-signoff-clean).
+       ``make ir-instances`` gives at most 1.55% at 1.25 times the virus
+       power in every instance and the top.
    * - R6
      - The platform memory models OR a write into the old word and start
        as X, so each table load after the first corrupts entries.
@@ -80,8 +81,8 @@ RTL.
      - Behavioural models of the project in which a write replaces the
        word (section 5).
      - Passed: ``test=basic`` on the RTL, and every bench run on both
-       netlists of the partition (partition-signoff-6) and of the top
-       (top-signoff-final).
+       netlists of the partition (partition-signoff-clean) and of the top
+       (top-signoff-clean).
    * - R7
      - The queues cannot hide a table load, so each tensor boundary shows
        256 cycles plus the pipeline, and a rate window across it reads 2.07
@@ -119,8 +120,9 @@ RTL.
        middle of the port edge.
      - minor
      - The clock pin sits beside the word buffer, clear of it.
-     - Passed: floorplan check of pin sides, and the partition's clock tree
-       with a skew of 9.4 ps at SS (partition-signoff-6).
+     - Passed: floorplan check of pin sides, and the partition's clock
+       tree, whose port registers lie within 6.2 ps of their mean arrival at
+       SS (partition-signoff-clean).
    * - C1
      - A valid table of one 7-bit, two 9-bit and 253 8-bit symbols, with
        partition p's substreams starting with 16p 7-bit symbols, gives runs

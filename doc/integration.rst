@@ -15,11 +15,11 @@ WDEC Specification and the WDEC Interface. This document gives what the chip
 integration needs beyond them.
 
 Every figure below names the run that made it, as listed in the table of runs
-in ``runs/`` or as the make target that printed it. Figures of the top come
-from the layout of run top-final and its sign-off run top-signoff-final, and
-figures of the partition from partition-signoff-final. Neither level is
-signed off (README, section Status), so the hand-off is taken from the best
-routed layouts.
+in ``runs/`` or as the make target that printed it. The figures come from
+the closing sign-off runs top-signoff-clean and partition-signoff-clean and
+the project's own checks that ran with them, all from a clean checkout of
+the release commit (README, section Release). Both levels are signed off,
+and the hand-off views are those of that build.
 
 
 2 Hand-off Views
@@ -64,8 +64,8 @@ Every signal pin of ``wdec_top`` is a 24 x 84 nm rectangle on the die edge.
 The pins are placed by edge and layer as listed below, with their span along
 the edge measured from the south-west corner of the die. The pin figures of
 this section are read from the abstracts that ``make top-views`` and the
-partition's views wrote on the layouts of top-final and
-partition-signoff-final.
+partition's views wrote on the layouts of top-signoff-clean and
+partition-signoff-clean.
 
 =====  =====  ======================================================  ====  ==================
 Edge   Layer  Ports                                                   Pins  Span (um)
@@ -140,7 +140,7 @@ The partition keeps the bands free by routing blockages on M6, and the top
 by blockages in the channel and by its own grid, whose M6 straps stay outside
 them. The views stage of the top (``make top-views``) checks the final
 layout and stops when any M6 shape of the top lies in a band. On the layout
-of top-final it found none among 18,199 M6 shapes.
+of top-signoff-clean it found none among 18,479 M6 shapes.
 
 The parasitics of both levels were extracted without the bus in place, so
 the coupling of the bus wires to the decoder's M5 and M7 wires is in no
@@ -197,19 +197,21 @@ drop at the virus power, as a share of the 0.7 V supply of the analysis.
 =============  ======  ==================  ==================  =======================
 Level          Budget  VDD                 VSS                 Run
 =============  ======  ==================  ==================  =======================
-Partition      0.4%    0.27% (est.)        0.24% (est.)        partition-signoff-final
-Top            2.0%    **2.15% (est.)**    1.11% (est.)        top-signoff-final
-Sum            2.4%    **2.42%**           1.35%
-At 1.25 times  3.0%    **3.03%**           1.69%
+Partition      0.4%    0.27% (est.)        0.25% (est.)        partition-signoff-clean
+Top            2.0%    0.96% (est.)        1.04% (est.)        top-signoff-clean
+Sum            2.4%    1.24%               1.29%
+At 1.25 times  3.0%    1.55%               1.61%
 =============  ======  ==================  ==================  =======================
 
-The VDD drop of the top misses its share by 0.15% beside the second table
-staging macro, where the M6 straps are cut back so that the router can cross
-the spine. This is an open item of the top's sign-off (``signoff/pending``).
-The virus power over the measured window is 27.2 mW a partition and 137.5 mW
-for the whole macro (est., top-signoff-final). All drop and power figures are
-estimates, because the macro power is the stated figure of the WDEC
-Specification, section 5.
+The sum adds each level's worst drop wherever it lies, so it bounds the
+drop of every instance. ``make ir-instances`` adds the top's drop at each
+instance's own supply node to the partition's worst instead, and gives at
+most 1.55% (``u_partition_0``, VDD) at 1.25 times the virus power. The top's
+worst VDD point is the supply node of ``u_partition_0`` and its worst VSS
+point a clock buffer of the spine. The virus power over the measured window
+is 27.2 mW a partition and 137.5 mW for the whole macro (est.,
+top-signoff-clean). All drop and power figures are estimates, because the
+macro power is the stated figure of the WDEC Specification, section 5.
 
 
 6 Clocks and Resets
@@ -235,22 +237,20 @@ and they hold with the resets applied alone or together and in any cycle of
 a transfer between the clocks.
 
 The core clock enters at the foot of the channel and is balanced across both
-levels. The insertion delay from each clock pin to the registers, as the
-top's timing model gives it at an input slew of 0 ps, is listed below, as
-the earliest and the latest arrival with OCV.
+levels. The insertion delay from each clock pin to the registers is listed
+below as the earliest and the latest arrival over the registers of the clock.
 
-===========  ================  ================  ================
-Clock        SS                TT                FF
-===========  ================  ================  ================
-core_clk     349 to 416 ps     250 to 298 ps     192 to 233 ps
-fabric_clk   101 to 124 ps     71 to 92 ps       54 to 74 ps
-===========  ================  ================  ================
+===========  ================  ================  ==========================================
+Clock        SS                FF                Run
+===========  ================  ================  ==========================================
+core_clk     350 to 380 ps     180 to 212 ps     ``make check-flat``, both levels flat
+fabric_clk   93 to 128 ps      not measured      top views, SS session, with OCV
+===========  ================  ================  ==========================================
 
-These figures come from top-views on the layout of top-final, and those of
-``core_clk`` rest on the partition models, so they are estimates. The core clock
-skew measured over every register of both levels by flat timing is 32.7 ps at
-SS and 26.9 ps at FF (``make check-flat`` on top-final), within the target of
-100 ps.
+The core clock skew over the 26,140 core registers of both levels is
+29.8 ps at SS and 31.3 ps at FF, within the target of 100 ps. The
+``core_clk`` figures come from the flat run on the layouts of
+top-signoff-clean, with the parasitics of both levels.
 
 
 7 Stream Ordering
@@ -310,7 +310,7 @@ Chain      Level            Clock   Flops  Polarity
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and p is 0 to 3. The
 lengths and polarities come from ``make check-scan`` on the netlists of
-top-final, which also shifted a pattern through every chain.
+top-signoff-clean, which also shifted a pattern through every chain.
 
 
 9 Timing Models
@@ -338,24 +338,26 @@ the partitions through their models.
 
 The top is timed at the top level on the partition models, and flat timing
 of both netlists checks them. The worst slack of each is listed below in the
-functional mode, as ``make model-against-flat`` printed it for top-final and
-the ``make check-flat`` run on it.
+functional mode, as ``make model-against-flat`` printed it for the layouts
+of top-signoff-clean and the ``make check-flat`` run on them.
 
 ======  =====  =========  =========  ==========
 Corner  Check  On models  Flat       Difference
 ======  =====  =========  =========  ==========
-SS      setup  +4.7 ps    +15.7 ps   -11.0 ps
-SS      hold   +23.2 ps   +23.8 ps   -0.6 ps
-FF      setup  +202.6 ps  +227.9 ps  -25.3 ps
-FF      hold   +9.8 ps    +9.8 ps    0.0 ps
+SS      setup  +31.9 ps   +23.6 ps   +8.3 ps
+SS      hold   +20.7 ps   +20.1 ps   +0.6 ps
+FF      setup  +212.0 ps  +237.9 ps  -25.9 ps
+FF      hold   +10.3 ps   +10.3 ps   0.0 ps
 ======  =====  =========  =========  ==========
 
 The figures on models rest on the partition's timing model and are
-estimates. The models come out pessimistic against flat timing. The worst
-setup path on the models runs from the last flop of chain 12 in
-``u_partition_3`` to ``scan_out[12]``. The flat run reports its worst slack
-without the path, so the differences compare the two analyses and not one
-path.
+estimates. At SS the models come out 8.3 ps optimistic for setup against
+flat timing, whose worst path the top's own analysis does not show. The
+worst setup path on the models runs from a partition's last scan flop to
+``scan_out[4]``. The flat run reports its worst slack without the path, so
+the differences compare the two analyses and not one path. An integration
+that times the top on the models should therefore keep a margin of 10 ps
+for setup, or time it flat.
 
 
 10 Estimates and Typical-only Views

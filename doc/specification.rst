@@ -684,8 +684,8 @@ register file, then the realign FIFOs in two facing pairs and the output
 stage. The staging macros stand at the west end, turned MY with their pins
 east, where only the input stream crosses them. Placed between the splitter
 and the realign FIFOs, a staging macro was crossed by some 670 nets and
-stalled the detailed router. The M6 straps over each staging macro are cut
-back to its halo for the same reason. The register file sits at the channel,
+stalled the detailed router. For the same reason only every third M6 pair
+of the top's grid stays over a staging macro (section 9.1). The register file sits at the channel,
 where the AHB signals, clocks and resets come up from the south edge. The
 boundary registers of each partition sit in the spine next to it, on the
 spine's side nearest that partition. The channel carries only routes and
@@ -759,7 +759,7 @@ Partition  M5     0.216       2.7          vertical, one extra pair beside each 
 Partition  M6     0.288       5.4          horizontal, outside the bus bands, the partition's supply pins
 Partition  M6     0.288       5.4          extra straps between the core ones over the lane clusters
 Top        M5     0.12        2.16         vertical, spine and channel
-Top        M6     0.288       4.32         horizontal, cut back over the staging macros
+Top        M6     0.288       4.32         horizontal, a third of the pairs over staging
 Top        M7     0.544       5.4          vertical, joins the partition's M6 pins
 Top        M8     1.6         6.25         horizontal mesh
 Top        M9     1.6         6.25         vertical mesh, carries the bumps
@@ -771,6 +771,15 @@ run inside the bus bands, so below a band the nearest M6 strap is up to
 and at the second width of the layer's width table. The extra pair beside
 the word buffer feeds the row ends at the root of the clock tree, whose
 rails otherwise ran 2.5 um past their last strap.
+
+The memories' M4 supply pins join the M5 straps through single-cut vias,
+and no such via stands within 0.15 um of a memory's side. A via that fills
+the 96 nm pin height, or one at the end of a pin next to a signal pin on the
+same track, breaks the M4 rules wherever the pins are not drawn, as in the
+top's GDS, where the partition's memories stay black boxes. Over each table
+staging macro only every third M6 pair of the top is kept, so the wires
+along the spine keep most M6 tracks there and the macro's M5 straps are fed
+every 13 um.
 
 The top's M8 and M9 mesh is fed from the VDD and VSS bump array at 50 um
 pitch. The bumps form a checkerboard with a VDD bump on the die centre, and
@@ -945,38 +954,39 @@ a review or a failing test, and its commit names that reason.
 ==========
 
 The measured figures are listed below against their targets. Runs are named
-as in the table of runs in ``runs/``. The bench figures come from the
-testbench run named, as executed in the partition's sign-off run. Figures
-marked (est.) rest on the typical-only timing views or on the stated power
-of the SRAM macros, so they are estimates.
+as in the table of runs in ``runs/``. The sign-off figures come from the
+closing runs partition-signoff-clean and top-signoff-clean, made by
+``make signoff`` from a clean checkout, and the bench figures from the
+testbench run named, as executed in those runs. Figures marked (est.) rest
+on the typical-only timing views or on the stated power of the SRAM macros,
+so they are estimates.
 
 =================================  =====================  ==================================  ======================
 Figure                             Target                 Measured                            Run
 =================================  =====================  ==================================  ======================
 Output rate, power virus           2.0 cycles a word      2.000                               ``test=workload``
+Table reads a lane a cycle, virus  1 (every cycle)        1.000                               ``test=workload``
 Output rate, skew case             2.0 cycles a word      2.000                               ``test=skew``
 Output rate, maxbits case          2.0 cycles a word      2.000                               ``test=skew``
 Gap between tensors                256 plus pipeline      269 cycles                          ``test=workload``
-Partition cells                    estimate 23,000        20,573                              partition-synth-q48
-Top's own cells                    estimate 14,000        about 22,400                        top synthesis
-Partition placed setup, SS         at least -47 ps        +16.7 ps                            partition-place-q48
-Partition setup, SS                at least 0             +26.2 ps (est.)                     partition-signoff-6
-Partition hold, FF                 at least 0             +12.5 ps (est.)                     partition-signoff-6
-Partition IR drop                  0.4%                   0.27% VDD, 0.24% VSS (est.)         partition-signoff-6
-Partition power, workload window   30 mW planned          27.2 mW (est.)                      partition-signoff-6
-Partition clock tree, SS           skew bound 30 ps       skew 9.4 ps, latency 270 to 279 ps  partition-signoff-6
-Partition clock, TT                slew 60 ps             skew 12.9 ps, slew 35.8 ps          partition-signoff-6
-Top placed setup, SS               at least -47 ps        +62.6 ps                            top placement
-Top setup SS, hold FF              at least 0             +14.6 ps, +10.0 ps (est.)           top-final
-Flat setup SS, hold FF             at least 0             +23.7 ps, +10.0 ps (est.)           top-final, flat timing
-Core clock skew, flat, SS          100 ps                 85.8 ps                             top-final, flat timing
-Top IR drop                        2.0%                   not yet run
+Partition cells                    estimate 23,000        20,676                              partition-signoff-clean
+Top's own cells                    estimate 14,000        22,363                              top-signoff-clean
+Partition setup, SS                at least 0             +28.0 ps (est.)                     partition-signoff-clean
+Partition hold, FF                 at least 0             +9.9 ps (est.)                      partition-signoff-clean
+Partition IR drop                  0.4%                   0.27% VDD, 0.25% VSS (est.)         partition-signoff-clean
+Partition power, workload window   30 mW planned          27.2 mW (est.)                      partition-signoff-clean
+Partition clock, TT                slew 60 ps             slew 35.9 ps                        partition-signoff-clean
+Top setup SS, hold FF              at least 0             +46.6 ps, +9.4 ps (est.)            top-signoff-clean
+Flat setup SS, hold FF             at least 0             +23.6 ps, +10.3 ps (est.)           flat timing
+Flat shift setup SS, hold FF       at least 0             +5,669 ps, +7.2 ps                  flat timing
+Core clock skew, flat, SS and FF   100 ps                 29.8 ps, 31.3 ps                    flat timing
+Top IR drop                        2.0%                   0.96% VDD, 1.04% VSS (est.)         top-signoff-clean
+IR drop at 1.25 times the virus    3% in every instance   at most 1.55% (est.)                drop by instance
+Power of the whole block           none                   137.5 mW (est.)                     top-signoff-clean
 SLVT share                         25% of cells           0.0%                                SLVT check
 =================================  =====================  ==================================  ======================
 
 The top's setup and hold use the partition's timing models, and the flat
-timing joins both levels' netlists and parasitics. Neither level is signed
-off yet. The partition's sign-off run passes every check except the mutants
-check, which caught 25 of 30 mutants against a bar of 85%. The top's
-sign-off is in progress, and its drop analysis, power report and
-gate-level simulation are not yet run.
+timing joins both levels' netlists and parasitics and times every register
+of both levels in both modes. Both levels are signed off. The partition's
+mutant draw catches 26 of 30 and the top's 27 of 30, against a bar of 85%.
