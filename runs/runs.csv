@@ -24,3 +24,8 @@ top-drc-macro-lef,2026-12-24,c22ade3,wdec_top,sign-off drc,,,,,1571,,,the partit
 partition-drc-drawn-pins,2026-12-24,c20769d,wdec_partition,sign-off drc,,,,,146,,,uncommitted trial: memory LEF pins drawn into the GDS; M4.S.2 102 and M4.W.5 44 at the memories' own pins; withdrawn
 partition-single-cut,2026-12-24,f086f87,wdec_partition,final,22.9,0.0,11.0,0,0,,,single-cut supply vias on the memories and none within 0.15 um of their sides; drc lvs grid and ir pass; drop 0.27% VDD and 0.25% VSS
 top-single-cut,2026-12-24,f086f87,wdec_top,final,31.9,0.0,10.3,0,0,,,on the single-cut partition; drc and ir pass; drop 0.75% VDD and 0.76% VSS; four threads
+partition-signoff-record,2026-12-24,dc21352,wdec_partition,sign-off,28.0,0.0,9.9,0,0,3927,23855,clean build; --record; SIGNOFF PASS; drop 0.27% VDD and 0.25% VSS
+top-signoff-record,2026-12-24,dc21352,wdec_top,sign-off,46.6,0.0,9.4,0,0,5409,37788,clean build; --record; SIGNOFF PASS; drop 0.96% VDD and 1.04% VSS
+partition-signoff-clean,2026-12-24,d9597b1,wdec_partition,sign-off,28.0,0.0,9.9,0,0,3927,23855,make signoff from a clean checkout; SIGNOFF PASS; same figures as the record round
+top-signoff-clean,2026-12-24,d9597b1,wdec_top,sign-off,46.6,0.0,9.4,0,0,5409,37788,make signoff from a clean checkout; SIGNOFF PASS; own checks 8 of 8 pass; flat +23.6 ps setup and +10.3 ps hold
+partition-release,2026-12-24,d9597b1,wdec_partition,release,28.0,0.0,9.9,0,0,3927,23855,signoff run --release after make signoff; SIGNOFF PASS

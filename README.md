@@ -9,55 +9,154 @@ is four instances of one hardened partition (`wdec_partition`, 16 decode
 lanes in all) plus the top logic (`wdec_top`), with 42 SRAM macros, in
 ASAP7 at the slow corner (SS, 0.63 V, 100 C).
 
-![Top layout: four partitions around the spine](doc/images/top_layout.png)
+<img src="doc/images/top_layout.png" width="480" alt="Top layout: four partitions around the spine, the spine memories and the M9 straps of the supply mesh">
+
+The picture shows the die of 283.338 x 226.8 um with the four partitions,
+the spine between them with its two table staging memories (west) and four
+realign FIFOs (east), the channel between the columns, and the vertical M9
+straps of the supply mesh. The standard cells and signal wires are left out.
+
+## Release
+
+Release 1.0 is commit d9597b1. From a clean checkout of it, `make signoff`
+gives SIGNOFF PASS at `wdec_partition` and `wdec_top` with every own check
+passing, and `signoff run signoff/NAME.toml --release` passes at both levels
+(runs/2026-12-24-closing-signoff.rst). The commits after it change only
+documents and run records. `make handoff` gathers the views of both levels
+for integration in build/handoff, and the
+[integration notes](doc/integration.rst) describe them.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure. Sign-off figures come from the whole runs of both levels on
-the layouts of commit c22ade3 (runs/2026-12-24-signoff-both-levels.rst);
-paths through the SRAMs, power and IR rest on typical-only SRAM views and are
-estimates.
+The table gives each target of the specification against the measured
+figure of the whole sign-off of both levels, run by `make signoff` from a
+clean checkout of commit d9597b1 (runs/2026-12-24-closing-signoff.rst).
+Paths through the SRAMs, power and IR rest on typical-only SRAM views and the
+stated macro power, and are estimates.
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Sustained rate, power virus | at most 2.0 cycles a word | 2.000 | bench `test=workload` | c22ade3 |
-| Rate with partition skew, nine-bit stream | at most 2.0 cycles a word | 2.000, 2.000 | bench `test=skew` | c22ade3 |
-| Setup, both modes at SS with OCV | not negative | partition +26.2 ps, top +21.9 ps, flat +15.7 ps | sign-off, `make check-flat` | c22ade3 |
-| Hold, both modes at SS and FF | not negative | partition +12.5 ps, top +9.5 ps, flat +9.8 ps | sign-off, `make check-flat` | c22ade3 |
-| Core clock skew across the hierarchy | 100 ps | 32.7 ps (SS), 26.9 ps (FF) over 26,140 registers | `make check-flat` | c22ade3 |
-| Static IR drop, partition | 0.4% | 0.27% | sign-off | c22ade3 |
-| Static IR drop, top | 2.0% | **2.15% VDD (open)**, 1.11% VSS | sign-off | c22ade3 |
-| DRC, top | no marker | **1,571 M4 markers (open)** | sign-off | c22ade3 |
-| Mutants, partition draw | 26 of 30 | **25 of 30 (open)** | sign-off | c22ade3 |
-| SLVT share | at most 25% of cells | 0.0% | `make check-slvt` | c22ade3 |
-| Scan shift, every chain | no mismatch | 19 chains pass | `make check-scan` | c22ade3 |
-| Partition cells (estimate 23,000) | ceiling 46,000 | 20,676 at `SYMBOL_QUEUE_DEPTH` = 48 | sign-off size | c22ade3 |
-| Top own cells (estimate 14,000) | ceiling 28,000 | 22,363 | sign-off size | c22ade3 |
-| All levels | about 106,000 cells | 105,038 | sign-off levels | c22ade3 |
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sustained rate, power virus | at most 2.0 cycles a word | 2.000 | bench `test=workload` |
+| Rate with partition skew, nine-bit stream | at most 2.0 cycles a word | 2.000, 2.000 | bench `test=skew` |
+| Setup at SS with OCV, functional mode | not negative | partition +28.0 ps, top +46.6 ps, flat +23.6 ps | sign-off slack, `make check-flat` |
+| Hold at FF, functional mode | not negative | partition +9.9 ps, top +9.4 ps, flat +10.3 ps | sign-off slack, `make check-flat` |
+| Setup and hold in scan shift, flat | not negative | +5,669 ps (SS), +7.2 ps (FF) | `make check-flat` |
+| Registers timed flat, both modes | every register | 26,345 of 26,345 | `make check-flat` |
+| Core clock skew across the hierarchy | 100 ps | 29.8 ps (SS), 31.3 ps (FF) over 26,140 registers | `make check-flat` |
+| Static drop at virus power, partition | 0.4% | 0.27% VDD, 0.25% VSS | sign-off ir |
+| Static drop at virus power, top | 2.0% | 0.96% VDD, 1.04% VSS | sign-off ir |
+| Static drop at 1.25 times virus power, every instance and the top | 3% | worst 1.55% (`u_partition_0`, VDD) | `make ir-instances` |
+| DRC and LVS, both levels | no marker, no fault | pass (sampled DRC windows, see status) | sign-off drc, lvs |
+| Mutants, partition draw | 26 of 30 | 26 of 30 | sign-off mutants |
+| Mutants, top draw | 26 of 30 | 27 of 30 | sign-off mutants |
+| Line and branch coverage | 90% | top 99.2% and 99.3%, partition 96.8% and 97.8% | sign-off coverage |
+| SLVT share | at most 25% of cells | 0.0% | `make check-slvt` |
+| Scan shift, every chain | no mismatch | 19 chains, 26,303 flops | `make check-scan` |
+| Power at the virus load | estimate | 27.2 mW a partition, 137.5 mW in all | sign-off power |
+| Partition cells (estimate 23,000) | ceiling 46,000 | 20,676 at `SYMBOL_QUEUE_DEPTH` = 48 | sign-off size |
+| Top own cells (estimate 14,000) | ceiling 28,000 | 22,363 | sign-off size |
+| All levels | about 106,000 cells | 105,038 | sign-off levels |
 
 ## Status
 
-Not signed off. The partition's sign-off is OPEN: every check passes except
-the mutant bar of its own draw, where five survivors have no effect visible
-at the ports in a short run. The top's sign-off FAILS on two items: the VDD
-drop beside the second staging bank, whose M6 straps were cut so that the
-router could cross the spine, and M4 width markers where the top's wires
-enter the windows opened in the partition abstract. Each open item, with its
-figure and cause, stands in `signoff/pending`, and the run record gives the
-next steps. Timing is closed at both levels and flat across the hierarchy.
+Signed off. Both levels pass the whole sign-off from a clean checkout, and
+`signoff/pending` is empty. The project's own checks pass: scan shift
+through all 19 chains, the four-state run, the SLVT share, flat timing and
+skew over every register of both levels in both modes, the drop maps and
+the drop of every partition instance at 1.25 times the virus power.
+
+The following stay open as known weaknesses, listed in the run record:
+
+- The DRC deck runs on a sample of windows (36 of 126 in the partition, 134
+  of 667 in the top), so the other windows were not checked.
+- Four mutants of the partition's draw survive (26 of 30 are caught, the bar
+  is 26). Each changes only behaviour inside the partition that the
+  specification states (word-buffer arbitration and reads, lane table
+  writes), and the sign-off's bench may not look inside the design. Three
+  mutants of the top's draw survive as well (27 of 30).
+- Paths, power and drop through the 42 SRAM macros rest on typical-only
+  views and the stated macro power, so they are estimates.
+- The partition timing model is 8.3 ps optimistic for setup at SS against
+  flat timing, which passes at +23.6 ps. The integration notes ask for a
+  10 ps margin when the top is timed on the models.
+- After a core reset, STATUS may show the snapshot from before the reset
+  for up to 27.8 ns, with no mark that tells it from new status
+  (specification section 7.5).
 
 The RTL is frozen at commit e2b06c1, with the partition outline
 135.648 x 88.56 um and the die 283.338 x 226.8 um (specification section 12).
 The partition is 20,676 cells against its estimate of 23,000 with the queue
-depth at its upper bound of 48; the top's own logic is 22,363 cells against
-14,000. Nothing was padded or cut.
+depth at its upper bound of 48, and the top's own logic is 22,363 cells
+against 14,000, most of it the splitter's eight-entry queue per partition.
+Nothing was padded or cut.
 
-IR maps at the virus load: [top VDD](doc/images/ir_top_vdd.png),
-[top VSS](doc/images/ir_top_vss.png),
+## Power virus
+
+The test case `tests/cases/virus.*` is the project's power virus, an
+incompressible, uniformly distributed stream that keeps every lane at full
+rate while the next tensor's header and table stage. The workload run
+prints the figures listed below over the power window (1322.1 to 1773.3 ns,
+inside one tensor), from which the sign-off takes the activity for power
+and IR.
+
+| Figure | Value |
+|---|---|
+| `cycles_per_word`, output rate | 2.000 (at most 2.0) |
+| `table_reads_per_lane_cycle` | 1.000, every lane reads its table every cycle |
+| `staging_cycles`, cycles that take a table word of the next tensor | 233 |
+
+## IR drop at 1.25 times the virus power
+
+The specification limits static drop to 3% of the 0.7 V supply on each rail
+at 1.25 times the virus power, in every partition instance and in the top.
+Each level's sign-off analyses its own grid at the virus power against its
+share (0.4% in the partition, 2.0% in the top). `make ir-instances` adds the
+top's drop at each instance's supply node to the partition's own worst drop,
+scales the sum by 1.25, since static drop is linear in the load current, and
+fails above 3%. The top's own worst drop is scaled and judged the same way.
+The top's analysis joins the supply pins of a partition instance in one node
+that carries the instance's whole current, so it gives one voltage for each
+instance and rail.
+
+The following table gives the result of the runs named above, in mV, the
+first figure from the top at the instance's node and the second from the
+partition's own run.
+
+| Instance | VDD, top + own | VDD at 1.25 times | VSS, top + own | VSS at 1.25 times |
+|---|---|---|---|---|
+| `u_partition_0` (north-west) | 6.75 + 1.91 | 10.82 mV (1.55%) | 6.41 + 1.72 | 10.17 mV (1.45%) |
+| `u_partition_1` (north-east) | 4.26 + 1.91 | 7.71 mV (1.10%) | 6.11 + 1.72 | 9.79 mV (1.40%) |
+| `u_partition_2` (south-west) | 6.63 + 1.91 | 10.67 mV (1.53%) | 6.47 + 1.72 | 10.25 mV (1.46%) |
+| `u_partition_3` (south-east) | 4.74 + 1.91 | 8.31 mV (1.19%) | 6.20 + 1.72 | 9.91 mV (1.42%) |
+| Top, own worst | 6.75 | 8.43 mV (1.21%) | 7.30 | 9.12 mV (1.30%) |
+
+The maps are generated by tests/ir/draw_ir.py (`make ir-maps`) at the same
+load, with the top of each scale at the level's share (17.5 mV in the top,
+3.5 mV in the partition) and the worst pin ringed:
+[top VDD](doc/images/ir_top_vdd.png), [top VSS](doc/images/ir_top_vss.png),
 [partition VDD](doc/images/ir_partition_vdd.png),
-[partition VSS](doc/images/ir_partition_vss.png). Partition layout:
-[picture](doc/images/partition_layout.png).
+[partition VSS](doc/images/ir_partition_vss.png).
+
+## Power at the virus load
+
+`make power-levels` splits each level's power into standard cells, the
+macros' own Liberty power (leakage and output pins) and the macros at the
+stated figures (1.5 mW a `fakeram7_256x32`, 2.5 mW a `fakeregfile_128x64`
+or `fakeram_256x64`, 2.0 mW a `fakeregfile_64x64`). The top counts each
+partition instance at the partition run's own total. The figures are taken
+at the typical corner over the virus window, without glitch power.
+
+The following table gives the power in mW from the same runs.
+
+| Level | Cells, internal | Cells, switching | Cells, leakage | Macros, Liberty | Macros, stated | Total |
+|---|---|---|---|---|---|---|
+| Partition, each | 6.19 | 5.17 | 0.006 | 1.33 | 14.50 | 27.19 |
+| Top, own logic | 8.49 | 6.34 | 0.012 | 0.90 | 13.00 | 28.75 |
+| Whole block (top and four partitions) | 33.25 | 27.03 | 0.037 | 6.20 | 71.00 | 137.52 |
+
+The macros have typical-only Liberty views and their power is the stated
+estimate, so every power figure above, and the drop that rests on it, is an
+estimate.
 
 ## Use
 
@@ -74,8 +173,10 @@ versions in [tools/README.rst](tools/README.rst).
 | `make` (`make handoff`) | both levels to GDS and the hand-off views in build/handoff |
 | `make signoff` | the whole sign-off of both levels and the project's own checks |
 | `make check-scan check-xsim check-slvt check-flat` | the project's own checks |
+| `make ir-instances ir-maps power-levels` | drop of every instance, drop maps and power by level |
+| `make worst-paths model-against-flat` | worst paths of the sign-off runs, partition models against flat timing |
 
 Documents: [specification](doc/specification.rst),
-[interface](doc/interface.rst), [design review](doc/design_review.rst),
-[reference model](model/README.rst), [testbench](tb/README.rst), and the
-run records in [runs/](runs/).
+[interface](doc/interface.rst), [integration notes](doc/integration.rst),
+[design review](doc/design_review.rst), [reference model](model/README.rst),
+[testbench](tb/README.rst), and the run records in [runs/](runs/).
