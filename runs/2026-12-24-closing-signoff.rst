@@ -12,8 +12,8 @@ partition-signoff-record   dc21352   ``make all``, then ``signoff run --record``
 top-signoff-record         dc21352   the same, after the partition                   PASS
 partition-signoff-clean    d9597b1   ``make signoff``                                PASS
 top-signoff-clean          d9597b1   ``make signoff``                                PASS
-partition-release          d9597b1   ``signoff run --release`` after make signoff    @PREL@
-top-release                d9597b1   ``signoff run --release`` after make signoff    @TREL@
+partition-release          d9597b1   ``signoff run --release`` after make signoff    PASS
+top-release                d9597b1   ``signoff run --release`` after make signoff    PASS
 =========================  ========  ==============================================  ==================
 
 The first round renewed ``runs/signoff.csv``, because the top's setup slack
@@ -41,11 +41,14 @@ empty build folder.
    PASS ir-instances: 10 of 10 within 3.0% at 1.25 times the run's power, worst u_partition_0 VDD 1.546%
    8 passed, 0 failed
 
-The release runs printed the lines below.
+The release runs, ``signoff run signoff/NAME.toml --release`` with their
+own output folders in the same checkout, printed the lines below. The
+partition's ran beside the top's clean run, and the top's after it.
 
 .. code-block:: text
 
-   @RELLINES@
+   SIGNOFF PASS wdec_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 2 Worst Paths
 =============

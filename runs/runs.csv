@@ -29,3 +29,4 @@ top-signoff-record,2026-12-24,dc21352,wdec_top,sign-off,46.6,0.0,9.4,0,0,5409,37
 partition-signoff-clean,2026-12-24,d9597b1,wdec_partition,sign-off,28.0,0.0,9.9,0,0,3927,23855,make signoff from a clean checkout; SIGNOFF PASS; same figures as the record round
 top-signoff-clean,2026-12-24,d9597b1,wdec_top,sign-off,46.6,0.0,9.4,0,0,5409,37788,make signoff from a clean checkout; SIGNOFF PASS; own checks 8 of 8 pass; flat +23.6 ps setup and +10.3 ps hold
 partition-release,2026-12-24,d9597b1,wdec_partition,release,28.0,0.0,9.9,0,0,3927,23855,signoff run --release after make signoff; SIGNOFF PASS
+top-release,2026-12-24,d9597b1,wdec_top,release,46.6,0.0,9.4,0,0,5409,37788,signoff run --release after make signoff; SIGNOFF PASS
