@@ -335,10 +335,12 @@ flight when a reset starts may be lost.
        is 0 after the reset, so ``s_axis_tready`` rises only after a
        configuration transfer has delivered ENABLE = 1, and the splitter is
        then in drop mode. The register file keeps its values and serves
-       AHB-Lite transfers with zero wait states. The status registers hold
-       their last snapshot until a new status transfer arrives. The first
-       one may carry all fields 0, and the counters read from 0. A flush
-       request stays pending until the core takes it.
+       AHB-Lite transfers with zero wait states. Until the first status
+       transfer after the reset arrives, within 27.8 ns of the pin rising,
+       the status registers show their last snapshot or the crossing's
+       reset data (LINK 1, every other field and counter 0), as the WDEC
+       Specification, section 7.5, states. A flush request stays pending
+       until the core takes it.
    * - ``fabric_rst_n``
      - ``ahb_hreadyout`` is 0 from at the latest the fifth rising
        ``fabric_clk`` edge after the pin falls, and rises on the fourth or
