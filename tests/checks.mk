@@ -24,33 +24,13 @@ SCAN_MACROS            ?= $(sort $(wildcard rtl/models/fake*.sv))
 SCAN_PARTITION_NETLIST ?= $(call latest_view,wdec_partition,v)
 SCAN_TOP_NETLIST       ?= $(call latest_view,wdec_top,v)
 
-# $(call scan_level,LEVEL,CHAINS,TESTBENCH,NETLISTS)
-define scan_level
-dir=$(CHECK_BUILD)/scan/$(1); rm -rf $$dir; mkdir -p $$dir; start=$$(date +%s); \
-if [ -z "$(strip $(4))" ] || [ "$(words $(4))" != "$(words $(wildcard $(4)))" ]; then \
-  echo "FAIL check-scan $(1): netlist missing ($(strip $(4)))"; status=1; \
-elif ! $(PYTHON) tests/scan/scan_chains.py --top $(1) --chains $(2) --cells $(SCAN_CELLS) $(SCAN_MACROS) \
-    --lengths $$dir/chains.hex --netlist-copy $$dir/netlist.v $(4) > $$dir/trace.log 2>&1; then \
-  echo "FAIL check-scan $(1): $$(grep -m1 -v ': [0-9]* flops,' $$dir/trace.log), see $$dir/trace.log"; status=1; \
-else \
-  printf '%s\n' $(abspath $(SCAN_CELLS) $(SCAN_MACROS)) $$dir/netlist.v tests/scan/scan_shift_checker.sv \
-    tests/scan/$(3).sv > $$dir/files.f; \
-  if $(call scan_simulate,$$dir/files.f,$(3),$$dir/chains.hex,$$dir/sim.log) && \
-      grep -q '^SCAN PASS' $$dir/sim.log; then \
-    echo "PASS check-scan $(1): $$(sed -n 's/^TRACE PASS [^:]*: //p' $$dir/trace.log) shifted in $(strip $(4)),\
- $$(( $$(date +%s) - start )) s"; \
-  else \
-    echo "FAIL check-scan $(1): $$(grep -m1 -o -e 'SCAN FAIL.*' -e '.*rror.*' $$dir/sim.log || echo 'no result'),\
- see $$dir/sim.log"; status=1; \
-  fi; \
-fi
-endef
-
+# The simulator command takes its arguments from the script as $1 to $4.
 check-scan:
-	@status=0; \
-	$(call scan_level,wdec_partition,4,scan_partition_tb,$(SCAN_PARTITION_NETLIST)); \
-	$(call scan_level,wdec_top,19,scan_top_tb,$(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)); \
-	exit $$status
+	@tests/scan/check_scan.sh --python '$(PYTHON)' --out $(CHECK_BUILD)/scan \
+	  --simulate '$(call scan_simulate,"$$1","$$2","$$3","$$4")' \
+	  --models '$(abspath $(SCAN_CELLS) $(SCAN_MACROS))' \
+	  --level 'wdec_partition 4 tests/scan/scan_partition_tb.sv $(SCAN_PARTITION_NETLIST)' \
+	  --level 'wdec_top 19 tests/scan/scan_top_tb.sv $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)'
 
 # ----------------------------------------------------------------------------
 # Four-state run
