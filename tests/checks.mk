@@ -39,20 +39,13 @@ check-scan:
 # into idle lanes and the stream of XSIM_CASE with register traffic. No
 # control output may be unknown afterwards.
 XSIM_RTL  ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/models/*.sv))
+XSIM_TB   ?= tests/xsim/xsim_tb.sv
 XSIM_CASE ?= tests/cases/basic
 XSIM_SEED ?= 1
 
 check-xsim:
-	@dir=$(CHECK_BUILD)/xsim; rm -rf $$dir; mkdir -p $$dir; start=$$(date +%s); \
-	printf '%s\n' $(XSIM_RTL) tests/xsim/xsim_tb.sv +case=$(XSIM_CASE) > $$dir/files.f; \
-	if $(call xsim_simulate,$$dir/files.f,xsim_tb,$(XSIM_SEED),$$dir/sim.log) && \
-	    grep -q '^XSIM PASS' $$dir/sim.log; then \
-	  echo "PASS check-xsim wdec_top: $$(grep -m1 'cycles checked' $$dir/sim.log), $$(( $$(date +%s) - start )) s"; \
-	else \
-	  echo "FAIL check-xsim wdec_top: $$(grep -m1 -o -e 'XSIM FAIL.*' -e '.*rror.*' $$dir/sim.log \
-	    || echo 'no result'), see $$dir/sim.log"; \
-	  exit 1; \
-	fi
+	@tests/xsim/check_xsim.sh --out $(CHECK_BUILD)/xsim --simulate '$(call xsim_simulate,"$$1","$$2","$$3","$$4")' \
+	  --testbench "$(XSIM_TB)" --case "$(XSIM_CASE)" --seed "$(XSIM_SEED)" $(XSIM_RTL)
 
 # ----------------------------------------------------------------------------
 # SLVT share
