@@ -9,6 +9,7 @@ include model/model.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/handoff.mk
+include flow/eco.mk
 include tests/checks.mk
 include tests/flat/flat.mk
 include tests/ir/ir.mk
