@@ -196,7 +196,8 @@ A transfer with ``ahb_hsize`` other than 3'b010 or with ``ahb_haddr[1:0]``
 not 0 gets a two-cycle ERROR response: ``ahb_hreadyout`` 0 with
 ``ahb_hresp`` 1, then ``ahb_hreadyout`` 1 with ``ahb_hresp`` 1. Its write is
 discarded. Unmapped word addresses read as 0 and ignore writes with an OKAY
-response, and so do writes to read-only registers.
+response, and so do writes to read-only registers. STATUS bit 9 is the only
+bit of a status register that a write changes.
 
 4.2 Register Map
 ----------------
@@ -208,7 +209,7 @@ Offset  Name           Access  Reset        Content
 ======  =============  ======  ===========  ==============================================
 0x00    ID             RO      0x5744_4543  constant, "WDEC" in ASCII
 0x04    CONTROL        RW      0x0000_0001  enable and flush
-0x08    STATUS         RO      0x0000_0000  snapshot of the core's status
+0x08    STATUS         RO/W1C  0x0000_0000  snapshot of the core's status, core reset flag
 0x0C    IRQ_ENABLE     RW      0x0000_0000  interrupt enable
 0x10    DROPPED_WORDS  RO      0x0000_0000  snapshot, words dropped in drop mode
 0x14    OUTPUT_WORDS   RO      0x0000_0000  snapshot, words taken on ``m_axis``
@@ -248,8 +249,9 @@ and the reset pipeline, and the splitter is in drop mode after it.
 4.4 STATUS
 ----------
 
-The STATUS fields are listed below. Each is a snapshot from the core, and all
-are read-only with reset value 0.
+The STATUS fields are listed below. Bits 0 to 5 are a snapshot from the
+core, LINK and CORE_RESET are kept in the register file, and every field has
+reset value 0. Only CORE_RESET is written.
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +280,19 @@ are read-only with reset value 0.
    * - 8
      - LINK
      - A status transfer has arrived since the fabric reset.
+   * - 9
+     - CORE_RESET
+     - A core reset has been seen since this bit was cleared. Write 1 to
+       clear (section 4.8).
+
+From the fifth ``fabric_clk`` edge after ``core_rst_n`` falls until the
+first status transfer after the core reset arrives, STATUS and the counters
+read the reset view: LINK and CORE_RESET as held, every other STATUS field
+0 and every counter 0. Reads taken on the first three edges after the pin
+falls return the held snapshot, and a read on the fourth edge returns the
+held snapshot, the reset view, or a snapshot in which some fields already
+read 0. The first status transfer after the reset arrives between 9.4 ns and
+27.8 ns after the pin rises (WDEC Specification, section 7.5).
 
 4.5 Interrupt
 -------------
@@ -286,6 +301,9 @@ IRQ_ENABLE bit 0, reset 0, enables the framing-error interrupt. ``ahb_irq``
 is a registered level that is 1 while STATUS.FRAMING_ERROR and IRQ_ENABLE
 bit 0 are both 1, one fabric cycle after either changes. It falls after a flush, once a
 new status snapshot has arrived.
+
+The interrupt also falls within five fabric edges after ``core_rst_n``
+falls, since FRAMING_ERROR then reads 0.
 
 4.6 Counters
 ------------
@@ -314,6 +332,32 @@ through the fabric synchronizer and register (3 x 1876 ps), 22.5 ns in
 all. The fields of one register come from one snapshot. Two registers read
 one after the other may come from different snapshots.
 
+4.8 CORE_RESET
+--------------
+
+CORE_RESET is set in every fabric cycle in which the register file sees the
+core reset, through a synchronizer of its own, and a write of 1 to STATUS
+bit 9 clears it. A read returns the value that the current cycle leaves, so
+a read in the data phase of a STATUS write returns the value after the
+write. A write of 0, a write to any other STATUS bit and an ERROR transfer
+leave it unchanged. The outcome of a write of 1 depends on the edge on which
+its data phase ends, as listed below. Edge k is the k-th rising edge of
+``fabric_clk`` after ``core_rst_n`` falls, and edge bk the k-th after it
+rises.
+
+==============================  ================================================
+Data phase of the write ends    CORE_RESET afterwards
+==============================  ================================================
+before edge 4                   may clear, and is 1 again from edge 4
+from edge 4 to edge b2          stays 1
+on edge b3                      cleared or 1
+from edge b4                    cleared
+==============================  ================================================
+
+The fabric reset clears CORE_RESET. If the core reset is still seen when the
+register file leaves the fabric reset, CORE_RESET is set again on the next
+edge (section 5).
+
 
 5 Reset at the Ports
 ====================
@@ -335,12 +379,12 @@ flight when a reset starts may be lost.
        is 0 after the reset, so ``s_axis_tready`` rises only after a
        configuration transfer has delivered ENABLE = 1, and the splitter is
        then in drop mode. The register file keeps its values and serves
-       AHB-Lite transfers with zero wait states. Until the first status
+       AHB-Lite transfers with zero wait states. From the fifth
+       ``fabric_clk`` edge after the pin falls until the first status
        transfer after the reset arrives, within 27.8 ns of the pin rising,
-       the status registers show their last snapshot or the crossing's
-       reset data (LINK 1, every other field and counter 0), as the WDEC
-       Specification, section 7.5, states. A flush request stays pending
-       until the core takes it.
+       the status registers show the reset view (section 4.4), and
+       CORE_RESET is 1. A flush request stays pending until the core takes
+       it.
    * - ``fabric_rst_n``
      - ``ahb_hreadyout`` is 0 from at the latest the fifth rising
        ``fabric_clk`` edge after the pin falls, and rises on the fourth or
@@ -353,7 +397,12 @@ flight when a reset starts may be lost.
        reset value, so a flush request in it gives at most one flush. A
        flush request that had not started a transfer is lost.
    * - Both
-     - Both of the above. The first status transfer sets LINK.
+     - Both of the above. The first status transfer sets LINK. With d the
+       time from the rise of ``fabric_rst_n`` to the rise of
+       ``core_rst_n``, the first STATUS read after both resets returns
+       0x0000_0000 for d of at most 0, 0x0000_0200 (CORE_RESET 1, LINK 0)
+       for d over 5.6 ns (3 fabric cycles), and either value in between. A
+       core reset wholly inside a fabric reset is not recorded.
 
 An AHB-Lite transfer in the first cycle with ``ahb_hreadyout`` at 1 after the
 fabric reset completes normally with the reset values. A beat offered in the
@@ -453,10 +502,14 @@ below.
    * - A read of a status register in the cycle its snapshot changes
      - The read returns the snapshot held in the address phase.
    * - A read in the data phase of a write to the same register
-     - The read returns the written value.
+     - The read returns the written value, and for STATUS the value of
+       CORE_RESET that the write leaves.
+   * - A write of 1 to CORE_RESET while the core reset is seen
+     - CORE_RESET stays 1 (section 4.8).
    * - An AHB-Lite transfer during the core reset
-     - Completes with zero wait states. The status registers hold their last
-       snapshot, and a flush request stays pending until the core takes it.
+     - Completes with zero wait states. From the fifth fabric edge after the
+       pin falls the status registers show the reset view, and a flush
+       request stays pending until the core takes it.
    * - An AHB-Lite transfer during the fabric reset
      - Not accepted, ``ahb_hreadyout`` is 0.
    * - A flush during traffic

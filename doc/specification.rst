@@ -510,10 +510,10 @@ The effect of each reset is listed below.
    * - ``core_rst_n`` alone
      - The whole core domain is reset. ``m_axis_tvalid`` and
        ``s_axis_tready`` are low, and the splitter is in drop mode
-       afterwards. The register file keeps its values. The status registers
-       keep their last snapshot, or take the reset data of the status
-       crossing with all fields 0, until the first status transfer after
-       the reset arrives (section 7.5). The core-side ENABLE is 0 until the
+       afterwards. The register file keeps its values and sets CORE_RESET.
+       From the fifth fabric edge after the pin falls until the first status
+       transfer after the reset arrives, the status registers show the reset
+       view (section 7.5). The core-side ENABLE is 0 until the
        first configuration transfer after the reset delivers CONTROL again,
        so no beat is taken before the core has its configuration.
    * - ``fabric_rst_n`` alone
@@ -601,39 +601,46 @@ crossings.
 -----------------------------
 
 A core reset drops the request of the status crossing and sets its data to
-0. If the fabric side had not yet taken the transfer in flight, it takes
-this reset data instead. The sender enters the reset on the fifth core edge
-after the pin falls at the latest, and the fabric side sees the request
-fall within three fabric edges after that, at most 5 x 943.4 ps +
-3 x 1876 ps = 10.3 ns after the pin falls. A reset of the minimum length
-(15.1 ns) has therefore ended this exchange before the pin rises.
+0. The sender enters the reset on the fifth core edge after the pin falls at
+the latest, and the fabric side sees the request fall within three fabric
+edges after that, at most 5 x 943.4 ps + 3 x 1876 ps = 10.3 ns after the pin
+falls. A reset of the minimum length (15.1 ns) has therefore ended this
+exchange before the pin rises.
 
-From the first fabric cycle after a core reset until the first status
-transfer after it arrives, the status registers show one of the two values
-listed below.
+The register file also takes ``core_rst_n`` through a two-flop synchronizer
+of the fabric domain. While it sees the core reset it sets CORE_RESET
+(STATUS bit 9) and shows the reset view: LINK and CORE_RESET as held, every
+other STATUS field 0 and every counter 0. It keeps the reset view until the
+first status capture after it no longer sees the core reset. The reads after
+the pin falls return the values listed below, counted in rising edges of
+``fabric_clk`` after the fall.
 
-==============  ==========================================================
-Value           Content
-==============  ==========================================================
-Held snapshot   the last snapshot taken before the reset
-Reset data      LINK 1, every other STATUS field and every counter 0
-==============  ==========================================================
+=============  ===============================================================
+Read taken on  Value
+=============  ===============================================================
+edge 1 to 3    the held snapshot
+edge 4         the held snapshot, the reset view, or a snapshot in which some
+               fields already read 0
+edge 5 on      the reset view, until the first status transfer after the reset
+=============  ===============================================================
 
-The first status transfer after the reset carries the core's own status. It
-arrives within the latency of a status register (WDEC Interface, section
-4.7), counted from the core reset register on the third core edge after the
-pin rises, that is within 25 ns + 3 x 943.4 ps = 27.8 ns of the pin rising.
+The synchronizer's first stage may miss the fall on edge 1 and takes it on
+edge 2 at the latest, its second stage shows it after edge 3, and the reset
+view is set after edge 4, so a read taken on edge 5 (9.4 ns) sees it. A
+transfer that the core requested before the reset is captured at most
+10.3 ns after the fall, while the reset is seen until at least
+15.1 + 1.876 = 17.0 ns after it, so no such transfer ends the reset view.
 
-Software can tell the reset data from the core's own status. After a core
-reset the core reports DROPPING = 1 until it takes a restart header, and
-BUSY = 1 from that header until the lanes have made the last table read of
-its tensor, which takes at least the table load and the 256-cycle broadcast.
-The core's own status therefore never has FRAMING_ERROR, DROPPING, BUSY and
-TABLES_STAGED all 0 before the first tensor after the reset has been
-decoded, and a STATUS read with all four fields 0 in that time is the reset
-data. The held snapshot carries no such mark, so software that needs the
-status after a core reset reads STATUS no earlier than 27.8 ns after the pin
-rises.
+The first status transfer after the reset carries the core's own status. Its
+request rises on the seventh core edge after the pin rises, three edges for
+the synchronizer and register and three for the refill, and the fabric side
+captures it two edges later. It arrives between 9.4 ns and the latency of a
+status register (WDEC Interface, section 4.7) counted from the core reset
+register on the third core edge after the pin rises, that is
+25 ns + 3 x 943.4 ps = 27.8 ns, after the pin rises.
+
+The derivation, the effect of both resets together and the release 1.0
+behaviour that this replaces are given in the WDEC Status Reset ECO.
 
 
 8 Floorplan
@@ -848,7 +855,7 @@ exist only in the stitched netlist, so in RTL the partition's
 ``scan_out`` and the top's three scan outputs are tied to 0. As stitched, a
 partition's four chains hold 1,253 or 1,254 flops (5,013 in all), the top's
 core chains 16 and 17 hold 3,044 flops each, and its fabric chain 18 holds
-163.
+167 (163 in release 1.0, before the status reset ECO added four).
 
 
 11 Timing Budgets
