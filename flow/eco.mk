@@ -87,3 +87,28 @@ eco-gds: eco-layout top-gds
 	    --out $(ECO_BUILD)/final.gds > $(ECO_BUILD)/gds.log 2>&1)
 
 eco: eco-gds
+
+# ----------------------------------------------------------------------------
+# Views of the ECO'd top
+# ----------------------------------------------------------------------------
+# Written by the release top's scripts from the ECO's database, each corner
+# in a session of its own.
+ECO_VIEWS      := $(ECO_BUILD)/views
+ECO_VIEW_FILES := $(subst $(TOP_VIEWS),$(ECO_VIEWS),$(TOP_VIEW_FILES))
+
+.PHONY: eco-views
+
+eco-views: eco-layout
+	@ls $(ECO_VIEW_FILES) > /dev/null 2>&1 || rm -f $(ECO_BUILD)/views.stamp
+	$(call eco_when_changed,views,$(TOP_SETUP) $(TOP_FLOW)/views.tcl $(TOP_FLOW)/top_lef.py \
+	    $(HANDOFF_FLOW)/mode_sdc.tcl constraints/$(TOP)_shift.sdc $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.sdc,\
+	  $(foreach corner,$(TOP_VIEW_CORNERS),PYTHON=$(PYTHON) VIEW_CORNER=$(corner) TOP_BUILD_DIR=$(abspath $(ECO_BUILD)) \
+	    $(call layout,$(TOP_FLOW)/views.tcl,$(ECO_BUILD)/views_$(corner).log) &&) \
+	  MODE_LEVEL=$(TOP) TOP_SDC=constraints/$(TOP)_shift.sdc MODE_SDC=$(abspath $(ECO_VIEWS))/$(TOP)_shift.sdc \
+	    TOP_BUILD_DIR=$(abspath $(ECO_BUILD)) $(call layout,$(HANDOFF_FLOW)/mode_sdc.tcl,$(ECO_BUILD)/views_shift.log))
+
+# Highlighting needs the viewer's window, which runs without a display and
+# closes at the script's end.
+eco-picture: eco-layout
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash $(ECO_FLOW)/picture.tcl > $(ECO_BUILD)/picture.log 2>&1
