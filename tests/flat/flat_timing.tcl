@@ -170,6 +170,21 @@ foreach {item min_max} {setup max hold min} {
   }
 }
 
+# Worst endpoints of every path group together
+set worst_path_count [setting FLAT_WORST_PATHS 10]
+foreach {item min_max} {setup max hold min} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count $worst_path_count \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    lappend paths [list [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  foreach path [lrange [lsort -real -index 0 $paths] 0 $worst_path_count-1] {
+    lassign $path slack start end
+    puts [format "PATH flat %s/%s %s %.1f ps: %s -> %s" $corner $mode $item $slack $start $end]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Registers clocked and timed
 # ----------------------------------------------------------------------------
