@@ -69,6 +69,37 @@ handoff: partition-layout partition-shift-sdc top-layout top-views
 # ----------------------------------------------------------------------------
 # Partition models against flat timing
 # ----------------------------------------------------------------------------
-# Reads the top's final reports and the logs of the last check-flat run.
+# Like paths across the partition boundary, in the functional mode. The top
+# timed on the partition models lists its worst paths of each class, flat
+# timing times those and lists its own, and the models then time the flat
+# list. One session a corner and view, the corners side by side.
+MODEL_CORNERS    ?= SS FF
+MODEL_FLAT_BUILD ?= $(FLAT_BUILD)/models
+
+# $(call model_session,CORNER,LISTED_LOG,LOG)
+model_session = MODEL_CORNER=$(1) MODEL_TOP_NETLIST=$(FLAT_TOP_NETLIST) MODEL_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  MODEL_PARTITION_VIEWS=$(PARTITION_VIEWS) MODEL_LISTED_LOG=$(2) \
+  sta -no_splash -exit $(HANDOFF_FLOW)/model_timing.tcl > $(3) 2>&1
+
 model-against-flat:
-	$(PYTHON) $(HANDOFF_FLOW)/model_against_flat.py --top-build $(TOP_BUILD) --flat-build $(FLAT_BUILD)
+	@mkdir -p $(MODEL_FLAT_BUILD); \
+	rm -f $(MODEL_FLAT_BUILD)/*.log; \
+	echo "model-against-flat: worst boundary paths on the models"; \
+	for corner in $(MODEL_CORNERS); do \
+	  $(call model_session,$$corner,none,$(MODEL_FLAT_BUILD)/models_$${corner}_listing.log) & \
+	done; \
+	wait; \
+	echo "model-against-flat: flat timing of those paths and of its own"; \
+	for corner in $(MODEL_CORNERS); do \
+	  $(call flat_session,$$corner,func,$(MODEL_FLAT_BUILD),$(MODEL_FLAT_BUILD)/flat_$$corner.log,\
+	    FLAT_MODEL_LOG=$(MODEL_FLAT_BUILD)/models_$${corner}_listing.log) & \
+	done; \
+	wait; \
+	echo "model-against-flat: flat's worst boundary paths on the models"; \
+	for corner in $(MODEL_CORNERS); do \
+	  $(call model_session,$$corner,$(MODEL_FLAT_BUILD)/flat_$$corner.log,$(MODEL_FLAT_BUILD)/models_$$corner.log) & \
+	done; \
+	wait; \
+	$(PYTHON) $(HANDOFF_FLOW)/model_against_flat.py --build $(MODEL_FLAT_BUILD) --corners $(MODEL_CORNERS) \
+	  | tee $(MODEL_FLAT_BUILD)/model_against_flat.txt; \
+	exit $${PIPESTATUS[0]}

@@ -1,81 +1,161 @@
 #!/usr/bin/env python3
 # ============================================================================
-# model_against_flat.py -- top slack on partition models against flat
+# model_against_flat.py -- partition models against flat timing, like paths
 # ============================================================================
-"""Print the top's worst setup and hold slack, timed on the partition models,
-beside the flat timing of both netlists, for each corner."""
+"""Compare the top timed on the partition models with flat timing of both
+netlists on the same paths across the partition boundary."""
 
 import argparse
 import os
 import re
 import sys
 
-SLACK_LINE = re.compile(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", re.M)
-PATH_ENDS = re.compile(r"^Startpoint: (\S+).*?^Endpoint: (\S+)", re.M | re.S)
+VIEWS = ("model", "flat")
+CHECKS = ("setup", "hold")
+CLASSES = ("into", "out", "between", "port_in", "port_out")
+LOG_NAMES = {"model": "models_%s.log", "flat": "flat_%s.log"}
+SLACK = re.compile(r"^-?\d+(\.\d+)?$")
 
 
-def fail(message):
-    sys.exit("model_against_flat: %s" % message)
+class Failures(list):
+    def add(self, message):
+        self.append(message)
+        print("FAIL model-against-flat: %s" % message)
 
 
-def top_worst(report):
-    """Worst slack in a report of the top's final timing, with its path ends."""
-    if not os.path.isfile(report):
-        fail("no report %s" % report)
-    text = open(report).read()
-    worst = None
-    start = 0
-    for match in SLACK_LINE.finditer(text):
-        slack = float(match.group(1))
-        if worst is None or slack < worst[0]:
-            ends = PATH_ENDS.findall(text, start, match.start())
-            worst = (slack, ends[-1] if ends else ("?", "?"))
-        start = match.end()
-    if worst is None:
-        fail("no slack in %s" % report)
-    return worst
+def read_log(path, view, corner, failures):
+    """Paths of one view's log as {(check, class, from, to): {source: slack}},
+    the classes it reported, and whether it timed the other view's list."""
+    paths = {}
+    reported = set()
+    listed = False
+    budgets = {}
+    if not os.path.isfile(path):
+        failures.add("no log %s" % path)
+        return paths, reported, listed, budgets
+    for number, line in enumerate(open(path, errors="replace"), 1):
+        fields = line.split()
+        where = "%s line %d" % (path, number)
+        if line.startswith("BUDGET "):
+            if len(fields) == 5 and fields[1:3] == [view, corner] and SLACK.match(fields[4]):
+                budgets[fields[3]] = float(fields[4])
+            else:
+                failures.add("%s: unreadable budget line" % where)
+            continue
+        if not line.startswith("BOUNDARY "):
+            continue
+        if fields[1:4] == [view, corner, "listed"]:
+            listed = len(fields) >= 5 and fields[4].isdigit()
+            if not listed:
+                failures.add("%s: unreadable list count" % where)
+            continue
+        if len(fields) not in (7, 11) or fields[1:3] != [view, corner] or fields[3] not in CHECKS \
+                or fields[4] not in CLASSES or fields[5] not in ("own", "listed"):
+            failures.add("%s: unreadable line" % where)
+            continue
+        check, path_class, source, slack = fields[3:7]
+        if len(fields) == 7:
+            if source != "own" or slack != "none":
+                failures.add("%s: unreadable line" % where)
+            else:
+                reported.add((check, path_class))
+            continue
+        if "?" in fields[7:9]:
+            failures.add("%s: path without both ends" % where)
+            continue
+        if slack != "none" and not SLACK.match(slack):
+            failures.add("%s: slack %r is no number" % (where, slack))
+            continue
+        if source == "own":
+            reported.add((check, path_class))
+        key = (check, path_class, fields[7], fields[8])
+        value = None if slack == "none" else float(slack)
+        paths.setdefault(key, {})[source] = value
+    for check in CHECKS:
+        for path_class in CLASSES:
+            if (check, path_class) not in reported:
+                failures.add("%s: no %s %s paths reported" % (path, check, path_class))
+    if "core_clk" not in budgets:
+        failures.add("%s: no mean clock arrival of the port budgets" % path)
+    return paths, reported, listed, budgets
 
 
-def flat_worst(log, corner, mode, check):
-    if not os.path.isfile(log):
-        fail("no flat timing log %s, run make check-flat" % log)
-    pattern = r"^(?:PASS|FAIL) flat %s/%s %s: worst slack (-?[\d.]+) ps" % (corner, mode, check)
-    match = re.search(pattern, open(log).read(), re.M)
-    if not match:
-        fail("no %s slack in %s" % (check, log))
-    return float(match.group(1))
+def worst(values):
+    numbers = [value for value in values if value is not None]
+    return min(numbers) if numbers else None
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top-build", default="build/wdec_top")
-    parser.add_argument("--flat-build", default="build/flat")
+    parser.add_argument("--build", default="build/flat/models", help="folder of the session logs")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
-    parser.add_argument("--mode", default="func", help="mode of the top's final reports")
     args = parser.parse_args()
 
-    # A flat run older than the top's layout would compare two different designs.
-    layout = os.path.join(args.top_build, "final.spef")
-    if not os.path.isfile(layout):
-        fail("no top parasitics %s" % layout)
-
+    failures = Failures()
     rows = []
+    budgets = {}
     for corner in args.corners:
-        log = os.path.join(args.flat_build, "%s_%s.log" % (corner, args.mode))
-        for check in ("setup", "hold"):
-            report = os.path.join(args.top_build, "final_%s_%s.rpt" % (check, corner))
-            top_slack, (start, end) = top_worst(report)
-            flat_slack = flat_worst(log, corner, args.mode, check)
-            rows.append((corner, check, top_slack, flat_slack, start, end))
-        if os.path.getmtime(log) < os.path.getmtime(layout):
-            fail("%s is older than %s, run make check-flat again" % (log, layout))
+        logs = {}
+        for view in VIEWS:
+            path = os.path.join(args.build, LOG_NAMES[view] % corner)
+            logs[view] = read_log(path, view, corner, failures)
+            budgets[corner, view] = logs[view][3].get("core_clk")
+            if not logs[view][2] and os.path.isfile(path):
+                failures.add("%s: the other view's paths were not timed" % path)
 
-    print("Top on partition models against flat timing, %s mode (ps)" % args.mode)
-    print("%-6s  %-5s  %8s  %8s  %10s  %s" % ("corner", "check", "models", "flat", "difference", "worst path on models"))
-    for corner, check, top_slack, flat_slack, start, end in rows:
-        print("%-6s  %-5s  %8.1f  %8.1f  %+10.1f  %s -> %s" % (
-            corner, check, top_slack, flat_slack, round(top_slack - flat_slack, 1) + 0.0, start, end))
-    print("difference = models minus flat; negative means the models are pessimistic")
+        # Every path that either view lists as its own must be timed in both.
+        if not all(os.path.isfile(os.path.join(args.build, LOG_NAMES[view] % corner)) for view in VIEWS):
+            continue
+        keys = set()
+        for view in VIEWS:
+            keys.update(key for key, sources in logs[view][0].items() if "own" in sources)
+        for key in sorted(keys):
+            slacks = {}
+            for view in VIEWS:
+                sources = logs[view][0].get(key, {})
+                slacks[view] = worst(sources.values())
+                if slacks[view] is None:
+                    failures.add("%s %s %s %s -> %s: no path in %s timing" % ((corner,) + key + (view,)))
+            if None not in slacks.values():
+                rows.append((corner,) + key + (slacks["model"], slacks["flat"]))
+
+    # Paths
+    print("Partition models against flat timing, functional mode, like paths (ps)")
+    print("%-6s %-5s %-8s %8s %8s %10s  %s" % ("corner", "check", "class", "models", "flat", "difference", "path"))
+    for corner, check, path_class, start, end, model, flat in rows:
+        print("%-6s %-5s %-8s %8.1f %8.1f %+10.1f  %s -> %s" % (
+            corner, check, path_class, model, flat, model - flat + 0.0, start, end))
+
+    # Classes
+    print()
+    print("Difference = models minus flat; positive means the models are optimistic.")
+    print("%-6s %-5s %-8s %5s %12s %10s %14s %14s" % (
+        "corner", "check", "class", "paths", "worst models", "worst flat", "smallest diff.", "largest diff."))
+    for corner in args.corners:
+        for check in CHECKS:
+            for path_class in CLASSES:
+                group = [row for row in rows if row[:3] == (corner, check, path_class)]
+                if not group:
+                    print("%-6s %-5s %-8s %5d %12s %10s %14s %14s" % (
+                        corner, check, path_class, 0, "-", "-", "-", "-"))
+                    continue
+                differences = [model - flat for *_, model, flat in group]
+                print("%-6s %-5s %-8s %5d %12.1f %10.1f %+14.1f %+14.1f" % (
+                    corner, check, path_class, len(group), min(row[5] for row in group),
+                    min(row[6] for row in group), min(differences) + 0.0, max(differences) + 0.0))
+
+    # Port budgets
+    print()
+    print("The port classes count their budgets from the mean core_clk arrival of each view:")
+    for corner in args.corners:
+        model, flat = budgets.get((corner, "model")), budgets.get((corner, "flat"))
+        if model is not None and flat is not None:
+            print("%-6s models %.1f ps, flat %.1f ps, difference %+.1f ps" % (corner, model, flat, model - flat))
+
+    if failures:
+        print("FAIL model-against-flat: %d faults" % len(failures))
+        sys.exit(1)
+    print("PASS model-against-flat: %d paths timed in both views" % len(rows))
 
 
 if __name__ == "__main__":

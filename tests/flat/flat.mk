@@ -16,6 +16,13 @@ FLAT_PARTITION_SPEFS   ?= $(foreach instance,$(FLAT_INSTANCES),$(instance)=$(FLA
 
 .PHONY: check-flat
 
+# One session of flat timing
+# $(call flat_session,CORNER,MODE,BUILD,LOG,MORE_SETTINGS)
+flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) FLAT_BUILD=$(3) \
+  FLAT_SDC_DIR=$(FLAT_SDC_DIR) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEFS="$(FLAT_PARTITION_SPEFS)" $(5) \
+  sta -no_splash -exit tests/flat/flat_timing.tcl > $(4) 2>&1
+
 # ----------------------------------------------------------------------------
 # One session a corner and mode
 # ----------------------------------------------------------------------------
@@ -26,11 +33,7 @@ check-flat:
 	@mkdir -p $(FLAT_BUILD); \
 	for corner in $(FLAT_CORNERS); do \
 	  for mode in $(FLAT_MODES); do \
-	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) FLAT_BUILD=$(FLAT_BUILD) \
-	    FLAT_SDC_DIR=$(FLAT_SDC_DIR) \
-	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	    FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEFS="$(FLAT_PARTITION_SPEFS)" \
-	      sta -no_splash -exit tests/flat/flat_timing.tcl > $(FLAT_BUILD)/$${corner}_$$mode.log 2>&1 & \
+	    $(call flat_session,$$corner,$$mode,$(FLAT_BUILD),$(FLAT_BUILD)/$${corner}_$$mode.log) & \
 	  done; \
 	done; \
 	wait; \

@@ -5,7 +5,8 @@
 # One corner and one mode a session, from the project's root:
 #   FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_NETLIST
 #   FLAT_PARTITION_SPEFS (INSTANCE=FILE ...) FLAT_SKEW_LIMIT_PS FLAT_SDC_DIR
-#   PLATFORM_DIR
+#   PLATFORM_DIR, and FLAT_MODEL_LOG for the boundary paths of the top timed
+#   on the partition models
 # Each item prints one PASS or FAIL line. A missing input or a net left
 # without parasitics fails the session, because the timing would be
 # optimistic.
@@ -313,5 +314,22 @@ if {$partition_registers == 0 || $partition_registers == [llength $arrivals]} {
   }
 }
 report_clock_skew
+
+# ----------------------------------------------------------------------------
+# Paths across the partition boundary
+# ----------------------------------------------------------------------------
+# Functional mode only, which is the mode of the partition models.
+if {$mode eq "func"} {
+  source flow/handoff/boundary_paths.tcl
+  report_boundary_paths flat $corner [setting BOUNDARY_PATH_COUNT 10]
+  set model_log [setting FLAT_MODEL_LOG none]
+  if {$model_log ne "none"} {
+    if {[file readable $model_log]} {
+      time_listed_paths flat $corner $model_log
+    } else {
+      fail boundary "no model log $model_log"
+    }
+  }
+}
 
 exit [expr {$failures > 0}]
