@@ -39,8 +39,14 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views_dir/${design}_$corner.spef
 read_spef $views_dir/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
-report_clock_latency
 report_checks -path_delay min_max -format slack_only
+
+# ----------------------------------------------------------------------------
+# Clock insertion delay
+# ----------------------------------------------------------------------------
+# Both clocks at every corner, from the clock pin to the registers and
+# memories. The partitions' own trees are counted through their models.
+report_clock_latency -include_internal_latency
 
 if {$corner ne "SS"} {
   exit
