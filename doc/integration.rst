@@ -237,21 +237,33 @@ and they hold with the resets applied alone or together and in any cycle of
 a transfer between the clocks.
 
 The core clock enters at the foot of the channel and is balanced across both
-levels. The insertion delay from each clock pin to the registers is listed
-below as the earliest and the latest arrival over the registers of the clock.
+levels. The insertion delay from each clock pin to the registers and
+memories of its clock is listed below at each corner, as the earliest and
+the latest arrival of the rising edge for an ideal edge at the pin. The
+earliest arrival carries the early derate of 0.95 and the latest the late
+derate of 1.05. The registers of the partitions are counted through the
+insertion delay of the partition's timing model. The figures are those that
+the views sessions of ``make top-views`` reported for the layout of
+top-signoff-clean, one session a corner.
 
-===========  ================  ================  ==========================================
-Clock        SS                FF                Run
-===========  ================  ================  ==========================================
-core_clk     350 to 380 ps     180 to 212 ps     ``make check-flat``, both levels flat
-fabric_clk   93 to 128 ps      not measured      top views, SS session, with OCV
-===========  ================  ================  ==========================================
+===========  ================  ================  ================
+Clock        SS                TT                FF
+===========  ================  ================  ================
+core_clk     290 to 400 ps     203 to 288 ps     154 to 225 ps
+fabric_clk   93 to 128 ps      66 to 95 ps       50 to 76 ps
+===========  ================  ================  ================
+
+The latest ``core_clk`` arrival is at the read clock of a realign FIFO macro
+at every corner. The top's timing model of each corner holds the same
+arrivals without the derates, as the clock tree arcs of its two clock pins.
 
 The core clock skew over the 26,140 core registers of both levels is
-29.8 ps at SS and 31.3 ps at FF, within the target of 100 ps. The
-``core_clk`` figures come from the flat run on the layouts of
-top-signoff-clean, with the parasitics of both levels.
-
+29.8 ps at SS and 31.3 ps at FF, within the target of 100 ps. These figures
+come from the flat run (``make check-flat``) on the layouts of
+top-signoff-clean, with the parasitics of both levels. That run counts each
+register at the middle of its early and late arrival and drives the clock
+pin through the input driver of the constraints, so its arrivals (350 to
+380 ps at SS, 180 to 212 ps at FF) lie above those of the table.
 
 7 Stream Ordering
 =================
@@ -337,28 +349,64 @@ parasitics files of a level hold the same values. The top's model contains
 the partitions through their models.
 
 The top is timed at the top level on the partition models, and flat timing
-of both netlists checks them. The worst slack of each is listed below in the
-functional mode, as ``make model-against-flat`` printed it for the layouts
-of top-signoff-clean and the ``make check-flat`` run on them.
+of both netlists checks the models on the paths that cross the partition
+boundary. ``make model-against-flat`` times the top on the models and both
+netlists flat, at SS and FF in the functional mode. Each analysis lists its
+ten worst paths of every class below, the other times the paths between the
+same ends, and the difference is printed path by path. The comparison fails
+when a path is missing in either analysis or a report cannot be read. The
+classes are listed below.
 
-======  =====  =========  =========  ==========
-Corner  Check  On models  Flat       Difference
-======  =====  =========  =========  ==========
-SS      setup  +31.9 ps   +23.6 ps   +8.3 ps
-SS      hold   +20.7 ps   +20.1 ps   +0.6 ps
-FF      setup  +212.0 ps  +237.9 ps  -25.9 ps
-FF      hold   +10.3 ps   +10.3 ps   0.0 ps
-======  =====  =========  =========  ==========
+========  ==========================================================
+Class     Path
+========  ==========================================================
+into      top register to a partition input
+out       partition output to a top register
+between   partition output through top logic to a partition input
+port in   top input port to a partition input (``scan_in``)
+port out  partition output to a top output port (``scan_out``)
+========  ==========================================================
 
-The figures on models rest on the partition's timing model and are
-estimates. At SS the models come out 8.3 ps optimistic for setup against
-flat timing, whose worst path the top's own analysis does not show. The
-worst setup path on the models runs from a partition's last scan flop to
-``scan_out[4]``. The flat run reports its worst slack without the path, so
-the differences compare the two analyses and not one path. An integration
-that times the top on the models should therefore keep a margin of 10 ps
-for setup, or time it flat.
+The differences, models minus flat, are listed below in ps as the range over
+the paths of each class. A positive difference means that the models are
+optimistic. The figures come from ``make model-against-flat`` on the layouts
+of top-signoff-clean and partition-signoff-clean. No path runs between the
+partitions, and the figures on models are estimates, since they rest on the
+partition's timing model.
 
+========  ==============  ==============  ==============  ==============
+Class     SS setup        SS hold         FF setup        FF hold
+========  ==============  ==============  ==============  ==============
+into      +4.9 to +5.1    -5.9 to -5.8    +2.5 to +2.6    -3.0 to -2.8
+out       -6.2 to -6.1    +4.7 to +4.9    -3.2 to -2.9    +2.4 to +2.7
+port in   -0.9 to -0.7    -1.4 to -1.1    +15.0 to +15.2  -13.4 to -13.0
+port out  -0.9 to -0.6    0.0 to +0.5     -15.8 to -15.6  +12.6 to +13.0
+========  ==============  ==============  ==============  ==============
+
+The register classes show one cause. On the models the partition's clock
+arrives about 5 ps later at SS and 3 ps later at FF than in flat timing,
+which favours setup into a partition and hold out of it. The model gives its
+clock pin as one load of 18.7 fF at SS, while flat timing sees the resistance of
+the partition's clock input wire, which hides part of that load from the
+``BUFx12f`` of the spine that drives the pin. On the hold path from
+``u_partition_1/slice_data[7]`` at SS, that buffer sees an effective load of
+16.5 fF on the model against 9.9 fF flat, and accounts for 4.0 ps of the
+4.8 ps. The views are written without the ports' driving cell and with
+one corner a session, so neither adds to the difference.
+
+The port classes carry a second difference. Their budgets count from the
+register nearest the mean ``core_clk`` arrival of the registers that each
+analysis sees, 364.8 ps on the models against 359.6 ps flat at SS, and
+189.9 ps against 201.3 ps at FF. At SS the two differences nearly cancel,
+and at FF they add up to some 15 ps.
+
+An integration that times the top on the partition models should therefore
+keep a margin of 5.1 ps for setup on paths into the partitions and of 4.9 ps
+for hold on paths out of them, or time the top flat. Paths to and from the
+scan ports need 15.2 ps for setup and 13.0 ps for hold at FF. In flat timing
+the worst boundary path has +62.0 ps of setup slack at SS (``scan_in[9]``)
+and +40.7 ps of hold slack at FF (a spine register into
+``u_partition_0``).
 
 10 Estimates and Typical-only Views
 ===================================

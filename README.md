@@ -76,9 +76,13 @@ The following stay open as known weaknesses, listed in the run record:
   mutants of the top's draw survive as well (27 of 30).
 - Paths, power and drop through the 42 SRAM macros rest on typical-only
   views and the stated macro power, so they are estimates.
-- The partition timing model is 8.3 ps optimistic for setup at SS against
-  flat timing, which passes at +23.6 ps. The integration notes ask for a
-  10 ps margin when the top is timed on the models.
+- Timed on the partition models, the top reads paths across the partition
+  boundary up to 5.1 ps optimistic against flat timing (setup into a
+  partition at SS, and 4.9 ps for hold out of one), because the model gives
+  its clock pin as a lumped load. The scan port paths differ by up to
+  15.2 ps at FF, where the port budgets also count from another mean clock
+  arrival. Flat timing leaves these paths at least +62.0 ps of setup and
+  +40.7 ps of hold, and the integration notes, section 9, give the margins.
 - After a core reset, STATUS may show the snapshot from before the reset
   for up to 27.8 ns, with no mark that tells it from new status
   (specification section 7.5).
