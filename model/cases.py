@@ -232,6 +232,26 @@ def long_tensor():
     return case
 
 
+PREFILL_WORDS = 320
+
+
+def prefill():
+    rng = random.Random(1014)
+
+    # States below 256 step to themselves and read nothing, and the others read
+    # 8 bits and stay above 256. Only substream 0 starts above, so its words
+    # run far ahead of the rest and fill its word buffer before the first step.
+    entries = [(rng.getrandbits(8), 0, state) for state in range(STATES // 2)]
+    entries += [(rng.getrandbits(8), 8, STATES // 2) for _ in range(STATES // 2)]
+    starts = [rng.randrange(STATES // 2, STATES)] + [rng.randrange(STATES // 2) for _ in range(SUBSTREAMS - 1)]
+    tensors = [Tensor.random_bits(Table.from_entries(entries), PREFILL_WORDS, 0, rng, starts)]
+    beats = pack_beats(schedule(tensors, [None]))
+    case = Case("prefill")
+    case.add_input("", beats, tensors)
+    case.add_output("", expected(tensors))
+    return case
+
+
 VIRUS_TENSORS = 4
 VIRUS_WORDS = 256
 
@@ -389,6 +409,7 @@ def all_cases():
         lag(),
         virus(),
         maxbits(),
+        prefill(),
         long_tensor(),
         framing("a", 1005),
         framing("b", 1006),

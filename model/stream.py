@@ -39,11 +39,12 @@ class Tensor:
         return cls(table, len(symbols[0]), fmt, symbols, chunks, rng)
 
     @classmethod
-    def random_bits(cls, table, count, fmt, rng):
+    def random_bits(cls, table, count, fmt, rng, starts=None):
         symbols = []
         chunks = []
-        for _ in range(SUBSTREAMS):
-            walk_symbols, walk_chunks = random_walk(table, count, rng)
+        for substream in range(SUBSTREAMS):
+            start = None if starts is None else starts[substream]
+            walk_symbols, walk_chunks = random_walk(table, count, rng, start)
             symbols.append(walk_symbols)
             chunks.append(walk_chunks)
         return cls(table, count, fmt, symbols, chunks, rng)

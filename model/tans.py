@@ -101,9 +101,9 @@ def encode(table, symbols, final_state=0):
     return chunks
 
 
-def random_walk(table, count, rng):
-    """Decode random bits with any table. Returns (symbols, chunks)."""
-    x = rng.getrandbits(STATE_BITS)
+def random_walk(table, count, rng, start=None):
+    """Decode random bits with any table, from a random or a given state. Returns (symbols, chunks)."""
+    x = rng.getrandbits(STATE_BITS) if start is None else start
     chunks = [(x, STATE_BITS, 0)]
     symbols = []
     for step in range(count):
