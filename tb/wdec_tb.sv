@@ -35,6 +35,7 @@ module wdec_tb;
   localparam int          FlushLongest    = FlushCycles + 4;
   localparam int          OutputHold      = 1500;
   localparam int          LagPause        = 800;
+  localparam int          PrefillWords    = 16 + 2;
   localparam int          ProgressLimit   = 20000;
   localparam int          MaxHeaders      = 4096;
   localparam int          MaxBeats        = 1 << 16;
@@ -1200,6 +1201,58 @@ module wdec_tb;
     check_counters(name);
   endtask
 
+  // ---------------------------------------------------------------- prefill
+  // Before the first decode step a substream holds 16 words in the word buffer
+  // and two in its fetcher, the window and the staged word. In the prefill case
+  // substream 0 runs out of credits at its 19th word, while the table is still
+  // broadcast. The splitter then waits on that beat, and the two-entry input
+  // buffer takes exactly two more, although three idle cycles separate the
+  // beats and the buffer is empty when each one arrives.
+  task automatic test_prefill();
+    int         counts [32];
+    int         waiting;
+    int         taken_start;
+    int         taken;
+    int         quiet;
+    logic [7:0] tag;
+
+    prepare_case("prefill", 0, 0);
+    waiting = -1;
+    foreach (counts[s])
+      counts[s] = 0;
+    for (int beat = 0; beat < beat_count && waiting < 0; beat++)
+      for (int slot = 0; slot < 4; slot++) begin
+        tag = u_source.beats[beat][256 + 8 * slot +: 8];
+        if (tag[7:6] == 2'd1) begin
+          counts[tag[4:0]]++;
+          if (counts[tag[4:0]] > PrefillWords)
+            waiting = beat;
+        end
+      end
+    if (waiting < 0 || waiting + 3 > beat_count) begin
+      fail($sformatf("prefill case: beat %0d holds the first word beyond %0d of a substream, of %0d beats",
+                     waiting, PrefillWords, beat_count));
+      return;
+    end
+
+    u_source.gap_cycles = 3;
+    taken_start = u_source.taken;
+    u_source.start(0, beat_count);
+    quiet = 0;
+    for (int cycle = 0; cycle < ProgressLimit && quiet < 64; cycle++) begin
+      @(negedge core_clk);
+      quiet = u_source.taken - taken_start > waiting && s_axis_tready === 1'b0 ? quiet + 1 : 0;
+    end
+    taken = u_source.taken - taken_start;
+    $display("%t prefill: %0d beats taken before s_axis_tready stayed low, the splitter waits on beat %0d",
+             $realtime, taken, waiting);
+    if (quiet < 64 || u_sink.accepted != case_first_word || taken != waiting + 3)
+      fail($sformatf("prefill: %0d beats taken, %0d expected (waiting beat %0d and two more), %0d words out",
+                     taken, waiting + 3, waiting, u_sink.accepted - case_first_word));
+    u_source.gap_cycles = 0;
+    finish_case("prefill");
+  endtask
+
   task automatic test_framing();
     test_framing_case("a");
     flush_once("between framing cases");
@@ -1207,6 +1260,7 @@ module wdec_tb;
     flush_once("between framing cases");
     test_framing_case("c");
     poll_reg(RegStatus, StatusFields, StatusLink, "STATUS after the framing cases");
+    test_prefill();
   endtask
 
   // ---------------------------------------------------------------- core reset

@@ -20,6 +20,7 @@ module wdec_tb_source (
 
   // Controls, written by the tasks only
   int          idle_percent = 0;
+  int          gap_cycles   = 0;
   int          send_end     = 0;
   int          jump_index   = 0;
   int          jump_count   = 0;
@@ -84,6 +85,9 @@ module wdec_tb_source (
       end else if (pause_left > 0) begin
         s_axis_tvalid <= 1'b0;
         pause_left    <= pause_left - 1;
+      end else if (s_axis_tvalid && gap_cycles > 0) begin
+        s_axis_tvalid <= 1'b0;
+        pause_left    <= gap_cycles - 1;
       end else if (next_beat < send_end && draw_percent() >= idle_percent) begin
         s_axis_tvalid <= 1'b1;
         {s_axis_tuser, s_axis_tdata} <= beats[next_beat];
