@@ -36,6 +36,7 @@ module wdec_tb;
   localparam int          OutputHold      = 1500;
   localparam int          LagPause        = 800;
   localparam int          PrefillWords    = 16 + 2;
+  localparam int          StallQuiet      = 500;
   localparam int          ProgressLimit   = 20000;
   localparam int          MaxHeaders      = 4096;
   localparam int          MaxBeats        = 1 << 16;
@@ -1253,6 +1254,49 @@ module wdec_tb;
     finish_case("prefill");
   endtask
 
+  // ---------------------------------------------------------------- flush in a stall
+  // The output is held from the start of the virus case until the input stalls
+  // on credits, so every word buffer is full. The DMA then stops and a flush
+  // clears the data path, which gives every substream its 16 credits again.
+  // The words offered before the flush leave, and the basic case must decode.
+  task automatic test_flush_in_stall();
+    int first;
+    int quiet;
+
+    load_case("virus");
+    u_sink.header_check   = 1'b0;
+    u_sink.stall_percent  = 0;
+    u_source.idle_percent = 0;
+    first = u_sink.accepted;
+    u_sink.expect_words(0, 2, 1'b1);
+    u_sink.hold(first, 1 << 30);
+    u_source.start(0, beat_count);
+    quiet = 0;
+    for (int cycle = 0; cycle < ProgressLimit && quiet < StallQuiet; cycle++) begin
+      @(negedge core_clk);
+      quiet = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b0 ? quiet + 1 : 0;
+    end
+    if (quiet < StallQuiet || m_axis_tvalid !== 1'b1) begin
+      fail($sformatf("virus with the output held: input refused for %0d cycles, m_axis_tvalid %b", quiet,
+                     m_axis_tvalid));
+      return;
+    end
+    $display("%t virus: input stalled after %0d beats with the output held, flush", $realtime,
+             u_source.taken);
+
+    u_source.drop();
+    core_cycles(2);
+    flush("flush in a credit stall");
+    core_cycles(40);
+    if (m_axis_tvalid !== 1'b1)
+      fail("word offered before the flush in a credit stall withdrawn");
+    u_sink.hold(0, 0);
+    core_cycles(40);
+    if (m_axis_tvalid !== 1'b0 || u_sink.accepted - first > 2)
+      fail($sformatf("%0d words after the flush in a credit stall, at most 2 expected", u_sink.accepted - first));
+    run_case("basic", 0, 0);
+  endtask
+
   task automatic test_framing();
     test_framing_case("a");
     flush_once("between framing cases");
@@ -1261,6 +1305,7 @@ module wdec_tb;
     test_framing_case("c");
     poll_reg(RegStatus, StatusFields, StatusLink, "STATUS after the framing cases");
     test_prefill();
+    test_flush_in_stall();
   endtask
 
   // ---------------------------------------------------------------- core reset
