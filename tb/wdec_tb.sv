@@ -1440,6 +1440,24 @@ module wdec_tb;
     expect_reg(RegId,        '1,    IdValue, {what, ", ID"});
   endtask
 
+  // The status side of the register file ignores its synchronizer for three
+  // cycles after its reset register releases, which is one cycle before
+  // ahb_hreadyout rises. The first status transfer is therefore taken no
+  // earlier than the address phase of the third read from the first ready
+  // cycle, and those three reads return the reset value.
+  task automatic status_after_fabric_reset(input string what);
+    logic [31:0] values [3];
+    logic        aborted;
+    u_ahb.read_series(RegStatus, values, aborted);
+    if (aborted)
+      fail($sformatf("%s: STATUS reads cut by a fabric reset", what));
+    for (int read = 0; read < 3 && !aborted; read++)
+      if ((values[read] & StatusFields) !== 32'h0)
+        fail($sformatf("%s: STATUS read %0d from the first ready cycle gives 0x%03h, 0 expected", what,
+                       read + 1, values[read] & StatusFields));
+    poll_reg(RegStatus, StatusLink, StatusLink, {what, ", LINK"});
+  endtask
+
   task automatic test_fabric_reset();
     prepare_case("basic", 20, 0);
     reg_write(RegIrqEnable, 32'h1);
@@ -1447,6 +1465,7 @@ module wdec_tb;
 
     wait_words(case_first_word + word_count / 4, "basic, first quarter");
     fabric_reset(20);
+    status_after_fabric_reset("fabric reset in flow");
     fabric_reset_checks("fabric reset in flow");
 
     wait_words(case_first_word + word_count / 2, "basic, first half");
@@ -1485,6 +1504,7 @@ module wdec_tb;
     u_source.start(0, beat_count);
     core_cycles(100 + draw(1500));
     fabric_reset(ResetMinimum);
+    status_after_fabric_reset("minimum fabric reset");
     fabric_reset_checks("minimum fabric reset");
     finish_case("basic");
 

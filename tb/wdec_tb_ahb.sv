@@ -176,6 +176,49 @@ module wdec_tb_ahb (
   endtask
 
   // ---------------------------------------------------------------------------
+  // Reads from the first ready cycle
+  // ---------------------------------------------------------------------------
+  // The first address phase is driven at once and held until hreadyout is 1,
+  // as after a reset, and the other two follow back to back.
+  task automatic read_series(input logic [7:0] address, output logic [31:0] data [3], output logic aborted);
+    logic        ready;
+    logic        response;
+    logic        in_reset;
+    logic [31:0] value;
+
+    aborted = 1'b0;
+    align();
+    ahb_hsel   <= 1'b1;
+    ahb_haddr  <= address;
+    ahb_htrans <= Nonseq;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize  <= Word;
+    do begin
+      sample(ready, response, value, in_reset);
+      if (in_reset) begin
+        go_idle();
+        aborted = 1'b1;
+        return;
+      end
+    end while (ready !== 1'b1);
+
+    for (int i = 0; i < 3; i++) begin
+      if (i == 2)
+        go_idle();
+      sample(ready, response, value, in_reset);
+      if (in_reset) begin
+        go_idle();
+        aborted = 1'b1;
+        return;
+      end
+      data[i] = value;
+      if (ready !== 1'b1 || response !== 1'b0)
+        fail($sformatf("read %0d from the first ready cycle at 0x%02h: hreadyout %b hresp %b", i, address,
+                       ready, response));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Pipelined reads
   // ---------------------------------------------------------------------------
   // Each address phase overlaps the previous data phase. Every cycle must show
