@@ -130,6 +130,10 @@ of it is taken, the buffer fills and ``s_axis_tready`` falls. ENABLE = 0
 holds only ``s_axis_tready`` low, and the beats already in the buffer are
 processed.
 
+While the splitter waits on a beat, the input buffer takes exactly two more
+beats, however many idle cycles lie between them, before ``s_axis_tready``
+falls.
+
 2.6 Framing Errors
 ------------------
 
@@ -391,7 +395,10 @@ flight when a reset starts may be lost.
        fifth edge after the pin rises, so no transfer is accepted in
        between. ``ahb_irq`` is 0. The registers take their reset values, and
        STATUS and the counters read 0 with LINK 0 until the first status
-       transfer arrives. The core keeps decoding with its last ENABLE until
+       transfer arrives. The status side ignores its synchronizer for the
+       three fabric cycles after the register file leaves the reset, one
+       cycle before ``ahb_hreadyout`` rises, so STATUS reads taken on the
+       first three edges with ``ahb_hreadyout`` at 1 return 0. The core keeps decoding with its last ENABLE until
        the next configuration transfer, which carries ENABLE = 1. A transfer
        in flight at the reset is taken with either its old data or CONTROL's
        reset value, so a flush request in it gives at most one flush. A

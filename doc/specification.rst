@@ -369,6 +369,10 @@ bits in the window, which last six steps (12 cycles) of its substream. The
 wait of at most 10 cycles from request to staged word therefore never stalls
 a substream whose next word is already in the buffer.
 
+Fetchers read ahead of the first decode step, so before it each substream
+holds 18 of its words: 16 in the word buffer, one in the window and one
+staged.
+
 The word-buffer macro is read only in the cycle after a grant, at the
 granted fetcher's read pointer, and in no other cycle. Each read returns one
 credit, so outside a reset the macro's read enable is 1 in exactly the cycles
