@@ -43,12 +43,13 @@ partition-shift-sdc: partition-finish
 # ----------------------------------------------------------------------------
 # Hand-off of both levels
 # ----------------------------------------------------------------------------
-# The partition abstract is the one that the top reads.
+# The partition abstract is the one that the top reads. The top handed off
+# is the ECO'd top of release 1.1, around the unchanged partition.
 HANDOFF           := build/handoff
 HANDOFF_PARTITION := $(HANDOFF)/$(PARTITION)
 HANDOFF_TOP       := $(HANDOFF)/$(TOP)
 
-handoff: partition-layout partition-shift-sdc top-layout top-views
+handoff: partition-layout partition-shift-sdc top-layout top-views eco-gds eco-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_PARTITION) $(HANDOFF_TOP) $(HANDOFF)/stimulus
 	cp $(PARTITION_BUILD)/final.gds $(HANDOFF_PARTITION)/$(PARTITION).gds
@@ -59,8 +60,8 @@ handoff: partition-layout partition-shift-sdc top-layout top-views
 	cp $(foreach corner,$(PARTITION_VIEW_CORNERS),$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib \
 	  $(PARTITION_VIEWS)/$(PARTITION)_$(corner).spef) $(HANDOFF_PARTITION)/
 	cp doc/images/ir_partition_vdd.png doc/images/ir_partition_vss.png $(HANDOFF_PARTITION)/
-	cp $(TOP_BUILD)/final.gds $(HANDOFF_TOP)/$(TOP).gds
-	cp $(TOP_VIEW_FILES) $(HANDOFF_TOP)/
+	cp $(ECO_BUILD)/final.gds $(HANDOFF_TOP)/$(TOP).gds
+	cp $(ECO_VIEW_FILES) $(HANDOFF_TOP)/
 	cp doc/images/ir_top_vdd.png doc/images/ir_top_vss.png $(HANDOFF_TOP)/
 	cp tests/cases/virus.in.hex tests/cases/virus.len.hex tests/cases/virus.out.hex $(HANDOFF)/stimulus/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
