@@ -6,55 +6,87 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
 
+# Each step writes its log and a result line. The four sequences below do not
+# depend on each other and run side by side.
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
-  echo "=== $name: $*"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" > build/ci/$name.result
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -15 "$log"
+    echo "FAIL $name ($((SECONDS - start)) s)" > build/ci/$name.result
+    return 1
   fi
 }
 
-# Verdict of a sign-off run: PARTIAL, OPEN and PASS are accepted
+# A sign-off run passes with PASS, OPEN or PARTIAL
 signoff_step() {
   local name=$1
   shift
-  step "$name" bash -c 'signoff run "$@"; code=$?; exit $code' _ "$@"
+  step "$name" signoff run "$@"
 }
 
-# Reference model
-step model_selftest make model-test
+release_function() {
+  step model_selftest make model-test
+  signoff_step top_function signoff/wdec_top.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/top_function
+}
 
-# Lock, design description, testbench, coverage and mutants on the RTL
-signoff_step top_function signoff/wdec_top.toml --only lock,design,bench,coverage,mutants \
-  --out build/ci/top_function
-signoff_step partition_mutants signoff/wdec_partition.toml --only mutants --out build/ci/partition_mutants
+partition_function() {
+  signoff_step partition_mutants signoff/wdec_partition.toml --only mutants --out build/ci/partition_mutants
+}
 
-# Partition flow through placement, floorplan rules and equivalence
-step partition_flow make partition-ci
+# Partition flow through placement, floorplan rules and equivalence, then the
+# constraints and taps before routing with the macro views that sign-off reads
+flows() {
+  step partition_flow make partition-ci &&
+    step macro_liberty make partition-macro-liberty &&
+    signoff_step partition_early signoff/wdec_partition.toml --early build/wdec_partition/place.def \
+      --out build/ci/partition_early
+  step top_synth make top-synth &&
+    signoff_step top_early signoff/wdec_top.toml --early build/wdec_top/synth/synth.v --out build/ci/top_early
+}
 
-# Constraints and taps before routing, with the macro views that sign-off reads
-step macro_liberty make partition-macro-liberty
-signoff_step partition_early signoff/wdec_partition.toml --early build/wdec_partition/place.def \
-  --out build/ci/partition_early
-step top_synth make top-synth
-signoff_step top_early signoff/wdec_top.toml --early build/wdec_top/synth/synth.v --out build/ci/top_early
+# Patched testbench on the patched RTL of the ECO
+eco_function() {
+  step eco_source make eco-source &&
+    signoff_step eco_bench signoff/wdec_top_eco.toml --only lock,design,bench --out build/ci/eco_bench
+}
+
+rm -f build/ci/*.result
+release_function &
+partition_function &
+flows &
+eco_function &
+wait
+
+steps=(model_selftest top_function partition_mutants partition_flow macro_liberty partition_early
+       top_synth top_early eco_source eco_bench)
+passed=0
+failures=()
+for name in "${steps[@]}"; do
+  if [ -f build/ci/$name.result ]; then
+    cat build/ci/$name.result
+  else
+    echo "FAIL $name (not run, an earlier step of its sequence failed)"
+  fi
+  if grep -q '^PASS' build/ci/$name.result 2>/dev/null; then
+    passed=$((passed + 1))
+  else
+    failures+=("$name")
+    if [ -f build/ci/$name.log ]; then
+      echo "last lines of build/ci/$name.log:"
+      tail -15 build/ci/$name.log
+    fi
+  fi
+done
 
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "$passed passed, ${#failures[@]} failed"
+[ ${#failures[@]} -eq 0 ]
