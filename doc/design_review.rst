@@ -195,3 +195,100 @@ RTL.
      - Passed: ``test=reset_sweep``, which found the case, with every
        flush giving exactly one ``s_axis_tready`` low stretch of 16 to 20
        cycles.
+
+Status Reset ECO
+================
+
+The rows below were found by review of the WDEC Status Reset ECO before its
+RTL patch was written. Sections are those of that document. The bench runs
+named here are those of the patched testbench, run on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 28 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A core reset alone with LINK at 1: CORE_RESET is set in the same
+       cycle as the reset view and cannot be cleared while the reset is
+       seen, so a STATUS read from edge 5 returns 0x0000_0300, where the
+       plan's reset data said LINK 1 and every other field 0.
+     - error
+     - The reset view is defined once as LINK and CORE_RESET as held, every
+       other STATUS field and every counter 0 (section 1.2, WDEC
+       Specification 7.5, WDEC Interface 4.4).
+     - Passed: ``test=fabric_reset`` (core resets alone, idle and in traffic, reset view from edge 5), ``test=core_reset``.
+   * - E2
+     - STATUS was read-only in the register map, ``ahb_irq`` fell only after
+       a flush, chain 18 held 163 flops, and the bench masked STATUS with
+       0x137 and wrote 0xFFFF_FFFF to it.
+     - gap
+     - The WDEC Interface (4.1, 4.2, 4.4, 4.5, 4.8, 5, 7) and Specification
+       (7.2, 7.5, 10) describe release 1.1, and the bench checks bit 9.
+     - Passed: ``test=fabric_reset`` (CORE_RESET writes), scan shift of chain 18 on the ECO'd netlist (``make check-scan``).
+   * - E3
+     - A STATUS read in the data phase of a STATUS write of 0x200: the
+       plan left open whether it returns CORE_RESET before or after the
+       write.
+     - gap
+     - The read returns the value that the write leaves, as for CONTROL
+       (section 1.3).
+     - Passed: ``test=fabric_reset`` (read in the data phase of a STATUS write).
+   * - E4
+     - The write-1 rule was stated on an internal signal, which a bench at
+       the pins cannot see.
+     - gap
+     - The outcome is given by the edge on which the write's data phase
+       ends, counted from the pin (section 1.3, WDEC Interface 4.8).
+     - Passed: ``test=fabric_reset`` (writes of 1 around the core reset).
+   * - E5
+     - Both resets: whether CORE_RESET reads 1 after them depends on which
+       pin rises first, and the plan gave no window.
+     - gap
+     - The windows are stated: 0 if the core pin rises first, 1 if it rises
+       over 5.6 ns after the fabric pin, either in between (section 1.6).
+     - Passed: ``test=fabric_reset`` (both resets at each offset), ``test=reset_min`` with seeds 5 and 6.
+   * - E6
+     - A transfer requested before the reset and captured on edge 1 or 2,
+       before the reset is seen: the plan claimed every such capture
+       happens while the reset is seen.
+     - note
+     - The argument is restated: such a capture precedes the reset view,
+       and every later one ends by 10.4 ns while the reset is seen until
+       17.0 ns (section 1.5). No RTL change.
+     - Passed: ``test=fabric_reset`` (core resets at each offset in a status transfer), ``test=reset_sweep``.
+   * - E7
+     - The bounds were loose: reads on edges 1 to 3 always return the held
+       snapshot, and the reset view ends between 9.4 ns and 27.8 ns after
+       the pin rises.
+     - note
+     - The tighter windows are stated (section 1.4) and used by the bench.
+     - Passed: ``test=fabric_reset`` (reads every fabric cycle from the pin falling to the first new transfer).
+   * - E8
+     - The status sender resets its data while the fabric side can still
+       capture, so a capture on edge 3 can load a mix of old bits and 0
+       (from release 1.0).
+     - note
+     - Stated as a possible value of a read on edge 4, which the reset view
+       hides from edge 5 (section 1.4). No change to the core side.
+     - Not tested: a mixed capture depends on the analog timing of the capture edge, which the simulator does not model.
+   * - E9
+     - Scan: stitched in another order, the synchronizer's first stage
+       would drive a second flop, and after a shift the core reset can
+       appear to be seen for two cycles.
+     - gap
+     - The first stage is stitched directly before the second, and
+       functional operation after scan begins with a fabric reset (section
+       3). Chain 18 holds 167 flops.
+     - Passed: ``make check-scan`` on the ECO'd netlist (26,307 flops in 19 chains), crossings in the ECO's sign-off.
+   * - E10
+     - The plan named no sign-off for the ECO and did not say how the new
+       crossing sits beside the core reset's existing entry.
+     - gap
+     - The ECO's configuration, its ``[frozen]`` table and goals, and the
+       crossing entry are given (sections 2 and 4.2).
+     - Passed: crossings, equiv and frozen in the ECO's sign-off (``signoff/wdec_top_eco.toml``).
