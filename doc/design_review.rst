@@ -237,7 +237,7 @@ named here are those of the patched testbench, run on the patched RTL.
      - gap
      - The read returns the value that the write leaves, as for CONTROL
        (section 1.3).
-     - Passed: ``test=fabric_reset`` (read in the data phase of a STATUS write).
+     - Partly: ``test=fabric_reset`` checks STATUS after each write, and the equivalence proof of the ECO covers the read mux. A bench read in the data phase of a STATUS write is not listed among its checks.
    * - E4
      - The write-1 rule was stated on an internal signal, which a bench at
        the pins cannot see.
