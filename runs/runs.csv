@@ -30,3 +30,5 @@ partition-signoff-clean,2026-12-24,d9597b1,wdec_partition,sign-off,28.0,0.0,9.9,
 top-signoff-clean,2026-12-24,d9597b1,wdec_top,sign-off,46.6,0.0,9.4,0,0,5409,37788,make signoff from a clean checkout; SIGNOFF PASS; own checks 8 of 8 pass; flat +23.6 ps setup and +10.3 ps hold
 partition-release,2026-12-24,d9597b1,wdec_partition,release,28.0,0.0,9.9,0,0,3927,23855,signoff run --release after make signoff; SIGNOFF PASS
 top-release,2026-12-24,d9597b1,wdec_top,release,46.6,0.0,9.4,0,0,5409,37788,signoff run --release after make signoff; SIGNOFF PASS
+eco-layout,2026-12-24,aaa49d9,wdec_top_eco,eco,31.9,0.0,10.3,0,0,5415,37850,62 cells added by make eco-layout; router 0 violations; flow's own final report
+eco-signoff-partial,2026-12-24,b8465db,wdec_top_eco,sign-off,46.9,0.0,9.4,0,,5415,37850,--only logic layout timing project; 22 passed; goals and record failed for want of the bench and a record row

@@ -1,0 +1,93 @@
+=======================================
+Status Reset ECO on the Release 1.0 Top
+=======================================
+
+The ECO of the WDEC Status Reset ECO document was made on the routed and
+filled top of release 1.0 (commit d9597b1, ``build/wdec_top/final.odb``) by
+``make eco``. The 1.0 databases of both levels were not rebuilt, since
+``make`` found every 1.0 stage's inputs unchanged. The plan was reviewed
+before the RTL patch was written, and the ten findings are rows E1 to E10
+of the WDEC Design Review.
+
+What changed
+============
+
+The patch ``eco/status_reset.patch`` changes ``wdec_registers`` and
+``wdec_top`` (the register file takes ``core_rst_n``), the testbench and the
+four-state testbench. The layout script ``flow/wdec_top_eco/eco.tcl`` adds
+the logic by hand, gate by gate, and equiv proves it equal to the synthesis
+of the patched RTL. The stage took 16 s at 4 threads, and the router ended
+with 0 violations after three passes over the touched nets only.
+
+The layout figures of the stage and of the ECO's sign-off are listed below.
+
+==================================  =========  ===========================================
+Figure                              Value      Note
+==================================  =========  ===========================================
+cells added                         62         4 flip-flops, 1 clock leaf buffer, 1 input
+                                               buffer, 56 gates
+cells moved, removed, resized       0, 0, 0    sign-off frozen and goals
+fill cells displaced                76         of 1,480 taken out of the window, the rest
+                                               restored under their names
+new fill cells                      71         ``ECO_FILLER_*``
+nets whose pins changed             114        wires deleted and routed again
+nets rerouted (sign-off)            120        the 114 and 6 neighbours the router touched
+==================================  =========  ===========================================
+
+The goals were set before the sign-off ran: cells moved 0, cells added at
+most 64 (the 62 planned and two spare), nets rerouted at most 120 (the 114
+and a few neighbours). Every start cell stays in place, the frozen table's
+pins, pin order, outline and placement items report 0 changes.
+
+Timing and drop before and after
+================================
+
+The 1.0 figures are those of the closing sign-off of release 1.0. The ECO
+figures come from the ECO's sign-off run without the function and deck
+groups (``--only logic,layout,timing,project``, commit b8465db layout) and
+from ``make check-flat`` on the ECO's netlist and parasitics.
+
+============================================  ==================  ==================
+Figure                                        Release 1.0 top     ECO'd top
+============================================  ==================  ==================
+setup slack, worst mode and corner            +46.6 ps            +46.9 ps
+hold slack at FF                              +9.4 ps             +9.4 ps
+static drop at virus power, worst rail        1.04%               1.04%
+power at the virus load                       137.52 mW           137.52 mW
+flat setup SS, functional                     +23.6 ps            +23.6 ps
+flat hold FF, functional                      +10.3 ps            +10.3 ps
+flat hold FF, scan shift                      +7.2 ps             +6.4 ps
+registers timed flat                          26,345              26,349
+core clock skew, SS and FF                    29.8, 31.3 ps       29.8, 31.3 ps
+scan shift, 19 chains                         26,303 flops        26,307 flops
+============================================  ==================  ==================
+
+The four new registers sit on a leaf buffer of their own. A first trial put
+them on the leaf of ``write_pending``, which then carried seven loads; that
+leaf's later arrival cut the hold slack from ``ahb_hwrite`` to
+``write_pending`` from +10.3 to +9.0 ps at FF in the flow's own report. The
+own leaf kept it at +10.3 ps. The scan-shift hold at FF fell by 0.8 ps, on
+a path of the new chain segment, and stays positive.
+
+Tests
+=====
+
+All twelve bench runs pass on the patched RTL with the patched testbench
+(``signoff run signoff/wdec_top_eco.toml --only lock,design,bench``). The
+status reset checks run at the start of ``test=fabric_reset``, since the
+bench may have twelve runs at most. Scan shift through all 19 chains, the
+four-state run with the patched testbench and the SLVT share pass on the
+ECO'd top.
+
+What was not checked
+====================
+
+- A whole sign-off of the ECO's configuration with ``--record`` was started
+  at the landing (``build/signoff/wdec_top_eco``); its verdict is given in
+  the README only if it ended before the landing.
+- ``make signoff`` from a clean checkout and ``signoff run --release`` were
+  not run on the ECO's configuration, so release 1.1 is not signed off.
+- A bench read in the data phase of a STATUS write is not among the listed
+  checks (review row E3).
+- The mixed snapshot of review row E8 depends on analog capture timing,
+  which the simulator does not model.
