@@ -66,8 +66,10 @@ The four new registers sit on a leaf buffer of their own. A first trial put
 them on the leaf of ``write_pending``, which then carried seven loads; that
 leaf's later arrival cut the hold slack from ``ahb_hwrite`` to
 ``write_pending`` from +10.3 to +9.0 ps at FF in the flow's own report. The
-own leaf kept it at +10.3 ps. The scan-shift hold at FF fell by 0.8 ps, on
-a path of the new chain segment, and stays positive.
+own leaf kept it at +10.3 ps. Its input is the parent net of
+``write_pending``'s leaf, and in flat timing the scan-shift hold at FF on the
+same port path (``ahb_hwrite`` to ``write_pending``) fell from +7.2 to
++6.4 ps. It stays positive, and is the smallest hold margin of the ECO'd top.
 
 Tests
 =====
