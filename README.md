@@ -18,6 +18,20 @@ straps of the supply mesh. The standard cells and signal wires are left out.
 
 ## Release
 
+Release 1.1 adds the status reset ECO to the top: the register file sees the
+core reset through a synchronizer of its own, shows the reset view from the
+fifth fabric edge after `core_rst_n` falls until the first status transfer
+after the reset, and keeps a sticky CORE_RESET bit in STATUS bit 9
+([ECO document](doc/eco.rst)). It is a scripted stage on the routed 1.0
+top (`make eco`): 62 cells added beside the register file, no cell moved,
+114 nets routed again, with the RTL and testbench changes as a patch in
+`eco/` on a copy of the 1.0 sources. The partition is unchanged, and
+`make handoff` hands off the ECO'd top. Release 1.1 is not signed off yet:
+its sign-off configuration (`signoff/wdec_top_eco.toml`) passed every
+logic, layout and timing check and its bench on the layout of commit
+b8465db, but the whole run, a clean `make signoff` and the release run are
+still to be made (runs/2026-12-24-status-reset-eco.rst).
+
 Release 1.0 is commit d9597b1. From a clean checkout of it, `make signoff`
 gives SIGNOFF PASS at `wdec_partition` and `wdec_top` with every own check
 passing, and `signoff run signoff/NAME.toml --release` passes at both levels
@@ -34,8 +48,18 @@ clean checkout of commit d9597b1 (runs/2026-12-24-closing-signoff.rst).
 Paths through the SRAMs, power and IR rest on typical-only SRAM views and the
 stated macro power, and are estimates.
 
+Rows marked 1.1 give the ECO'd top, from its sign-off without the function
+and deck groups and from the own checks on its netlist
+(runs/2026-12-24-status-reset-eco.rst).
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| 1.1 setup at SS and hold at FF, ECO'd top | not negative | +46.9 ps, +9.4 ps | ECO sign-off slack |
+| 1.1 flat setup SS and hold FF, functional | not negative | +23.6 ps, +10.3 ps, 26,349 registers | `make check-flat` on the ECO |
+| 1.1 flat scan shift hold at FF | not negative | +6.4 ps | `make check-flat` on the ECO |
+| 1.1 static drop at virus power, ECO'd top | 2.0% | 1.04% | ECO sign-off ir |
+| 1.1 ECO cells added, moved, nets rerouted | 64, 0, 120 | 62, 0, 120 | ECO sign-off frozen and goals |
+| 1.1 scan shift, every chain | no mismatch | 19 chains, 26,307 flops | `make check-scan` on the ECO |
 | Sustained rate, power virus | at most 2.0 cycles a word | 2.000 | bench `test=workload` |
 | Rate with partition skew, nine-bit stream | at most 2.0 cycles a word | 2.000, 2.000 | bench `test=skew` |
 | Setup at SS with OCV, functional mode | not negative | partition +28.0 ps, top +46.6 ps, flat +23.6 ps | sign-off slack, `make check-flat` |
@@ -59,7 +83,8 @@ stated macro power, and are estimates.
 
 ## Status
 
-Signed off. Both levels pass the whole sign-off from a clean checkout, and
+Release 1.0 is signed off, release 1.1 is not yet (see Release). For 1.0,
+both levels pass the whole sign-off from a clean checkout, and
 `signoff/pending` is empty. The project's own checks pass: scan shift
 through all 19 chains, the four-state run, the SLVT share, flat timing and
 skew over every register of both levels in both modes, the drop maps and
@@ -83,9 +108,14 @@ The following stay open as known weaknesses, listed in the run record:
   15.2 ps at FF, where the port budgets also count from another mean clock
   arrival. Flat timing leaves these paths at least +62.0 ps of setup and
   +40.7 ps of hold, and the integration notes, section 9, give the margins.
-- After a core reset, STATUS may show the snapshot from before the reset
-  for up to 27.8 ns, with no mark that tells it from new status
-  (specification section 7.5).
+- In release 1.0, STATUS may show the snapshot from before a core reset for
+  up to 27.8 ns after it, with no mark that tells it from new status. The
+  ECO of release 1.1 removes this.
+- Top mutant 17 (event counter carry above 0x0FFFF000) needs about 268
+  million output words to reach and stays a survivor. Tests at the ports now
+  kill top survivors 19 and 21 (29 of 30 caught in the mutant check of the
+  new bench). The four partition survivors change nothing the
+  specification states at the ports.
 
 The RTL is frozen at commit e2b06c1, with the partition outline
 135.648 x 88.56 um and the die 283.338 x 226.8 um (specification section 12).
