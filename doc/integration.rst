@@ -26,8 +26,10 @@ and the hand-off views are those of that build.
 ================
 
 ``make handoff`` builds both levels from the checkout and gathers the views
-in ``build/handoff``, with a ``SHA256SUMS`` file over all of them. The views
-are listed below.
+in ``build/handoff``, with a ``SHA256SUMS`` file over all of them. The top's
+views are those of the ECO'd top of release 1.1 (WDEC Status Reset ECO),
+around the unchanged partition, and its pins, outline and abstract are those
+of release 1.0. The views are listed below.
 
 ==============  ==================================  =======================================
 View            wdec_top                            wdec_partition
