@@ -42,3 +42,25 @@ wdec_top,setup_slack_ns,0.04659
 wdec_top,synth_cells,22363
 wdec_top,timed_endpoints,28014
 wdec_top,wire_length_um,342485
+wdec_top_eco,bench_cycles,5031
+wdec_top_eco,bench_cycles_per_word,2
+wdec_top_eco,bench_maxbits_cycles_per_word,2
+wdec_top_eco,bench_skew_cycles_per_word,2
+wdec_top_eco,bench_staging_cycles,233
+wdec_top_eco,bench_table_reads_per_lane_cycle,1
+wdec_top_eco,bench_tensor_gap_cycles,269
+wdec_top_eco,bench_virus_end_ns,1773.3
+wdec_top_eco,bench_virus_start_ns,1322.07
+wdec_top_eco,cell_area_um2,5415.41
+wdec_top_eco,core_area_um2,64261.1
+wdec_top_eco,die_area_um2,64261.1
+wdec_top_eco,excepted_endpoints,444
+wdec_top_eco,exceptions,7
+wdec_top_eco,hold_slack_ns,0.009404
+wdec_top_eco,max_delays_ns,10.9434
+wdec_top_eco,period_ns,0.9434
+wdec_top_eco,power_mw,137.523
+wdec_top_eco,setup_slack_ns,0.046935
+wdec_top_eco,synth_cells,22658
+wdec_top_eco,timed_endpoints,28030
+wdec_top_eco,wire_length_um,343007

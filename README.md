@@ -26,11 +26,14 @@ after the reset, and keeps a sticky CORE_RESET bit in STATUS bit 9
 top (`make eco`): 62 cells added beside the register file, no cell moved,
 114 nets routed again, with the RTL and testbench changes as a patch in
 `eco/` on a copy of the 1.0 sources. The partition is unchanged, and
-`make handoff` hands off the ECO'd top. Release 1.1 is not signed off yet:
-its sign-off configuration (`signoff/wdec_top_eco.toml`) passed every
-logic, layout and timing check and its bench on the layout of commit
-b8465db, but the whole run, a clean `make signoff` and the release run are
-still to be made (runs/2026-12-24-status-reset-eco.rst).
+`make handoff` hands off the ECO'd top. The whole sign-off of the ECO's
+configuration (`signoff/wdec_top_eco.toml`) gives SIGNOFF PASS, 30 checks
+passed, on the layout of commit 4bc48ba built from the 1.0 databases, with
+the drop of every instance at 1.25 times the virus power within 3% (worst
+1.55%). Release 1.1 is commit 4bc48ba as a candidate and is not yet signed
+off as a release: `make signoff` from a clean checkout and
+`signoff run --release` on the ECO's configuration have not been run
+(runs/2026-12-24-status-reset-eco.rst).
 
 Release 1.0 is commit d9597b1. From a clean checkout of it, `make signoff`
 gives SIGNOFF PASS at `wdec_partition` and `wdec_top` with every own check
@@ -48,8 +51,8 @@ clean checkout of commit d9597b1 (runs/2026-12-24-closing-signoff.rst).
 Paths through the SRAMs, power and IR rest on typical-only SRAM views and the
 stated macro power, and are estimates.
 
-Rows marked 1.1 give the ECO'd top, from its sign-off without the function
-and deck groups and from the own checks on its netlist
+Rows marked 1.1 give the ECO'd top, from its whole sign-off at commit
+4bc48ba and from the own checks on its netlist
 (runs/2026-12-24-status-reset-eco.rst).
 
 | Target | Limit | Measured | Run |
@@ -60,6 +63,8 @@ and deck groups and from the own checks on its netlist
 | 1.1 static drop at virus power, ECO'd top | 2.0% | 1.04% | ECO sign-off ir |
 | 1.1 ECO cells added, moved, nets rerouted | 64, 0, 120 | 62, 0, 120 | ECO sign-off frozen and goals |
 | 1.1 scan shift, every chain | no mismatch | 19 chains, 26,307 flops | `make check-scan` on the ECO |
+| 1.1 mutants, top draw of the patched design | 26 of 30 | 29 of 30 | ECO sign-off mutants |
+| 1.1 line and branch coverage, patched design | 90% | 99.2% and 99.3% | ECO sign-off coverage |
 | Sustained rate, power virus | at most 2.0 cycles a word | 2.000 | bench `test=workload` |
 | Rate with partition skew, nine-bit stream | at most 2.0 cycles a word | 2.000, 2.000 | bench `test=skew` |
 | Setup at SS with OCV, functional mode | not negative | partition +28.0 ps, top +46.6 ps, flat +23.6 ps | sign-off slack, `make check-flat` |
@@ -83,7 +88,9 @@ and deck groups and from the own checks on its netlist
 
 ## Status
 
-Release 1.0 is signed off, release 1.1 is not yet (see Release). For 1.0,
+Release 1.0 is signed off. For release 1.1 the ECO'd top passes its whole
+sign-off, and the clean `make signoff` and the release run are still to be
+made (see Release). For 1.0,
 both levels pass the whole sign-off from a clean checkout, and
 `signoff/pending` is empty. The project's own checks pass: scan shift
 through all 19 chains, the four-state run, the SLVT share, flat timing and
