@@ -104,6 +104,33 @@ bench may have twelve runs at most. Scan shift through all 19 chains, the
 four-state run with the patched testbench and the SLVT share pass on the
 ECO'd top.
 
+The patched testbench on the 1.0 RTL
+------------------------------------
+
+To see the new checks fail once, the patched testbench was run on the
+release 1.0 RTL: ``make eco-source`` in a scratch checkout of commit
+d2566af, then the two 1.0 files ``rtl/wdec_registers.sv`` and
+``rtl/wdec_top.sv`` copied over the patched ones, then
+``signoff run signoff/wdec_top_eco.toml --only lock,design,bench``. The
+bench failed five of its twelve runs, each on a status reset check, and
+passed the other seven:
+
+.. code-block:: text
+
+   FAIL  bench        11 of 16 items passed, 138 s
+     run/test=core_reset: BENCH FAIL (5 errors)
+     run/test=fabric_reset: BENCH FAIL (3656 errors)
+     run/test=reset_min,seed=5: BENCH FAIL (6 errors)
+     run/test=reset_min,seed=6: BENCH FAIL (6 errors)
+     run/test=reset_sweep: BENCH FAIL (164 errors)
+
+The first failure of ``test=fabric_reset`` is the read in the first cycle
+the reset view is due: ``idle, core reset at offset 0, STATUS: STATUS taken
+on fabric edge 5 after core_rst_n fell (0 after it rose) reads 0x00000102``
+against the model's reset data with CORE_RESET 1. In ``test=core_reset``
+the 1.0 design reads ``0x00000100`` in the first fabric cycle after a core
+reset where ``0x00000300`` (LINK and CORE_RESET) is expected.
+
 What was not checked
 ====================
 
