@@ -131,11 +131,59 @@ against the model's reset data with CORE_RESET 1. In ``test=core_reset``
 the 1.0 design reads ``0x00000100`` in the first fabric cycle after a core
 reset where ``0x00000300`` (LINK and CORE_RESET) is expected.
 
+Release 1.1 from a clean checkout
+=================================
+
+Release 1.1 is commit d2566af. On a fresh clone of it, with ``build/`` a
+link to an empty folder, ``make signoff`` built the partition, the 1.0 top
+and the ECO from the committed files (every stage ran; the ECO's synthesis
+26 s, layout 10 s, GDS 13 s, views 25 s), ran the three sign-offs and then
+the own checks on both tops. It took 83 minutes at 4 threads and ended
+``14 passed, 0 failed``:
+
+.. code-block:: text
+
+   SIGNOFF PASS wdec_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS wdec_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS check-scan wdec_top: 19 chains, 26307 flops shifted in build/wdec_top_eco/final.v build/wdec_partition/final.v
+   PASS check-xsim wdec_top: 1657 core and 834 fabric cycles checked, 14 reads, 144 of 144 words and 3 tensors taken
+   PASS check-slvt all levels: 0.0% SLVT (0 of 133270 cells, limit 25%)
+   PASS flat SS/func setup: worst slack 23.6 ps
+   PASS flat FF/func hold: worst slack 10.3 ps
+   PASS flat FF/shift hold: worst slack 6.4 ps
+   PASS flat FF/func registers: 26349 of 26349 registers timed
+   PASS flat SS/func skew: 29.8 ps over 26140 registers
+   PASS ir-instances: 10 of 10 within 3.0% at 1.25 times the run's power, worst u_partition_0 VDD 1.546%
+
+The lines above are from the ECO'd top; the same checks on the 1.0 top
+passed with the figures of release 1.0. The ECO's sign-off now passes 31
+checks where the run of commit 4bc48ba passed 30: that run wrote the
+record (``--record``, record not applicable), and this one compared
+against it (24 of 24 items). Its figures are those of the record row: setup +46.9 ps, hold
++9.4 ps at FF, drop 0.96% VDD and 1.04% VSS, mutants 29 of 30 (control 19
+of 20), coverage 99.2% of lines and 99.3% of branches, frozen pins, pin
+order, outline and placement 0 changes each, cells added 62, moved 0,
+removed 0, resized 0, nets rerouted 120.
+
+Then, in the same checkout and each with its own ``--out``:
+
+.. code-block:: text
+
+   signoff run signoff/wdec_partition.toml --release
+   SIGNOFF PASS wdec_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/wdec_top_eco.toml --release
+   SIGNOFF PASS wdec_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The drop maps in ``doc/images/ir_*.png`` were drawn by this ``make
+signoff`` and name commit d2566af. ``signoff/pending`` is empty at that
+commit.
+
 What was not checked
 ====================
 
-- ``make signoff`` from a clean checkout and ``signoff run --release`` were
-  not run on the ECO's configuration, so release 1.1 is not signed off.
+- The DRC deck ran on sampled windows, as for release 1.0; the other
+  windows were not checked.
 - A bench read in the data phase of a STATUS write is not among the listed
   checks (review row E3).
 - The mixed snapshot of review row E8 depends on analog capture timing,

@@ -33,3 +33,8 @@ top-release,2026-12-24,d9597b1,wdec_top,release,46.6,0.0,9.4,0,0,5409,37788,sign
 eco-layout,2026-12-24,aaa49d9,wdec_top_eco,eco,31.9,0.0,10.3,0,0,5415,37850,62 cells added by make eco-layout; router 0 violations; flow's own final report
 eco-signoff-partial,2026-12-24,b8465db,wdec_top_eco,sign-off,46.9,0.0,9.4,0,,5415,37850,--only logic layout timing project; 22 passed; goals and record failed for want of the bench and a record row
 eco-signoff,2026-12-24,4bc48ba,wdec_top_eco,sign-off,46.9,0.0,9.4,0,0,5415,37850,whole run with --record; SIGNOFF PASS 30 passed; mutants 29 of 30
+partition-signoff-clean-1.1,2026-12-24,d2566af,wdec_partition,sign-off,28.0,0.0,9.9,0,0,3927,23855,make signoff from a clean checkout; SIGNOFF PASS 29 passed
+top-signoff-clean-1.1,2026-12-24,d2566af,wdec_top,sign-off,46.6,0.0,9.4,0,0,5409,37788,make signoff from a clean checkout; SIGNOFF PASS 30 passed; own checks pass
+eco-signoff-clean,2026-12-24,d2566af,wdec_top_eco,sign-off,46.9,0.0,9.4,0,0,5415,37850,make signoff from a clean checkout; SIGNOFF PASS 31 passed; 14 of 14 steps; flat +23.6 setup +10.3 hold +6.4 shift hold; ir-instances 1.546%
+partition-release-1.1,2026-12-24,d2566af,wdec_partition,release,28.0,0.0,9.9,0,0,3927,23855,signoff run --release after make signoff; SIGNOFF PASS
+eco-release,2026-12-24,d2566af,wdec_top_eco,release,46.9,0.0,9.4,0,0,5415,37850,signoff run --release after make signoff; SIGNOFF PASS 31 passed

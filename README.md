@@ -26,14 +26,17 @@ after the reset, and keeps a sticky CORE_RESET bit in STATUS bit 9
 top (`make eco`): 62 cells added beside the register file, no cell moved,
 114 nets routed again, with the RTL and testbench changes as a patch in
 `eco/` on a copy of the 1.0 sources. The partition is unchanged, and
-`make handoff` hands off the ECO'd top. The whole sign-off of the ECO's
-configuration (`signoff/wdec_top_eco.toml`) gives SIGNOFF PASS, 30 checks
-passed, on the layout of commit 4bc48ba built from the 1.0 databases, with
-the drop of every instance at 1.25 times the virus power within 3% (worst
-1.55%). Release 1.1 is commit 4bc48ba as a candidate and is not yet signed
-off as a release: `make signoff` from a clean checkout and
-`signoff run --release` on the ECO's configuration have not been run
-(runs/2026-12-24-status-reset-eco.rst).
+`make handoff` hands off the ECO'd top.
+
+Release 1.1 is commit d2566af and is signed off. From a clean checkout of
+it (`build/` empty), one `make signoff` built both 1.0 levels and the ECO
+and gave SIGNOFF PASS for `wdec_partition` (29 checks), the 1.0 `wdec_top`
+(30) and the ECO'd top (`signoff/wdec_top_eco.toml`, 31), with every own
+check passing on both tops (14 of 14 steps, 83 minutes).
+`signoff run signoff/NAME.toml --release` then passed on the ECO's
+configuration and on the partition's. `signoff/pending` is empty at that
+commit (runs/2026-12-24-status-reset-eco.rst). The commits after it change
+only documents and run records.
 
 Release 1.0 is commit d9597b1. From a clean checkout of it, `make signoff`
 gives SIGNOFF PASS at `wdec_partition` and `wdec_top` with every own check
@@ -51,9 +54,10 @@ clean checkout of commit d9597b1 (runs/2026-12-24-closing-signoff.rst).
 Paths through the SRAMs, power and IR rest on typical-only SRAM views and the
 stated macro power, and are estimates.
 
-Rows marked 1.1 give the ECO'd top, from its whole sign-off at commit
-4bc48ba and from the own checks on its netlist
-(runs/2026-12-24-status-reset-eco.rst).
+Rows marked 1.1 give the ECO'd top, from `make signoff` on a clean
+checkout of commit d2566af: its sign-off and the own checks on its netlist
+(runs/2026-12-24-status-reset-eco.rst). The partition's rows are the same
+in that run as in release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -88,14 +92,14 @@ Rows marked 1.1 give the ECO'd top, from its whole sign-off at commit
 
 ## Status
 
-Release 1.0 is signed off. For release 1.1 the ECO'd top passes its whole
-sign-off, and the clean `make signoff` and the release run are still to be
-made (see Release). For 1.0,
-both levels pass the whole sign-off from a clean checkout, and
+Releases 1.0 and 1.1 are signed off. For 1.1, the partition, the 1.0 top
+and the ECO'd top pass the whole sign-off from a clean checkout of commit
+d2566af, the release run passes on the ECO's configuration, and
 `signoff/pending` is empty. The project's own checks pass: scan shift
 through all 19 chains, the four-state run, the SLVT share, flat timing and
 skew over every register of both levels in both modes, the drop maps and
-the drop of every partition instance at 1.25 times the virus power.
+the drop of every partition instance at 1.25 times the virus power, on
+the 1.0 top and on the ECO'd top.
 
 The following stay open as known weaknesses, listed in the run record:
 
