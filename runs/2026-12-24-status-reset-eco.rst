@@ -174,6 +174,8 @@ Then, in the same checkout and each with its own ``--out``:
    SIGNOFF PASS wdec_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    signoff run signoff/wdec_top_eco.toml --release
    SIGNOFF PASS wdec_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff run signoff/wdec_top.toml --release
+   SIGNOFF PASS wdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The drop maps in ``doc/images/ir_*.png`` were drawn by this ``make
 signoff`` and name commit d2566af. ``signoff/pending`` is empty at that

@@ -38,3 +38,4 @@ top-signoff-clean-1.1,2026-12-24,d2566af,wdec_top,sign-off,46.6,0.0,9.4,0,0,5409
 eco-signoff-clean,2026-12-24,d2566af,wdec_top_eco,sign-off,46.9,0.0,9.4,0,0,5415,37850,make signoff from a clean checkout; SIGNOFF PASS 31 passed; 14 of 14 steps; flat +23.6 setup +10.3 hold +6.4 shift hold; ir-instances 1.546%
 partition-release-1.1,2026-12-24,d2566af,wdec_partition,release,28.0,0.0,9.9,0,0,3927,23855,signoff run --release after make signoff; SIGNOFF PASS
 eco-release,2026-12-24,d2566af,wdec_top_eco,release,46.9,0.0,9.4,0,0,5415,37850,signoff run --release after make signoff; SIGNOFF PASS 31 passed
+top-release-1.1,2026-12-24,d2566af,wdec_top,release,46.6,0.0,9.4,0,0,5409,37788,signoff run --release after make signoff; SIGNOFF PASS 30 passed

@@ -34,7 +34,7 @@ and gave SIGNOFF PASS for `wdec_partition` (29 checks), the 1.0 `wdec_top`
 (30) and the ECO'd top (`signoff/wdec_top_eco.toml`, 31), with every own
 check passing on both tops (14 of 14 steps, 83 minutes).
 `signoff run signoff/NAME.toml --release` then passed on the ECO's
-configuration and on the partition's. `signoff/pending` is empty at that
+configuration, the partition's and the 1.0 top's. `signoff/pending` is empty at that
 commit (runs/2026-12-24-status-reset-eco.rst). The commits after it change
 only documents and run records.
 
