@@ -1,0 +1,33 @@
+# Sign-off limits of the decoder partition at the 1200 MHz speed grade, from its specification
+kind = "block"
+kit  = "asap7"
+
+# planned size: ceiling of twice the estimate of 23,000 cells
+cells = 46000
+
+[limits]
+# 3% at 1.25 times the power-virus power is 2.4% at that power, shared
+# between the levels: 0.4% in the partition and 2.0% in the top
+ir_drop_pct = 0.4
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func"]
+period_ns      = 0.8333
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# ---------------------------------------------------------------- goals
+# outline of release 1.x, kept by the grade: 135.648 x 88.56 um, from 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 12013.1
