@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/grade.mk
 include tests/checks.mk
 include tests/flat/flat.mk
 include tests/ir/ir.mk

@@ -12,10 +12,20 @@ PARTITION_BUILD := build/$(PARTITION)
 
 FLOW_COMMON     := $(sort $(wildcard flow/common/*.tcl))
 PARTITION_RTL   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(PARTITION).json'))['files']))")
-PARTITION_SDC   := constraints/$(PARTITION)_func.sdc constraints/$(PARTITION).sdc \
+PARTITION_FUNC_SDC ?= constraints/$(PARTITION)_func.sdc
+PARTITION_SDC   := $(PARTITION_FUNC_SDC) constraints/$(PARTITION).sdc \
                    constraints/wdec_common.sdc
 PARTITION_SETUP := $(FLOW_COMMON) $(PARTITION_FLOW)/setup.tcl $(PARTITION_FLOW)/bus_bands.tcl \
                    $(PARTITION_SDC)
+
+# Threshold flavours that the layout reads; synthesis maps to RVT and LVT.
+PARTITION_VT    ?= RVT LVT
+PARTITION_VT_TAGS := $(subst VT,,$(PARTITION_VT))
+
+# The layout scripts take the build folder, the functional constraints and
+# the flavours from the environment.
+export PARTITION_FUNC_SDC PARTITION_VT
+export PARTITION_BUILD_DIR := $(abspath $(PARTITION_BUILD))
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -51,7 +61,7 @@ endef
 
 partition-synth:
 	$(call when_changed,synth,tools/synth.tcl $(PARTITION_RTL) $(PARTITION_SDC),\
-	  $(call synthesize,$(PARTITION),constraints/$(PARTITION)_func.sdc,$(PARTITION_BUILD)/synth,$(PARTITION_RTL),$(PARTITION_BUILD)/synth.log),\
+	  $(call synthesize,$(PARTITION),$(PARTITION_FUNC_SDC),$(PARTITION_BUILD)/synth,$(PARTITION_RTL),$(PARTITION_BUILD)/synth.log),\
 	  $(PARTITION_BUILD)/synth/synth.v)
 
 partition-floorplan: partition-synth
@@ -95,9 +105,9 @@ partition-finish: partition-route
 # ----------------------------------------------------------------------------
 # The macros ship no layout, so they stand in the GDS as black boxes.
 PARTITION_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-                       $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                       $(foreach vt,$(PARTITION_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                        $(foreach macro,fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
-PARTITION_CELL_GDS  := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PARTITION_CELL_GDS  := $(foreach vt,$(PARTITION_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 partition-gds: partition-finish
 	$(call when_changed,gds,flow/common/stream_gds.py $(PARTITION_BUILD)/final.def,\

@@ -35,7 +35,7 @@ top-views: top-finish
 partition-shift-sdc: partition-finish
 	$(call when_changed,shift_sdc,$(PARTITION_SETUP) $(HANDOFF_FLOW)/mode_sdc.tcl \
 	    constraints/$(PARTITION)_shift.sdc $(PARTITION_BUILD)/final.odb,\
-	  MODE_LEVEL=$(PARTITION) PARTITION_SDC=constraints/$(PARTITION)_shift.sdc \
+	  MODE_LEVEL=$(PARTITION) PARTITION_FUNC_SDC=constraints/$(PARTITION)_shift.sdc \
 	    MODE_SDC=$(abspath $(PARTITION_VIEWS))/$(PARTITION)_shift.sdc \
 	    $(call layout,$(HANDOFF_FLOW)/mode_sdc.tcl,$(PARTITION_BUILD)/shift_sdc.log),\
 	  $(PARTITION_VIEWS)/$(PARTITION)_shift.sdc)

@@ -17,8 +17,17 @@ TOP_NETLIST     ?= $(TOP_BUILD)/synth/synth.v
 
 export TOP_SDC PARTITION_LEF PARTITION_VIEWS TOP_NETLIST
 
+# Threshold flavours that the layout reads; synthesis maps to RVT and LVT.
+TOP_VT      ?= RVT LVT
+TOP_VT_TAGS := $(subst VT,,$(TOP_VT))
+export TOP_VT
+export TOP_BUILD_DIR := $(abspath $(TOP_BUILD))
+
+# The RTL folder: a speed grade builds the patched copy of release 1.1.
+TOP_RTL_DIR ?= rtl
+
 TOP_COMMON  := $(sort $(wildcard flow/common/*.tcl))
-TOP_RTL     := $(sort $(wildcard rtl/*.sv))
+TOP_RTL     := $(sort $(wildcard $(TOP_RTL_DIR)/*.sv))
 TOP_BOX     := $(TOP_BUILD)/synth/wdec_partition_box.sv
 TOP_SDCS    := $(TOP_SDC) constraints/$(TOP).sdc constraints/wdec_common.sdc
 TOP_PARTITION_LIBS := $(foreach corner,SS TT FF,$(PARTITION_VIEWS)/wdec_partition_$(corner).lib)
@@ -60,9 +69,9 @@ endef
 top-synth:
 	$(call top_when_changed,synth,tools/synth.tcl $(TOP_FLOW)/partition_box.py $(TOP_RTL) $(TOP_SDCS),\
 	  mkdir -p $(TOP_BUILD)/synth && \
-	  $(PYTHON) $(TOP_FLOW)/partition_box.py --output $(TOP_BOX) rtl/wdec_partition.sv && \
+	  $(PYTHON) $(TOP_FLOW)/partition_box.py --output $(TOP_BOX) $(TOP_RTL_DIR)/wdec_partition.sv && \
 	  $(call synthesize,$(TOP),$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_BOX) \
-	    $(filter-out rtl/wdec_partition.sv,$(TOP_RTL)),$(TOP_BUILD)/synth.log))
+	    $(filter-out $(TOP_RTL_DIR)/wdec_partition.sv,$(TOP_RTL)),$(TOP_BUILD)/synth.log))
 
 top-floorplan: top-synth partition-views
 	$(call top_when_changed,floorplan,$(TOP_SETUP) $(TOP_FLOW)/floorplan.tcl $(TOP_NETLIST),\
@@ -98,11 +107,11 @@ top-finish: top-route
 # The partition's own GDS fills its instances. The memories ship no layout,
 # so they stand in the GDS as black boxes.
 TOP_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-                 $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(foreach vt,$(TOP_VT_TAGS) $(filter-out $(TOP_VT_TAGS),$(PARTITION_VT_TAGS)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                  $(foreach macro,fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
                  $(abspath $(PARTITION_LEF))
-TOP_CELL_GDS  := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-PARTITION_GDS ?= build/wdec_partition/final.gds
+TOP_CELL_GDS  := $(foreach vt,$(TOP_VT_TAGS) $(filter-out $(TOP_VT_TAGS),$(PARTITION_VT_TAGS)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PARTITION_GDS ?= $(PARTITION_BUILD)/final.gds
 PARTITION_MERGE_GDS := $(TOP_BUILD)/wdec_partition_merge.gds
 
 top-gds: top-finish

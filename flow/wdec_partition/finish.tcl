@@ -20,7 +20,7 @@ foreach blockage [$block getBlockages] {
 
 set fill_masters {}
 foreach vt $threshold_flavours {
-  set tag [string index $vt 0]
+  set tag [string map {VT ""} $vt]
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_masters ${cell}_ASAP7_75t_$tag
   }

@@ -12,7 +12,7 @@ source $project_dir/flow/common/scan.tcl
 set design       wdec_partition
 set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set build_dir    [env_or PARTITION_BUILD_DIR $project_dir/build/$design]
-set sdc_file     [env_or PARTITION_SDC constraints/${design}_func.sdc]
+set sdc_file     [env_or PARTITION_FUNC_SDC constraints/${design}_func.sdc]
 
 set_thread_count [env_or THREADS 4]
 
@@ -20,7 +20,9 @@ set_thread_count [env_or THREADS 4]
 # Libraries
 # ----------------------------------------------------------------------------
 set macro_masters {fakeram7_256x32 fakeregfile_128x64}
-set threshold_flavours {RVT LVT}
+# Synthesis maps to RVT and LVT. A speed grade may add SLVT, which only the
+# layout's repair takes, on paths that miss.
+set threshold_flavours [env_or PARTITION_VT {RVT LVT}]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $threshold_flavours {

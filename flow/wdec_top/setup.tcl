@@ -23,7 +23,9 @@ set partition_cell  wdec_partition
 set partition_lef   [env_or PARTITION_LEF $project_dir/build/$partition_cell/views/$partition_cell.lef]
 set partition_views [env_or PARTITION_VIEWS $project_dir/build/$partition_cell/views]
 set macro_masters   {fakeram_256x64 fakeregfile_64x64}
-set threshold_flavours {RVT LVT}
+# Synthesis maps to RVT and LVT. A speed grade may add SLVT, which only the
+# layout's repair takes, on paths that miss.
+set threshold_flavours [env_or TOP_VT {RVT LVT}]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $threshold_flavours {
