@@ -20,11 +20,14 @@ PARTITION_SETUP := $(FLOW_COMMON) $(PARTITION_FLOW)/setup.tcl $(PARTITION_FLOW)/
 
 # Threshold flavours that the layout reads; synthesis maps to RVT and LVT.
 PARTITION_VT    ?= RVT LVT
+
+# A layout of the partition whose pins are kept; empty places them anew.
+PARTITION_PIN_DEF ?=
 PARTITION_VT_TAGS := $(subst VT,,$(PARTITION_VT))
 
 # The layout scripts take the build folder, the functional constraints and
 # the flavours from the environment.
-export PARTITION_FUNC_SDC PARTITION_VT
+export PARTITION_FUNC_SDC PARTITION_VT PARTITION_PIN_DEF
 export PARTITION_BUILD_DIR := $(abspath $(PARTITION_BUILD))
 
 # ----------------------------------------------------------------------------
@@ -75,7 +78,7 @@ partition-pdn: partition-floorplan
 	  $(PARTITION_BUILD)/pdn.odb)
 
 partition-io: partition-pdn
-	$(call when_changed,io,$(PARTITION_SETUP) $(PARTITION_FLOW)/io.tcl $(PARTITION_BUILD)/pdn.odb,\
+	$(call when_changed,io,$(PARTITION_SETUP) $(PARTITION_FLOW)/io.tcl $(PARTITION_BUILD)/pdn.odb $(PARTITION_PIN_DEF),\
 	  $(call layout,$(PARTITION_FLOW)/io.tcl,$(PARTITION_BUILD)/io.log),\
 	  $(PARTITION_BUILD)/io.odb)
 

@@ -49,7 +49,7 @@ HANDOFF           := build/handoff
 HANDOFF_PARTITION := $(HANDOFF)/$(PARTITION)
 HANDOFF_TOP       := $(HANDOFF)/$(TOP)
 
-handoff: partition-layout partition-shift-sdc top-layout top-views eco-gds eco-views
+handoff: partition-layout partition-shift-sdc top-layout top-views eco-gds eco-views grade
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_PARTITION) $(HANDOFF_TOP) $(HANDOFF)/stimulus
 	cp $(PARTITION_BUILD)/final.gds $(HANDOFF_PARTITION)/$(PARTITION).gds
@@ -64,6 +64,7 @@ handoff: partition-layout partition-shift-sdc top-layout top-views eco-gds eco-v
 	cp $(ECO_VIEW_FILES) $(HANDOFF_TOP)/
 	cp doc/images/ir_top_vdd.png doc/images/ir_top_vss.png $(HANDOFF_TOP)/
 	cp tests/cases/virus.in.hex tests/cases/virus.len.hex tests/cases/virus.out.hex $(HANDOFF)/stimulus/
+	$(MAKE) --no-print-directory grade-handoff
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(grep -c . $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
 
@@ -79,6 +80,7 @@ MODEL_FLAT_BUILD ?= $(FLAT_BUILD)/models
 
 # $(call model_session,CORNER,LISTED_LOG,LOG)
 model_session = MODEL_CORNER=$(1) MODEL_TOP_NETLIST=$(FLAT_TOP_NETLIST) MODEL_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  MODEL_SDC=$(FLAT_SDC_FUNC) \
   MODEL_PARTITION_VIEWS=$(PARTITION_VIEWS) MODEL_LISTED_LOG=$(2) \
   sta -no_splash -exit $(HANDOFF_FLOW)/model_timing.tcl > $(3) 2>&1
 

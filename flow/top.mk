@@ -12,8 +12,8 @@ TOP_BUILD := build/$(TOP)
 
 TOP_SDC       ?= constraints/$(TOP)_func.sdc
 PARTITION_VIEWS    ?= build/wdec_partition/views
-PARTITION_LEF      ?= $(PARTITION_VIEWS)/wdec_partition.lef
-TOP_NETLIST     ?= $(TOP_BUILD)/synth/synth.v
+PARTITION_LEF      := $(PARTITION_VIEWS)/wdec_partition.lef
+TOP_NETLIST     := $(TOP_BUILD)/synth/synth.v
 
 export TOP_SDC PARTITION_LEF PARTITION_VIEWS TOP_NETLIST
 

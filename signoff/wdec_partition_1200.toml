@@ -56,7 +56,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # ---------------------------------------------------------------- power
 [power]
-workload = "test=workload"
+workload = "+test=workload +period_ns=0.8333"
 from_ns  = "virus_start_ns"
 to_ns    = "virus_end_ns"
 # The specification's figures are at full read rate at 1.06 GHz. A read costs

@@ -57,7 +57,7 @@ lib   = { slow = "build/liberty/fakeregfile_64x64.lib", typical = "build/liberty
 # The partitions' own power comes with their own run. The feed points of the
 # bumps are in the included wdec_top_bumps.toml.
 [power]
-workload = "test=workload"
+workload = "+test=workload +period_ns=0.8333"
 from_ns  = "virus_start_ns"
 to_ns    = "virus_end_ns"
 # The specification's figures are at full read rate at 1.06 GHz. A read costs

@@ -64,3 +64,41 @@ proc report_to {file args} {
   close $channel
   return $text
 }
+
+# ----------------------------------------------------------------------------
+# SLVT cells
+# ----------------------------------------------------------------------------
+# Where the SLVT flavour is read, setup repair alone may use it, and for
+# combinational cells only. Flops, clock gates, the clock tree, port buffers
+# and hold buffers stay RVT or LVT, so that SLVT never shortens a path that
+# hold depends on more than setup repair asked for.
+proc slvt_read {} {
+  return [expr {[info exists ::threshold_flavours] && "SLVT" in $::threshold_flavours}]
+}
+
+proc keep_slvt_out {} {
+  if {[slvt_read]} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  }
+}
+
+proc let_slvt_in {} {
+  if {![slvt_read]} {
+    return
+  }
+  set cells {}
+  foreach cell [get_lib_cells *_ASAP7_75t_SL] {
+    set name [get_name $cell]
+    set usable 1
+    foreach pattern [concat $::dont_use_cells {DFF* SDF* ICG* DHL* DLL* ASYNC*}] {
+      if {[string match $pattern $name]} {
+        set usable 0
+        break
+      }
+    }
+    if {$usable} {
+      lappend cells $cell
+    }
+  }
+  unset_dont_use $cells
+}

@@ -70,7 +70,9 @@ foreach corner $timing_corners {
 # some 5 ps worse than the block alone.
 set hold_margin 15
 repair_design
+let_slvt_in
 repair_timing -setup
+keep_slvt_out
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

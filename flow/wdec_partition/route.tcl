@@ -40,7 +40,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design
+let_slvt_in
 repair_timing -setup
+keep_slvt_out
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_legal_placement

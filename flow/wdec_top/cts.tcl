@@ -202,7 +202,9 @@ repair_design
 read_sdc_strict $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+let_slvt_in
 repair_timing -setup
+keep_slvt_out
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -39,7 +39,9 @@ buffer_ports
 
 estimate_parasitics -placement
 repair_design
+let_slvt_in
 repair_timing -setup
+keep_slvt_out
 
 # ----------------------------------------------------------------------------
 # Legal placement

@@ -54,7 +54,9 @@ repair_design
 read_sdc_strict $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+let_slvt_in
 repair_timing -setup
+keep_slvt_out
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_legal_placement

@@ -114,6 +114,7 @@ proc read_stage {name} {
   read_sdc_strict $::sdc_file
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
+  keep_slvt_out
 }
 
 # Behind the clock tree the port budgets count from the registers' mean clock
