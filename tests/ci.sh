@@ -7,7 +7,7 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-# Each step writes its log and a result line. The four sequences below do not
+# Each step writes its log and a result line. The five sequences below do not
 # depend on each other and run side by side.
 step() {
   local name=$1
@@ -40,31 +40,48 @@ partition_function() {
 }
 
 # Partition flow through placement, floorplan rules and equivalence, then the
-# constraints and taps before routing with the macro views that sign-off reads
+# constraints and taps before routing
 flows() {
   step partition_flow make partition-ci &&
-    step macro_liberty make partition-macro-liberty &&
     signoff_step partition_early signoff/wdec_partition.toml --early build/wdec_partition/place.def \
       --out build/ci/partition_early
   step top_synth make top-synth &&
     signoff_step top_early signoff/wdec_top.toml --early build/wdec_top/synth/synth.v --out build/ci/top_early
 }
 
+# The speed grade's early checks, on its placed partition and its
+# synthesized top. Its RTL is release 1.1's, whose bench runs above.
+grade_flows() {
+  step grade_partition_place make grade-partition-place &&
+    signoff_step grade_partition_early signoff/wdec_partition_1200.toml \
+      --early build/wdec_partition_1200/place.def --out build/ci/grade_partition_early
+  step grade_top_synth make grade-top-synth &&
+    signoff_step grade_top_early signoff/wdec_top_1200.toml --early build/wdec_top_1200/synth/synth.v \
+      --out build/ci/grade_top_early
+}
+
 # Patched testbench on the patched RTL of the ECO
 eco_function() {
-  step eco_source make eco-source &&
-    signoff_step eco_bench signoff/wdec_top_eco.toml --only lock,design,bench --out build/ci/eco_bench
+  signoff_step eco_bench signoff/wdec_top_eco.toml --only lock,design,bench --out build/ci/eco_bench
 }
 
 rm -f build/ci/*.result
+
+# Shared inputs of the sequences: the macro views without internal power,
+# which both partitions' early checks read, and the patched sources, which
+# the ECO's bench and the grade's top read
+step macro_liberty make partition-macro-liberty
+step eco_source make eco-source
 release_function &
 partition_function &
 flows &
 eco_function &
+grade_flows &
 wait
 
 steps=(model_selftest top_function partition_mutants partition_flow macro_liberty partition_early
-       top_synth top_early eco_source eco_bench)
+       top_synth top_early eco_source eco_bench grade_partition_place grade_partition_early
+       grade_top_synth grade_top_early)
 passed=0
 failures=()
 for name in "${steps[@]}"; do

@@ -6,49 +6,94 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
-failed=()
-count=0
+rm -f build/signoff/*.result
 
+# Each step writes its log and a result line. The release and the speed
+# grade do not depend on each other and run side by side.
 run() {
   local name=$1
   shift
-  count=$((count + 1))
+  local start=$SECONDS
   echo "=== $name: $*"
-  if ! "$@" 2>&1 | tee build/signoff/$name.log; then
-    failed+=("$name")
+  if "$@" > build/signoff/$name.log 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" | tee build/signoff/$name.result
+  else
+    echo "FAIL $name ($((SECONDS - start)) s)" | tee build/signoff/$name.result
   fi
 }
 
-# The partition first: the levels check of each top reads its run
-run wdec_partition signoff run signoff/wdec_partition.toml
-run wdec_top signoff run signoff/wdec_top.toml
-run wdec_top_eco signoff run signoff/wdec_top_eco.toml
+release() {
+  # The partition first: the levels check of each top reads its run
+  run wdec_partition signoff run signoff/wdec_partition.toml
+  run wdec_top signoff run signoff/wdec_top.toml
+  run wdec_top_eco signoff run signoff/wdec_top_eco.toml
 
-# Checks that the sign-off command does not make, on the release 1.0 top
-run check_scan make check-scan
-run check_xsim make check-xsim
-run check_slvt make check-slvt
-run check_flat make check-flat
+  # Checks that the sign-off command does not make, on the release 1.0 top
+  run check_scan make check-scan
+  run check_xsim make check-xsim
+  run check_slvt make check-slvt
+  run check_flat make check-flat
 
-# The same on the ECO'd top, with the patched RTL for the four-state run
-eco=build/wdec_top_eco
-eco_source=build/eco/source
-run eco_check_scan make check-scan SCAN_TOP_NETLIST=$eco/final.v CHECK_BUILD=build/checks_eco
-run eco_check_xsim make check-xsim CHECK_BUILD=build/checks_eco \
-  XSIM_RTL="$(ls $eco_source/rtl/*.sv $eco_source/rtl/models/*.sv | tr '\n' ' ')" \
-  XSIM_TB=$eco_source/tests/xsim/xsim_tb.sv
-run eco_check_slvt make check-slvt SLVT_TOP_VIEW=$eco/final.def
-run eco_check_flat make check-flat FLAT_TOP_NETLIST=$eco/final.v FLAT_TOP_SPEF=$eco/final.spef \
-  FLAT_BUILD=build/flat_eco
+  # The same on the ECO'd top, with the patched RTL for the four-state run
+  local eco=build/wdec_top_eco
+  local eco_source=build/eco/source
+  run eco_check_scan make check-scan SCAN_TOP_NETLIST=$eco/final.v CHECK_BUILD=build/checks_eco
+  run eco_check_xsim make check-xsim CHECK_BUILD=build/checks_eco \
+    XSIM_RTL="$(ls $eco_source/rtl/*.sv $eco_source/rtl/models/*.sv | tr '\n' ' ')" \
+    XSIM_TB=$eco_source/tests/xsim/xsim_tb.sv
+  run eco_check_slvt make check-slvt SLVT_TOP_VIEW=$eco/final.def
+  run eco_check_flat make check-flat FLAT_TOP_NETLIST=$eco/final.v FLAT_TOP_SPEF=$eco/final.spef \
+    FLAT_BUILD=build/flat_eco
 
-# Drop by instance on both tops, and the maps of the ECO'd top
-run ir_instances make ir-instances
-run eco_ir_instances make ir-instances IR_TOP_RUN=build/signoff/wdec_top_eco
-run eco_ir_maps make ir-maps IR_TOP_RUN=build/signoff/wdec_top_eco
+  # Drop by instance on both tops, and the maps of the ECO'd top
+  run ir_instances make ir-instances
+  run eco_ir_instances make ir-instances IR_TOP_RUN=build/signoff/wdec_top_eco
+  run eco_ir_maps make ir-maps IR_TOP_RUN=build/signoff/wdec_top_eco
+}
+
+grade() {
+  local partition=build/wdec_partition_1200
+  local top=build/wdec_top_1200
+  local source=build/eco/source
+
+  run wdec_partition_1200 signoff run signoff/wdec_partition_1200.toml
+  run wdec_top_1200 signoff run signoff/wdec_top_1200.toml
+
+  # The grade's function is release 1.1's, so the four-state run takes the
+  # patched RTL. Flat timing reads the grade's functional constraints.
+  run grade_check_scan make check-scan SCAN_PARTITION_NETLIST=$partition/final.v \
+    SCAN_TOP_NETLIST=$top/final.v CHECK_BUILD=build/checks_1200
+  run grade_check_xsim make check-xsim CHECK_BUILD=build/checks_1200 \
+    XSIM_RTL="$(ls $source/rtl/*.sv $source/rtl/models/*.sv | tr '\n' ' ')" \
+    XSIM_TB=$source/tests/xsim/xsim_tb.sv
+  run grade_check_slvt make check-slvt SLVT_PARTITION_VIEW=$partition/final.def SLVT_TOP_VIEW=$top/final.def
+  run grade_check_flat make check-flat FLAT_TOP_NETLIST=$top/final.v FLAT_TOP_SPEF=$top/final.spef \
+    FLAT_PARTITION_NETLIST=$partition/final.v FLAT_PARTITION_SPEF=$partition/views/wdec_partition_SS.spef \
+    FLAT_SDC_FUNC=constraints/wdec_top_1200_func.sdc FLAT_BUILD=build/flat_1200
+
+  # Drop by instance at 1.25 times the grade's virus power, and its maps
+  local ir_runs="IR_TOP_RUN=build/signoff/wdec_top_1200 IR_PARTITION_RUN=build/signoff/wdec_partition_1200"
+  run grade_ir_instances make ir-instances $ir_runs
+  run grade_ir_maps make ir-maps $ir_runs IR_IMAGES=doc/images/grade_1200
+}
+
+release > build/signoff/release.out 2>&1 &
+grade > build/signoff/grade.out 2>&1 &
+wait
+cat build/signoff/release.out build/signoff/grade.out
+
+failed=()
+count=0
+for result in build/signoff/*.result; do
+  count=$((count + 1))
+  grep -q '^PASS' "$result" || failed+=("$(basename "$result" .result)")
+done
 
 echo
 for name in "${failed[@]}"; do
   echo "failed: $name"
+  tail -15 build/signoff/$name.log
 done
 echo "$(( count - ${#failed[@]} )) passed, ${#failed[@]} failed"
-[ ${#failed[@]} -eq 0 ]
+[ $count -eq 21 ] || echo "FAIL: $count of 21 steps left a result"
+[ ${#failed[@]} -eq 0 ] && [ $count -eq 21 ]

@@ -7,6 +7,8 @@ FLAT_CORNERS           ?= SS FF
 FLAT_MODES             ?= func shift
 FLAT_SKEW_LIMIT_PS     ?= 100
 FLAT_SDC_DIR           ?= constraints
+FLAT_SDC_FUNC          ?= $(FLAT_SDC_DIR)/wdec_top_func.sdc
+FLAT_SDC_SHIFT         ?= $(FLAT_SDC_DIR)/wdec_top_shift.sdc
 FLAT_TOP_NETLIST       ?= build/wdec_top/final.v
 FLAT_TOP_SPEF          ?= build/wdec_top/final.spef
 FLAT_PARTITION_NETLIST ?= build/wdec_partition/final.v
@@ -19,7 +21,7 @@ FLAT_PARTITION_SPEFS   ?= $(foreach instance,$(FLAT_INSTANCES),$(instance)=$(FLA
 # One session of flat timing
 # $(call flat_session,CORNER,MODE,BUILD,LOG,MORE_SETTINGS)
 flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) FLAT_BUILD=$(3) \
-  FLAT_SDC_DIR=$(FLAT_SDC_DIR) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_SDC_DIR=$(FLAT_SDC_DIR) FLAT_SDC_FUNC=$(FLAT_SDC_FUNC) FLAT_SDC_SHIFT=$(FLAT_SDC_SHIFT) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEFS="$(FLAT_PARTITION_SPEFS)" $(5) \
   sta -no_splash -exit tests/flat/flat_timing.tcl > $(4) 2>&1
 

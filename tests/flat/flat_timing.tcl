@@ -4,7 +4,8 @@
 
 # One corner and one mode a session, from the project's root:
 #   FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_NETLIST
-#   FLAT_PARTITION_SPEFS (INSTANCE=FILE ...) FLAT_SKEW_LIMIT_PS FLAT_SDC_DIR
+#   FLAT_PARTITION_SPEFS (INSTANCE=FILE ...) FLAT_SKEW_LIMIT_PS FLAT_SDC_DIR,
+#   or FLAT_SDC_FUNC and FLAT_SDC_SHIFT for a mode's own file
 #   PLATFORM_DIR, and FLAT_MODEL_LOG for the boundary paths of the top timed
 #   on the partition models
 # Each item prints one PASS or FAIL line. A missing input or a net left
@@ -39,7 +40,8 @@ set partition_netlist [setting FLAT_PARTITION_NETLIST]
 set partition_spefs   [setting FLAT_PARTITION_SPEFS]
 set skew_limit        [setting FLAT_SKEW_LIMIT_PS 100]
 set platform_dir      [setting PLATFORM_DIR]
-set sdc_file          [setting FLAT_SDC_DIR constraints]/wdec_top_$mode.sdc
+set sdc_file          [setting FLAT_SDC_[string toupper $mode] \
+                        [setting FLAT_SDC_DIR constraints]/wdec_top_$mode.sdc]
 set instances         {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
 
 # ----------------------------------------------------------------------------
