@@ -292,3 +292,130 @@ named here are those of the patched testbench, run on the patched RTL.
      - The ECO's configuration, its ``[frozen]`` table and goals, and the
        crossing entry are given (sections 2 and 4.2).
      - Passed: crossings, equiv and frozen in the ECO's sign-off (``signoff/wdec_top_eco.toml``).
+
+Speed Grade 1200 MHz
+====================
+
+The rows below were found by review of the WDEC Speed Grade 1200 MHz plan
+and of its first layout (grade-first-pass), before the grade's closing
+layouts were made. Sections are those of that document. Layout runs are
+named as in the table of runs in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 28 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The grade top was laid out from the 1.x top's netlist, synthesized
+       for 943.4 ps without the status reset change, because the top
+       flow's netlist path was a default that the outer make exported to
+       the grade's make.
+     - serious
+     - The netlist and abstract paths now follow the build folder and are
+       no longer taken from the environment. The grade top was rebuilt
+       from its own synthesis, and every top figure was taken again.
+     - Passed: rtl and equiv in the grade top's sign-off, chain 18 of 167
+       flops in ``make check-scan`` on the grade top (grade-signoff).
+   * - G2
+     - The grade top was routed against the 1.x partition abstract, while
+       the grade partition had placed its own pins (242 of 248 elsewhere).
+     - serious
+     - Same fix as G1. The grade partition also keeps the 1.x partition's
+       pins (section 4), so one pin map serves both grades.
+     - Passed: lvs of the grade top, and the grade partition's pins equal
+       to the 1.x pins (grade-vt-plan).
+   * - G3
+     - The cycle B budget had no row for the macro clock's lateness against
+       the state register, and compared the specification's whole-path
+       estimate with the time left after the macro.
+     - gap
+     - A skew row of 30 ps (the clock stage's bound) is in the budget,
+       which leaves 535 ps. The comparison was dropped, and paths through
+       a macro are marked as estimates (section 2.1).
+     - Passed: the grade partition's sign-off slack at SS, cycle B paths
+       included (grade-signoff).
+   * - G4
+     - The 10% macro derate lengthens the clock to output but not the
+       setup check, so the address setup is timed at 50 ps, not 55 ps.
+     - note
+     - The budget gives 50 ps, not derated (section 2.1). Hold out of the
+       macro rests on the typical view and is marked as an estimate.
+     - Not a layout change. The sign-off's slack check times the macros
+       as the constraints say.
+   * - G5
+     - Useful skew on the table macros can give cycle B 31 to 39 ps within
+       the clock stage's bound, not the 170 ps that cycle A has, and the
+       table write paths lose the same time.
+     - note
+     - Stated in section 2.2. Useful skew was not needed.
+     - Not used: the grade closes without it (grade-signoff).
+   * - G6
+     - Every step could pick SLVT cells, so the first layout had SLVT
+       flops, 121 SLVT clock gates, SLVT port buffers, and its worst top
+       hold path started at an SLVT flop.
+     - gap
+     - SLVT is held as not to be used except during setup repair, and
+       never for flops, latches or clock gates (section 3).
+     - Passed: no SLVT flop, latch, clock gate or clock tree buffer in
+       either grade layout, and the SLVT check (grade-vt-plan).
+   * - G7
+     - Hold was thinner than the repair's 15 ps margin after routing, and
+       the plan gave no flat or shift-mode hold figure.
+     - gap
+     - Hold is measured flat in both modes at FF on the grade (section
+       2.4), beside the sign-off's hold at each level.
+     - Passed: ``make check-flat`` on the grade, both modes (grade-signoff).
+   * - G8
+     - The CONTROL bound was 20.7 ns where it is 20.6 ns, the earliest
+       arrival of the first status transfer after a core reset (8.8 ns)
+       was not restated, and the core-based figures of the status reset
+       ECO were left out.
+     - gap
+     - Corrected and added in section 5.
+     - Passed: ``test=core_reset`` and ``test=fabric_reset`` at
+       ``+period_ns=0.8333`` in the grade's bench.
+   * - G9
+     - The skew margin was carried over from 1.x, not measured, with
+       mixed Vt in the trees.
+     - gap
+     - Clock cells are kept off SLVT (G6), and the skew is measured flat
+       at SS and FF on the grade (section 2.6).
+     - Passed: ``make check-flat`` skew on the grade (grade-signoff).
+   * - G10
+     - The whole-block power of about 153 mW used the top's planned
+       25 mW, while the measured 1.x total scales to 156 mW, before the
+       grade's added cells and SLVT leakage.
+     - note
+     - Section 2.5 gives the grade's own power from its sign-off runs.
+     - Passed: power and ir in both grade sign-offs, ``make ir-instances``
+       at 1.25 times the grade's power.
+   * - G11
+     - The bench keeps a 1 ps time precision, so ``+period_ns=0.8333``
+       gives half periods of 417 ps and a core clock of 834 ps. The
+       minimum core reset it applies is 13.34 ns, and the clock ratio
+       against 1876 ps is off by 0.08%.
+     - note
+     - None while the bench is locked. Its function does not depend on the
+       exact period, and 16 cycles are applied as the specification asks.
+     - Not tested at exactly 833.3 ps: listed as a test gap in the README.
+   * - G12
+     - The functional budget of the scan pins (half the period) sets the
+       top's worst setup paths, and setup repair spends SLVT buffers on
+       pins that carry nothing while ``scan_en`` is 0.
+     - note
+     - The budget is the specification's for every other port and stays.
+       Under the Vt plan only setup repair places such buffers.
+     - Passed: setup of these ports in the grade top's sign-off.
+   * - G13
+     - The placed timing gate (41.7 ps) was not restated, and the SLVT
+       share by count says little about leakage.
+     - note
+     - The gate is restated in section 2.3. The share is kept by count,
+       as the specification words it, and the grade's leakage is in its
+       power report.
+     - Passed: the SLVT check and power in the grade sign-offs.

@@ -24,7 +24,9 @@ fifth fabric edge after `core_rst_n` falls until the first status transfer
 after the reset, and keeps a sticky CORE_RESET bit in STATUS bit 9
 ([ECO document](doc/eco.rst)). It is a scripted stage on the routed 1.0
 top (`make eco`): 62 cells added beside the register file, no cell moved,
-114 nets routed again, with the RTL and testbench changes as a patch in
+114 nets whose pins changed deleted and routed again, and 120 nets changed
+in all by the router (those 114 and 6 neighbours that it touched), with the
+RTL and testbench changes as a patch in
 `eco/` on a copy of the 1.0 sources. The partition is unchanged, and
 `make handoff` hands off the ECO'd top.
 
@@ -65,7 +67,7 @@ in that run as in release 1.0.
 | 1.1 flat setup SS and hold FF, functional | not negative | +23.6 ps, +10.3 ps, 26,349 registers | `make check-flat` on the ECO |
 | 1.1 flat scan shift hold at FF | not negative | +6.4 ps | `make check-flat` on the ECO |
 | 1.1 static drop at virus power, ECO'd top | 2.0% | 1.04% | ECO sign-off ir |
-| 1.1 ECO cells added, moved, nets rerouted | 64, 0, 120 | 62, 0, 120 | ECO sign-off frozen and goals |
+| 1.1 ECO cells added, moved, nets the router changed | 64, 0, 120 | 62, 0, 120 (114 with changed pins, 6 neighbours) | ECO sign-off frozen and goals |
 | 1.1 scan shift, every chain | no mismatch | 19 chains, 26,307 flops | `make check-scan` on the ECO |
 | 1.1 mutants, top draw of the patched design | 26 of 30 | 29 of 30 | ECO sign-off mutants |
 | 1.1 line and branch coverage, patched design | 90% | 99.2% and 99.3% | ECO sign-off coverage |
