@@ -3,8 +3,8 @@
 # ============================================================================
 # The grade reuses the release's flow and scripts. Its own settings (build
 # folders, functional constraints, threshold flavours, the patched RTL of
-# release 1.1, the released partition's pins) reach them as variables of a
-# second make, so that the 1.x builds stay as they are.
+# release 1.1, the pins of the released partition and top) reach them as
+# variables of a second make, so that the 1.x builds stay as they are.
 
 GRADE                 := 1200
 GRADE_PARTITION_BUILD := build/wdec_partition_$(GRADE)
@@ -18,9 +18,10 @@ GRADE_VARS := PARTITION_BUILD=$(GRADE_PARTITION_BUILD) \
   TOP_BUILD=$(GRADE_TOP_BUILD) \
   TOP_SDC=constraints/wdec_top_$(GRADE)_func.sdc \
   TOP_RTL_DIR=$(ECO_SOURCE)/rtl \
+  TOP_PIN_DEF=$(abspath $(ECO_BUILD))/final.def \
   TOP_VT="$(GRADE_VT)"
 
-.PHONY: grade-partition grade-top grade grade-partition-place grade-top-synth
+.PHONY: grade-partition grade-top grade grade-partition-place grade-top-synth grade-picture
 
 # $(call grade_make,TARGETS)
 grade_make = $(MAKE) --no-print-directory $(1) $(GRADE_VARS)
@@ -28,10 +29,14 @@ grade_make = $(MAKE) --no-print-directory $(1) $(GRADE_VARS)
 grade-partition: partition-io
 	$(call grade_make,partition-layout partition-shift-sdc)
 
-grade-top: eco-source grade-partition
+grade-top: eco-layout grade-partition
 	$(call grade_make,top-layout top-views)
 
 grade: grade-top
+
+# Picture of the grade's partition for the README
+grade-picture:
+	$(call grade_make,partition-picture PICTURE=$(abspath doc/images/grade_$(GRADE))/partition_layout.png)
 
 # Early stages for the landing checks
 grade-partition-place: partition-io

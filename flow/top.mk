@@ -26,6 +26,10 @@ export TOP_BUILD_DIR := $(abspath $(TOP_BUILD))
 # The RTL folder: a speed grade builds the patched copy of release 1.1.
 TOP_RTL_DIR ?= rtl
 
+# A layout of the top whose pins are kept; empty places them anew.
+TOP_PIN_DEF ?=
+export TOP_PIN_DEF
+
 TOP_COMMON  := $(sort $(wildcard flow/common/*.tcl))
 TOP_RTL     := $(sort $(wildcard $(TOP_RTL_DIR)/*.sv))
 TOP_BOX     := $(TOP_BUILD)/synth/wdec_partition_box.sv
@@ -82,7 +86,7 @@ top-pdn: top-floorplan
 	  $(call layout,$(TOP_FLOW)/pdn.tcl,$(TOP_BUILD)/pdn.log))
 
 top-io: top-pdn
-	$(call top_when_changed,io,$(TOP_SETUP) $(TOP_FLOW)/io.tcl $(TOP_BUILD)/pdn.odb,\
+	$(call top_when_changed,io,$(TOP_SETUP) $(TOP_FLOW)/io.tcl $(TOP_BUILD)/pdn.odb $(TOP_PIN_DEF),\
 	  $(call layout,$(TOP_FLOW)/io.tcl,$(TOP_BUILD)/io.log))
 
 top-place: top-io

@@ -40,21 +40,22 @@ partition_function() {
 }
 
 # Partition flow through placement, floorplan rules and equivalence, then the
-# constraints and taps before routing
-flows() {
+# constraints and taps before routing. The grade's partition keeps the
+# release's pins, so it follows the release's partition.
+partition_flows() {
   step partition_flow make partition-ci &&
     signoff_step partition_early signoff/wdec_partition.toml --early build/wdec_partition/place.def \
       --out build/ci/partition_early
-  step top_synth make top-synth &&
-    signoff_step top_early signoff/wdec_top.toml --early build/wdec_top/synth/synth.v --out build/ci/top_early
-}
-
-# The speed grade's early checks, on its placed partition and its
-# synthesized top. Its RTL is release 1.1's, whose bench runs above.
-grade_flows() {
   step grade_partition_place make grade-partition-place &&
     signoff_step grade_partition_early signoff/wdec_partition_1200.toml \
       --early build/wdec_partition_1200/place.def --out build/ci/grade_partition_early
+}
+
+# The synthesized tops of the release and of the grade, whose RTL is
+# release 1.1's
+top_flows() {
+  step top_synth make top-synth &&
+    signoff_step top_early signoff/wdec_top.toml --early build/wdec_top/synth/synth.v --out build/ci/top_early
   step grade_top_synth make grade-top-synth &&
     signoff_step grade_top_early signoff/wdec_top_1200.toml --early build/wdec_top_1200/synth/synth.v \
       --out build/ci/grade_top_early
@@ -74,9 +75,9 @@ step macro_liberty make partition-macro-liberty
 step eco_source make eco-source
 release_function &
 partition_function &
-flows &
+partition_flows &
+top_flows &
 eco_function &
-grade_flows &
 wait
 
 steps=(model_selftest top_function partition_mutants partition_flow macro_liberty partition_early

@@ -102,3 +102,46 @@ proc let_slvt_in {} {
   }
   unset_dont_use $cells
 }
+
+# ----------------------------------------------------------------------------
+# Pins of an earlier layout
+# ----------------------------------------------------------------------------
+# Places every signal pin where a DEF file has it, as one rectangle on its
+# layer. A pin that the file lacks or draws otherwise stops the stage.
+proc copy_pins {def_file} {
+  set channel [open $def_file]
+  set def_text [read $channel]
+  close $channel
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $def_text -> def_units] ||
+      ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $def_text -> pin_text]} {
+    stage_failed "no units or pins in $def_file"
+  }
+
+  set copied 0
+  foreach entry [split $pin_text ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $entry -> name] || [regexp {USE (POWER|GROUND)} $entry]} {
+      continue
+    }
+    if {[regexp -all {LAYER } $entry] != 1 ||
+        ![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2] ||
+        ![regexp {(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} $entry -> x y]} {
+      stage_failed "pin $name in $def_file is not one rectangle facing north"
+    }
+    set center_x [expr {($x + ($x1 + $x2) / 2.0) / $def_units}]
+    set center_y [expr {($y + ($y1 + $y2) / 2.0) / $def_units}]
+    set size [list [expr {($x2 - $x1) / double($def_units)}] [expr {($y2 - $y1) / double($def_units)}]]
+    place_pin -pin_name $name -layer $layer -location [list $center_x $center_y] -pin_size $size
+    incr copied
+  }
+
+  set signal_pins 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  if {$copied != $signal_pins} {
+    stage_failed "$copied pins copied from $def_file, the netlist has $signal_pins"
+  }
+  puts "pins: $copied copied from $def_file"
+}

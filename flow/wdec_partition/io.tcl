@@ -9,52 +9,14 @@ read_stage pdn
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Pins of the released partition
+# Pins
 # ----------------------------------------------------------------------------
 # A speed grade keeps the released partition's pins, so that the top's
-# routes to them stay where they are. Every signal pin must be found there.
+# routes to them stay where they are.
 set pin_source [env_or PARTITION_PIN_DEF ""]
 if {$pin_source ne ""} {
-  set channel [open $pin_source]
-  set def_text [read $channel]
-  close $channel
-  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $def_text -> def_units] ||
-      ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $def_text -> pin_text]} {
-    stage_failed "no units or pins in $pin_source"
-  }
-
-  set copied 0
-  foreach entry [split $pin_text ";"] {
-    if {![regexp {^\s*-\s+(\S+)} $entry -> name] || [regexp {USE (POWER|GROUND)} $entry]} {
-      continue
-    }
-    if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2] ||
-        ![regexp {(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} $entry -> x y]} {
-      stage_failed "pin $name in $pin_source is not one rectangle facing north"
-    }
-    set center_x [expr {($x + ($x1 + $x2) / 2.0) / $def_units}]
-    set center_y [expr {($y + ($y1 + $y2) / 2.0) / $def_units}]
-    set size [list [expr {($x2 - $x1) / double($def_units)}] [expr {($y2 - $y1) / double($def_units)}]]
-    place_pin -pin_name $name -layer $layer -location [list $center_x $center_y] -pin_size $size
-    incr copied
-  }
-
-  set signal_pins 0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} {
-      incr signal_pins
-    }
-  }
-  if {$copied != $signal_pins} {
-    stage_failed "$copied pins copied from $pin_source, the netlist has $signal_pins"
-  }
-  puts "pins: $copied copied from $pin_source"
-}
-
-# ----------------------------------------------------------------------------
-# Pins placed here
-# ----------------------------------------------------------------------------
-if {$pin_source eq ""} {
+  copy_pins $pin_source
+} else {
   # Clock pin
   # core_clk enters beside the word buffer on the east, clear of its halo, so
   # that the tree starts next to the buffer's clock pins without crossing it.

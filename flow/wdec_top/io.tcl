@@ -49,22 +49,29 @@ proc ports_matching {patterns} {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# The streams enter and leave the spine at its ends. AHB-Lite comes up the
-# channel from the south, with the clocks and resets in its middle, and scan
-# comes down it from the north. The grid is already in place, so no pin
-# lands on a strap.
-set edge_margin 0.5
-set entry_half  2.0
-set spine_pins  [list [expr {$spine_low + $macro_halo}] [expr {$spine_high - $macro_halo}]]
-set channel_pins [list [expr {$channel_low + $edge_margin}] [expr {$channel_high - $edge_margin}]]
-set entry_pins  [list [expr {$channel_mid - $entry_half}] [expr {$channel_mid + $entry_half}]]
+# A speed grade keeps the pins and pin order of the released top, so that
+# it drops into the same place in the SoC.
+set pin_source [env_or TOP_PIN_DEF ""]
+if {$pin_source ne ""} {
+  copy_pins $pin_source
+} else {
+  # The streams enter and leave the spine at its ends. AHB-Lite comes up the
+  # channel from the south, with the clocks and resets in its middle, and scan
+  # comes down it from the north. The grid is already in place, so no pin
+  # lands on a strap.
+  set edge_margin 0.5
+  set entry_half  2.0
+  set spine_pins  [list [expr {$spine_low + $macro_halo}] [expr {$spine_high - $macro_halo}]]
+  set channel_pins [list [expr {$channel_low + $edge_margin}] [expr {$channel_high - $edge_margin}]]
+  set entry_pins  [list [expr {$channel_mid - $entry_half}] [expr {$channel_mid + $entry_half}]]
 
-set_io_pin_constraint -pin_names [ports_matching {s_axis_*}] -region left:[join $spine_pins -]
-set_io_pin_constraint -pin_names [ports_matching {m_axis_*}] -region right:[join $spine_pins -]
-set_io_pin_constraint -pin_names [ports_matching {core_clk fabric_clk core_rst_n fabric_rst_n}] \
-  -region bottom:[join $entry_pins -]
-set_io_pin_constraint -pin_names [ports_matching {ahb_*}] -region bottom:[join $channel_pins -]
-set_io_pin_constraint -pin_names [ports_matching {scan_*}] -region top:[join $channel_pins -]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0
+  set_io_pin_constraint -pin_names [ports_matching {s_axis_*}] -region left:[join $spine_pins -]
+  set_io_pin_constraint -pin_names [ports_matching {m_axis_*}] -region right:[join $spine_pins -]
+  set_io_pin_constraint -pin_names [ports_matching {core_clk fabric_clk core_rst_n fabric_rst_n}] \
+    -region bottom:[join $entry_pins -]
+  set_io_pin_constraint -pin_names [ports_matching {ahb_*}] -region bottom:[join $channel_pins -]
+  set_io_pin_constraint -pin_names [ports_matching {scan_*}] -region top:[join $channel_pins -]
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0
+}
 
 write_stage io
