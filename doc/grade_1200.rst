@@ -138,11 +138,12 @@ Ports                Clock       Input delay  Output delay  Left, 1.x    Left, g
 Faster cells shorten the shortest paths too. Hold is repaired at SS and FF
 together with 15 ps in hand, as in 1.x, after every setup repair, and the
 top's hold is timed on the partition's FF model written in a session of its
-own. SLVT cells come only from setup repair, which works on paths that miss
-setup; those are the long ones, with hold margins of hundreds of ps.
-grade-first-pass ends at +11.7 ps hold in the partition and +5.1 ps at the
-top (the flow's timing, both corners). The smallest hold margin of 1.x was
-+9.4 ps at the top, at the splitter's credits.
+own. Under the Vt plan of section 3, SLVT cells come only from setup
+repair, which works on the paths that miss setup, and never replace a flop,
+a clock gate, a clock buffer or a hold buffer. The smallest hold margins of
+1.x were +9.4 ps at the top (the splitter's credits) and +7.2 ps flat in
+scan shift. Flat timing of both levels in both modes at FF is therefore a
+gate of the grade, beside each level's sign-off.
 
 2.5 Power and Drop
 ------------------
@@ -151,24 +152,53 @@ A read costs the same energy at 1.2 GHz, so the macro figures scale by
 1.2/1.06 = 1.132: 1.70 mW a 256x32, 2.26 mW a 64x64, and 2.83 mW a 128x64 or
 256x64. That is 8 x 1.70 + 2.83 = 16.43 mW of macros in a partition and
 2 x 2.83 + 4 x 2.26 = 14.70 mW at the top. The cells' switching power
-scales the same way, and SLVT cells leak more. A partition drew 27.2 mW in
-1.x, so the grade's estimate is about 31 mW a partition and about 153 mW in
-all.
+scales the same way, and the grade adds repair buffers and SLVT leakage.
+The measured 1.x total of 137.5 mW scales to about 156 mW before those.
 
 Static drop scales with current. The 1.x figures (partition 0.27% VDD,
 top 0.96% VDD and 1.04% VSS, worst instance 1.55% at 1.25 times the virus)
 become about 0.31%, 1.09%, 1.18% and 1.75% at the grade, inside 0.4%, 2.0%,
-2.0% and 3%. The grid is that of 1.x. The sign-off's drop checks and the
-drop by instance use the scaled figures.
+2.0% and 3%. The grid is that of 1.x. The sign-off's power and drop checks
+and the drop by instance take the grade's own workload run with the scaled
+macro figures.
 
 2.6 Clock Skew
 --------------
 
 The trees are built as in 1.x: the partition's to 60 ps slew with a 30 ps
 skew bound, and the top's balanced against the partition models' insertion
-delay. A faster tree shortens the insertion delay but not the spread, so
-the 100 ps target across the hierarchy keeps the margin of 1.x (29.8 ps
-and 31.3 ps flat at SS and FF). Flat timing measures it on the grade.
+delay, from RVT and LVT cells alone. The 100 ps target across the hierarchy
+had a wide margin in 1.x (29.8 ps and 31.3 ps flat at SS and FF), and flat
+timing measures it again on the grade.
+
+2.7 Results
+-----------
+
+The grade's figures against these budgets are listed below, from its whole
+sign-off and the flat timing of both levels (grade-signoff).
+
+=========================================  =====================  ==========================================
+Figure                                     Target                 Measured
+=========================================  =====================  ==========================================
+Partition setup at SS, OCV (est.)          not negative           +18.2 ps, cycle B into a lane's state
+Partition hold at FF (est.)                not negative           +12.1 ps
+Top setup at SS, on the partition models   not negative           +12.4 ps, ``m_axis_tready`` into the output
+Top hold at FF, on the partition models    not negative           +8.5 ps, in a spine port
+Flat setup SS, hold FF, functional         not negative           +11.0 ps, +9.0 ps, 26,349 registers
+Flat scan shift hold at FF                 not negative           +6.8 ps
+Core clock skew, flat, SS and FF           100 ps                 23.4 ps, 24.6 ps
+Placed setup at SS, partition and top      within 41.7 ps         +21.2 ps, +19.6 ps
+SLVT share, partition, top, whole          at most 25%            1.8%, 6.9%, 3.2%
+Static drop, partition (est.)              0.4%                   0.31%
+Static drop, top (est.)                    2.0%                   1.09% VDD, 1.05% VSS
+Drop at 1.25 times, every instance (est.)  3%                     worst 1.75% (``u_partition_0``, VDD)
+Power at the virus load (est.)             none                   30.7 mW a partition, 155.9 mW in all
+=========================================  =====================  ==========================================
+
+The bench passes all twelve runs at ``+period_ns=0.8333`` at 2.000 cycles a
+word. After the clock tree and its repair, before routing, the top's worst
+setup paths were ``scan_in`` ports into the partitions, at -43.7 ps in
+functional mode, 2 ps past the gate, and routing's repair closed them.
 
 
 3 Vt Plan

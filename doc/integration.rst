@@ -429,3 +429,59 @@ Timing of the top on partition models       the partition's timing model, checke
 The SRAM macros of the platform have no slow or fast views and no layout.
 Where the foundry's memories with their own views replace them, the timing,
 power and drop of both levels must be run again.
+
+
+11 Speed Grade 1200 MHz
+=======================
+
+Release 1.2 adds a speed grade with ``core_clk`` at 833.3 ps (1.2 GHz) at
+the slow corner (WDEC Speed Grade 1200 MHz). Its function, ports, pins,
+pin order, outline, bumps, power grid and the fabric and shift clocks are
+those of release 1.1, so it drops into the same place in the SoC. The
+minimum ``core_rst_n`` is 16 core cycles, 13.3 ns, and the crossing
+latencies of the WDEC Interface, section 4.7, become those of section 5 of
+the grade plan. ``make handoff`` gathers the grade's views beside the
+release's in ``build/handoff/grade_1200``, with the same files as section 2
+for each level. The grade's cells include SLVT (``asap7sc7p5t_28_SL``), so
+its GDS merge and any flat analysis must read the SLVT library too.
+
+The insertion delay of each clock of the grade's top is listed below at each
+corner, as in section 6, from the views sessions of the grade's top
+(grade-signoff).
+
+===========  ================  ================  ================
+Clock        SS                TT                FF
+===========  ================  ================  ================
+core_clk     361 to 470 ps     257 to 339 ps     198 to 265 ps
+fabric_clk   95 to 128 ps      69 to 94 ps       52 to 75 ps
+===========  ================  ================  ================
+
+The core clock reaches the grade's registers about 70 ps later than in
+release 1.1 at SS, and the latest arrival is again at a realign FIFO
+macro's read clock. The cause of the longer tree was not traced. The skew
+stays small: 23.4 ps at SS and 24.6 ps at FF over the 26,140 core registers
+of both levels, by flat timing.
+
+The differences of the grade's partition models from flat timing, models
+minus flat, are listed below in ps as the range over the ten worst paths of
+each class, from ``make grade-model-against-flat`` on the layouts of
+grade-signoff. The register classes differ by at most 1.8 ps, against
+6.2 ps in release 1.1. The cause of the smaller difference was not traced.
+
+========  ==============  ==============  ==============  ==============
+Class     SS setup        SS hold         FF setup        FF hold
+========  ==============  ==============  ==============  ==============
+into      +1.1 to +1.2    -1.6 to -1.5    +0.9 to +1.0    -1.2 to -1.1
+out       -1.8 to -1.4    +0.8 to +1.0    -1.3 to -1.1    +0.9 to +1.0
+port in   +1.3 to +1.5    -2.3 to -2.2    +8.4 to +8.5    -5.9 to -5.7
+port out  -2.1 to -1.7    +1.6 to +1.9    -8.9 to -8.7    +5.5 to +5.8
+========  ==============  ==============  ==============  ==============
+
+The port classes again carry the difference of the mean clock arrival from
+which their budgets count (407.6 ps on the models against 408.1 ps flat at
+SS, and 227.2 ps against 233.3 ps at FF). An integration that times the
+grade's top on the partition models should keep 1.2 ps for setup into the
+partitions and 1.0 ps for hold out of them, and 8.5 ps for setup and 5.8 ps
+for hold on the scan ports at FF. In flat timing the worst boundary path has
++19.1 ps of setup slack at SS (a ``scan_in`` port into a partition) and
++44.8 ps of hold slack at FF.

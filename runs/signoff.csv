@@ -20,6 +20,27 @@ wdec_partition,setup_slack_ns,0.028005
 wdec_partition,synth_cells,20676
 wdec_partition,timed_endpoints,21826
 wdec_partition,wire_length_um,163898
+wdec_partition_1200,bench_cycles,5043
+wdec_partition_1200,bench_cycles_per_word,2
+wdec_partition_1200,bench_maxbits_cycles_per_word,2
+wdec_partition_1200,bench_skew_cycles_per_word,2
+wdec_partition_1200,bench_staging_cycles,233
+wdec_partition_1200,bench_table_reads_per_lane_cycle,1
+wdec_partition_1200,bench_tensor_gap_cycles,269
+wdec_partition_1200,bench_virus_end_ns,1572.51
+wdec_partition_1200,bench_virus_start_ns,1173.86
+wdec_partition_1200,cell_area_um2,3918.7
+wdec_partition_1200,core_area_um2,12013
+wdec_partition_1200,die_area_um2,12013
+wdec_partition_1200,excepted_endpoints,0
+wdec_partition_1200,exceptions,1
+wdec_partition_1200,hold_slack_ns,0.012053
+wdec_partition_1200,period_ns,0.8333
+wdec_partition_1200,power_mw,30.6774
+wdec_partition_1200,setup_slack_ns,0.018204
+wdec_partition_1200,synth_cells,20787
+wdec_partition_1200,timed_endpoints,21826
+wdec_partition_1200,wire_length_um,163949
 wdec_top,bench_cycles,5031
 wdec_top,bench_cycles_per_word,2
 wdec_top,bench_maxbits_cycles_per_word,2
@@ -42,6 +63,28 @@ wdec_top,setup_slack_ns,0.04659
 wdec_top,synth_cells,22363
 wdec_top,timed_endpoints,28014
 wdec_top,wire_length_um,342485
+wdec_top_1200,bench_cycles,5043
+wdec_top_1200,bench_cycles_per_word,2
+wdec_top_1200,bench_maxbits_cycles_per_word,2
+wdec_top_1200,bench_skew_cycles_per_word,2
+wdec_top_1200,bench_staging_cycles,233
+wdec_top_1200,bench_table_reads_per_lane_cycle,1
+wdec_top_1200,bench_tensor_gap_cycles,269
+wdec_top_1200,bench_virus_end_ns,1572.51
+wdec_top_1200,bench_virus_start_ns,1173.86
+wdec_top_1200,cell_area_um2,5494.47
+wdec_top_1200,core_area_um2,64261.1
+wdec_top_1200,die_area_um2,64261.1
+wdec_top_1200,excepted_endpoints,444
+wdec_top_1200,exceptions,7
+wdec_top_1200,hold_slack_ns,0.008525
+wdec_top_1200,max_delays_ns,10.8333
+wdec_top_1200,period_ns,0.8333
+wdec_top_1200,power_mw,155.857
+wdec_top_1200,setup_slack_ns,0.012417
+wdec_top_1200,synth_cells,22413
+wdec_top_1200,timed_endpoints,28030
+wdec_top_1200,wire_length_um,347478
 wdec_top_eco,bench_cycles,5031
 wdec_top_eco,bench_cycles_per_word,2
 wdec_top_eco,bench_maxbits_cycles_per_word,2

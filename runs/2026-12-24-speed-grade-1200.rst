@@ -1,0 +1,142 @@
+===============================================
+Speed Grade 1200 MHz: Layouts and Sign-off
+===============================================
+
+The grade implements release 1.1's function at a core clock of 833.3 ps
+(WDEC Speed Grade 1200 MHz). Both levels are built by ``make grade`` with
+the release's scripts and the grade's settings, beside the 1.x builds,
+which stay byte-equal to the release 1.1 builds (final DEF of the
+partition, the 1.0 top and the ECO'd top, compared by checksum after every
+flow change below). Every run used four threads.
+
+The runs that decided something are listed below. Figures are the flow's
+own timing after the named stage, at SS for setup and at SS and FF for
+hold, except the sign-off rows.
+
+======================  =======  ===================================================  ========================
+Run                     Commit   What changed                                         Result
+======================  =======  ===================================================  ========================
+grade-first-pass        a44e4f1  grade settings by variable, SLVT read by every step  partition +9.6 / +11.7 ps,
+                                                                                      top invalid (see 2)
+grade-vt-plan           0091bcd  top netlist and abstract fixed, released partition   partition +15.2 / +11.6,
+                                 pins kept, SLVT only in setup repair                 top +10.4 / +9.9 ps
+grade-top-pins          204efe8  released top's pins copied (frozen pins failed)      top +10.0 / +9.0 ps
+grade-signoff           204efe8  whole sign-off of both levels, --record              PASS, PASS
+======================  =======  ===================================================  ========================
+
+
+1 Where the Time Went at 1.06 GHz
+=================================
+
+At 943.4 ps the partition met setup by +28.0 ps on cycle B (a lane's table
+macro into the fetcher window), the top by +46.6 ps on the tensor counter's
+carry and on ``m_axis_tready`` into the output stage, and by +58.1 ps on
+``scan_in`` into the partitions in functional mode. A cut of 110.1 ps would
+leave cycle B about 82 ps short with the same cells.
+
+2 First Pass
+============
+
+The partition was synthesized against the grade's constraints and laid out
+with SLVT read at every step. It routed at +9.6 ps setup and +11.7 ps hold,
+with 2.9% SLVT, and the sign-off's power and ir checks stopped because the
+configuration named the workload run without its period. Placed timing was
++16.2 ps, inside the 41.7 ps gate. The worst path is cycle B::
+
+   g_lane[0].u_lane.u_table_even.u_macro/rd_out[9]   239.80  479.94
+   ...                                                        (full adders of the add)
+   g_lane[0].u_lane.x[8]$_SDFFE_PP0P_/D                       982.38
+   data required time                                         992.02
+   slack (MET)                                                  9.64
+
+The review of the plan (rows G1 to G13 of the WDEC Design Review) found two
+faults in this pass. The top flow's netlist and abstract paths were
+defaults that the outer make exported, so the grade top was built from the
+1.x netlist and routed against the 1.x abstract, while the grade partition
+had placed 242 of its 248 pins elsewhere. Its figures were withdrawn. The
+layout also held SLVT flops, 121 SLVT clock gates (sized by setup repair on
+the clock path) and SLVT port buffers, and the top's worst hold path
+started at an SLVT flop.
+
+3 Vt Plan and Pins
+==================
+
+Three changes went into the next run, each for a cause above. The paths
+follow the build folder. The grade partition copies its pins from the
+released partition (``copy_pins`` in the io stage), so one pin map serves
+both grades and the top's routes to the partitions keep their places. SLVT
+is held as not to be used except while setup repair runs, and never for
+flops, latches or clock gates.
+
+=================================  ================  ================
+Figure, flow's timing              grade-first-pass  grade-vt-plan
+=================================  ================  ================
+Partition placed setup, SS         +16.2 ps          +21.2 ps
+Partition after clock tree         +21.0 ps          +22.6 ps
+Partition routed setup, SS         +9.6 ps          +15.2 ps
+Partition routed hold, SS and FF   +11.7 ps          +11.6 ps
+Partition SLVT                     2.9%              1.8%
+SLVT flops, latches, clock gates   121 gates         0
+=================================  ================  ================
+
+The grade top's whole sign-off then failed its ``[frozen]`` pins (589
+changes) and pin order (395), because the top placed its own pins from the
+grade netlist. The top's io stage now copies the pins of the routed 1.1 top
+in the same way (grade-top-pins), and frozen passes.
+
+4 Sign-off
+==========
+
+``signoff run --record`` on the layouts of grade-top-pins (the working tree
+over commit 204efe8, with the copied top pins) gave the verdicts below.
+The partition's run was made on the same partition layout before the top's
+pins were copied; the grade partition's flow figures did not change.
+
+::
+
+   SIGNOFF PASS wdec_partition_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS wdec_top_1200: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The worst paths of the sign-off (``make worst-paths``) are listed below,
+against those of release 1.1 at 943.4 ps.
+
+=======================  ==========================================  =========  =========
+Level and check          Worst path at the grade                     1.1        Grade
+=======================  ==========================================  =========  =========
+Partition setup, SS      lane 1's odd table macro into ``x[7]``      +28.0 ps   +18.2 ps
+Partition hold, FF       lane 3's ``x[0]`` into a fetcher            +9.9 ps    +12.1 ps
+Top setup, SS            ``m_axis_tready`` into the output stage     +46.9 ps   +12.4 ps
+Top hold, FF             in spine port 1 (tensor words, table data)  +9.4 ps    +8.5 ps
+Flat setup, SS           across both levels                          +23.6 ps   +11.0 ps
+Flat hold, FF, func      across both levels                          +10.3 ps   +9.0 ps
+Flat hold, FF, shift     across both levels                          +6.4 ps    +6.8 ps
+=======================  ==========================================  =========  =========
+
+The own checks on the grade's top, on the same layouts, passed:
+
+::
+
+   PASS check-scan wdec_top: 19 chains, 26307 flops shifted in build/wdec_top_1200/final.v build/wdec_partition_1200/final.v
+   PASS check-xsim wdec_top: 1657 core and 834 fabric cycles checked, 14 reads, 144 of 144 words and 3 tensors taken
+   PASS check-slvt wdec_partition: 1.8% SLVT (420 of 23806 cells, limit 25%)
+   PASS check-slvt wdec_top: 6.9% SLVT (2635 of 38201 cells, limit 25%)
+   PASS check-slvt all levels: 3.2% SLVT (4315 of 133425 cells, limit 25%)
+   PASS flat SS/func skew: 23.4 ps over 26140 registers (20052 in partitions)
+   PASS flat FF/func skew: 24.6 ps over 26140 registers (20052 in partitions)
+   PASS flat FF/shift hold: worst slack 6.8 ps
+   PASS ir-instances: 10 of 10 within 3.0% at 1.25 times the run's power, worst u_partition_0 VDD 1.745%
+   PASS model-against-flat: 160 paths timed in both views
+
+Power at the virus load is 30.68 mW a partition (16.43 mW of it the scaled
+macro figures) and 155.86 mW in all, against 27.19 and 137.52 mW in 1.1.
+The static drop is 0.307% in the partition and 1.089% (VDD) at the top.
+The mutant draws catch 26 of 30 in the partition and 29 of 30 at the top,
+with the survivors of 1.1.
+
+
+5 Not Checked
+=============
+
+The bench runs at 834 ps, not 833.3 ps, because it keeps a 1 ps time
+precision (row G11). The DRC of both grade levels is sampled, as in 1.x.
+Paths, power and drop through the macros rest on their typical-only views.

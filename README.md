@@ -3,7 +3,8 @@
 WDEC is the NPU's compressed weight-stream decoder. It takes tANS-coded
 INT8 or FP8 weight tensors as 32 interleaved substreams on a 256-bit
 AXI4-Stream input and delivers one decoded 256-bit weight word every two
-cycles of a 1.06 GHz core clock on a 256-bit AXI4-Stream output. Control and
+cycles of a 1.06 GHz core clock (1.2 GHz in the speed grade) on a 256-bit
+AXI4-Stream output. Control and
 status sit behind an AHB-Lite slave on the 533 MHz fabric clock. The design
 is four instances of one hardened partition (`wdec_partition`, 16 decode
 lanes in all) plus the top logic (`wdec_top`), with 42 SRAM macros, in
@@ -17,6 +18,20 @@ realign FIFOs (east), the channel between the columns, and the vertical M9
 straps of the supply mesh. The standard cells and signal wires are left out.
 
 ## Release
+
+Release 1.2 adds the speed grade 1200 MHz: both levels implemented again
+at a core clock of 833.3 ps at the slow corner, with release 1.1's
+function, memories, outlines and targets
+([grade plan](doc/grade_1200.rst)). The grade's top keeps the pins, pin
+order and outline of the routed 1.1 top, so it drops into the same place
+in the SoC, and its partition keeps the released partition's pins. The
+grade adds no RTL change and no floorplan change. SLVT cells come only
+from setup repair, on combinational cells (1.8% of the partition's cells,
+6.9% of the top's). `make grade` builds both grade levels beside the 1.x
+builds, which stay as released, and `make handoff` hands off the grade's
+views in build/handoff/grade_1200. Both grade levels pass the whole sign-off on the grade's layouts, and the
+release run from a clean checkout is recorded in the run record
+(runs/2026-12-24-speed-grade-1200.rst) once it has run.
 
 Release 1.1 adds the status reset ECO to the top: the register file sees the
 core reset through a synchronizer of its own, shows the reset view from the
@@ -61,8 +76,26 @@ checkout of commit d2566af: its sign-off and the own checks on its netlist
 (runs/2026-12-24-status-reset-eco.rst). The partition's rows are the same
 in that run as in release 1.0.
 
+Rows marked 1.2 give the speed grade at 833.3 ps, from the whole sign-off
+of both grade levels and the own checks on the grade's top, from `signoff run --record` on the grade layouts (grade-signoff).
+Its other targets (rate, coverage, cell counts, outline) are listed with
+the run record (runs/2026-12-24-speed-grade-1200.rst).
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| 1.2 setup at SS with OCV, functional | not negative | partition +18.2 ps, top +12.4 ps, flat +11.0 ps | grade sign-off slack, `make check-flat` |
+| 1.2 hold at FF, functional | not negative | partition +12.1 ps, top +8.5 ps, flat +9.0 ps | grade sign-off slack, `make check-flat` |
+| 1.2 flat scan shift hold at FF | not negative | +6.8 ps | `make check-flat` on the grade |
+| 1.2 registers timed flat, both modes | every register | 26,349 of 26,349 | `make check-flat` on the grade |
+| 1.2 core clock skew across the hierarchy | 100 ps | 23.4 ps (SS), 24.6 ps (FF) | `make check-flat` on the grade |
+| 1.2 static drop at virus power | 0.4% partition, 2.0% top | 0.31%; 1.09% VDD, 1.05% VSS | grade sign-off ir |
+| 1.2 drop at 1.25 times, every instance and the top | 3% | worst 1.75% (`u_partition_0`, VDD) | `make ir-instances` on the grade |
+| 1.2 SLVT share | at most 25% of cells | partition 1.8%, top 6.9%, whole 3.2% | `make check-slvt` on the grade |
+| 1.2 sustained rate, power virus, at 833.3 ps | at most 2.0 cycles a word | 2.000 | grade bench `test=workload` |
+| 1.2 pins, pin order and outline of the 1.1 top | no change | 0 changes | grade sign-off frozen |
+| 1.2 scan shift, every chain | no mismatch | 19 chains, 26,307 flops | `make check-scan` on the grade |
+| 1.2 mutants, partition and top draws | 26 of 30 | 26 of 30, 29 of 30 | grade sign-off mutants |
+| 1.2 power at the virus load | estimate | 30.7 mW a partition, 155.9 mW in all | grade sign-off power |
 | 1.1 setup at SS and hold at FF, ECO'd top | not negative | +46.9 ps, +9.4 ps | ECO sign-off slack |
 | 1.1 flat setup SS and hold FF, functional | not negative | +23.6 ps, +10.3 ps, 26,349 registers | `make check-flat` on the ECO |
 | 1.1 flat scan shift hold at FF | not negative | +6.4 ps | `make check-flat` on the ECO |
@@ -94,6 +127,10 @@ in that run as in release 1.0.
 
 ## Status
 
+The speed grade 1200 MHz passes the whole sign-off at both levels
+(SIGNOFF PASS for `wdec_partition_1200` and `wdec_top_1200`) and every own
+check on its top, on the layouts of grade-signoff.
+
 Releases 1.0 and 1.1 are signed off. For 1.1, the partition, the 1.0 top
 and the ECO'd top pass the whole sign-off from a clean checkout of commit
 d2566af, the release run passes on the ECO's configuration, and
@@ -124,6 +161,19 @@ The following stay open as known weaknesses, listed in the run record:
 - In release 1.0, STATUS may show the snapshot from before a core reset for
   up to 27.8 ns after it, with no mark that tells it from new status. The
   ECO of release 1.1 removes this.
+- Review row E3 of the status reset ECO (a read in the data phase of a
+  STATUS write) is covered only in part, because the testbench is locked.
+  Row E8 (a capture mixed from old bits and reset data) cannot be shown in
+  simulation.
+- The four-state run does not see an X on a reset or on `ahb_hsel` that an
+  if statement of the RTL absorbs.
+- The speed grade's bench runs at 834 ps, not 833.3 ps: the locked
+  testbench keeps a time precision of 1 ps, so half periods round to
+  417 ps (design review row G11). Its function does not depend on the exact
+  period.
+- The grade's partition models differ from its flat timing by up to 1.8 ps
+  on register paths and 8.5 ps on the scan ports at FF (integration notes,
+  section 11).
 - Top mutant 17 (event counter carry above 0x0FFFF000) needs about 268
   million output words to reach and stays a survivor. Tests at the ports now
   kill top survivors 19 and 21 (29 of 30 caught in the mutant check of the
@@ -184,6 +234,24 @@ load, with the top of each scale at the level's share (17.5 mV in the top,
 [partition VDD](doc/images/ir_partition_vdd.png),
 [partition VSS](doc/images/ir_partition_vss.png).
 
+At the speed grade, with the macro figures scaled by 1.2/1.06, the same
+check gives the figures below (grade sign-off runs, `make ir-instances` on
+them).
+
+| Instance | VDD, top + own | VDD at 1.25 times | VSS, top + own | VSS at 1.25 times |
+|---|---|---|---|---|
+| `u_partition_0` (north-west) | 7.62 + 2.15 | 12.21 mV (1.75%) | 7.24 + 1.97 | 11.51 mV (1.65%) |
+| `u_partition_1` (north-east) | 4.81 + 2.15 | 8.70 mV (1.24%) | 6.90 + 1.97 | 11.08 mV (1.58%) |
+| `u_partition_2` (south-west) | 7.50 + 2.15 | 12.07 mV (1.72%) | 7.33 + 1.97 | 11.62 mV (1.66%) |
+| `u_partition_3` (south-east) | 5.36 + 2.15 | 9.39 mV (1.34%) | 7.02 + 1.97 | 11.23 mV (1.60%) |
+| Top, own worst | 7.62 | 9.53 mV (1.36%) | 7.33 | 9.16 mV (1.31%) |
+
+The grade's maps: [top VDD](doc/images/grade_1200/ir_top_vdd.png),
+[top VSS](doc/images/grade_1200/ir_top_vss.png),
+[partition VDD](doc/images/grade_1200/ir_partition_vdd.png),
+[partition VSS](doc/images/grade_1200/ir_partition_vss.png), and its
+[partition layout](doc/images/grade_1200/partition_layout.png).
+
 ## Power at the virus load
 
 `make power-levels` splits each level's power into standard cells, the
@@ -201,6 +269,15 @@ The following table gives the power in mW from the same runs.
 | Top, own logic | 8.49 | 6.34 | 0.012 | 0.90 | 13.00 | 28.75 |
 | Whole block (top and four partitions) | 33.25 | 27.03 | 0.037 | 6.20 | 71.00 | 137.52 |
 
+At the speed grade (macros at 1.70, 2.83, 2.83 and 2.26 mW) the same split
+gives the figures below.
+
+| Level | Cells, internal | Cells, switching | Cells, leakage | Macros, Liberty | Macros, stated | Total |
+|---|---|---|---|---|---|---|
+| Partition, each | 7.02 | 5.87 | 0.011 | 1.34 | 16.43 | 30.68 |
+| Top, own logic | 10.23 | 7.27 | 0.044 | 0.91 | 14.70 | 33.15 |
+| Whole block (top and four partitions) | 38.32 | 30.74 | 0.088 | 6.29 | 80.42 | 155.86 |
+
 The macros have typical-only Liberty views and their power is the stated
 estimate, so every power figure above, and the drop that rests on it, is an
 estimate.
@@ -217,13 +294,16 @@ versions in [tools/README.rst](tools/README.rst).
 | `make ci` | the landing checks (the test command) |
 | `make model` | regenerates the test cases from the reference model |
 | `make bench` | every testbench run on the RTL |
-| `make` (`make handoff`) | both levels to GDS and the hand-off views in build/handoff |
-| `make signoff` | the whole sign-off of both levels and the project's own checks |
+| `make` (`make handoff`) | both levels of both grades to GDS and the hand-off views in build/handoff |
+| `make grade` | both levels of the 1200 MHz grade in build/wdec_partition_1200 and build/wdec_top_1200 |
+| `make grade-model-against-flat` | the grade's partition models against flat timing |
+| `make signoff` | the whole sign-off of every level of both grades and the project's own checks |
 | `make check-scan check-xsim check-slvt check-flat` | the project's own checks |
 | `make ir-instances ir-maps power-levels` | drop of every instance, drop maps and power by level |
 | `make worst-paths model-against-flat` | worst paths of the sign-off runs, partition models against flat timing |
 
 Documents: [specification](doc/specification.rst),
+[grade plan](doc/grade_1200.rst),
 [interface](doc/interface.rst), [integration notes](doc/integration.rst),
 [design review](doc/design_review.rst), [reference model](model/README.rst),
 [testbench](tb/README.rst), and the run records in [runs/](runs/).
