@@ -82,18 +82,22 @@ grade > build/signoff/grade.out 2>&1 &
 wait
 cat build/signoff/release.out build/signoff/grade.out
 
+# Every step of both sequences must leave a passing result
+steps=(wdec_partition wdec_top wdec_top_eco check_scan check_xsim check_slvt check_flat
+       eco_check_scan eco_check_xsim eco_check_slvt eco_check_flat ir_instances eco_ir_instances
+       eco_ir_maps wdec_partition_1200 wdec_top_1200 grade_check_scan grade_check_xsim
+       grade_check_slvt grade_check_flat grade_ir_instances grade_ir_maps)
 failed=()
-count=0
-for result in build/signoff/*.result; do
-  count=$((count + 1))
-  grep -q '^PASS' "$result" || failed+=("$(basename "$result" .result)")
+for name in "${steps[@]}"; do
+  if ! grep -qs '^PASS' build/signoff/$name.result; then
+    failed+=("$name")
+  fi
 done
 
 echo
 for name in "${failed[@]}"; do
   echo "failed: $name"
-  tail -15 build/signoff/$name.log
+  tail -15 build/signoff/$name.log 2>/dev/null || echo "  no log: the step did not run"
 done
-echo "$(( count - ${#failed[@]} )) passed, ${#failed[@]} failed"
-[ $count -eq 21 ] || echo "FAIL: $count of 21 steps left a result"
-[ ${#failed[@]} -eq 0 ] && [ $count -eq 21 ]
+echo "$(( ${#steps[@]} - ${#failed[@]} )) of ${#steps[@]} steps passed"
+[ ${#failed[@]} -eq 0 ]
