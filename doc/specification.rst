@@ -27,6 +27,7 @@ collected in section 13.
 Item                         Value
 ===========================  ======================================================
 Core clock                   ``core_clk``, 943.4 ps (1.06 GHz) at SS, 0.63 V, 100 C
+Core clock, speed grade      833.3 ps (1.2 GHz), WDEC Speed Grade 1200 MHz
 Fabric clock                 ``fabric_clk``, 1876 ps (533 MHz), asynchronous
 Scan shift                   10 ns (100 MHz) on both clocks
 Sustained output rate        one word every 2 core cycles, 135.7 Gbit/s

@@ -20,8 +20,11 @@ grade-first-pass        a44e4f1  grade settings by variable, SLVT read by every 
                                                                                       top invalid (see 2)
 grade-vt-plan           0091bcd  top netlist and abstract fixed, released partition   partition +15.2 / +11.6,
                                  pins kept, SLVT only in setup repair                 top +10.4 / +9.9 ps
-grade-top-pins          204efe8  released top's pins copied (frozen pins failed)      top +10.0 / +9.0 ps
-grade-signoff           204efe8  whole sign-off of both levels, --record              PASS, PASS
+grade-top-pins          f0b8a2b  released top's pins copied (frozen pins failed)      top +10.0 / +9.0 ps
+grade-signoff           f0b8a2b  whole sign-off of both levels, --record              PASS, PASS
+grade-signoff-clean     b14035b  ``make signoff`` from a clean checkout, all levels   PASS at every level,
+                                                                                      tally fault (section 5)
+grade-release           b14035b  ``signoff run --release`` on both grade levels       PASS, PASS
 ======================  =======  ===================================================  ========================
 
 
@@ -87,8 +90,8 @@ in the same way (grade-top-pins), and frozen passes.
 4 Sign-off
 ==========
 
-``signoff run --record`` on the layouts of grade-top-pins (the working tree
-over commit 204efe8, with the copied top pins) gave the verdicts below.
+``signoff run --record`` on the layouts of grade-top-pins (built from the
+files of commit f0b8a2b before it was made) gave the verdicts below.
 The partition's run was made on the same partition layout before the top's
 pins were copied; the grade partition's flow figures did not change.
 
@@ -134,7 +137,52 @@ The mutant draws catch 26 of 30 in the partition and 29 of 30 at the top,
 with the survivors of 1.1.
 
 
-5 Not Checked
+5 Release 1.2 from a Clean Checkout
+==================================
+
+On a fresh clone of commit b14035b with ``build/`` an empty folder, one
+``make signoff`` (4 threads) built the 1.x levels, the ECO and both grade
+levels and their hand-off (21 minutes), then ran the release's and the
+grade's sign-offs side by side (2 hours 24 minutes in all, with the two
+release runs below and a CI dry run on the same machine). Every one of its
+22 steps passed, with the verdicts below. The record check compared every
+figure of both grade configurations with ``runs/signoff.csv`` and passed
+(23 and 24 figures), so the clean layouts gave the figures of
+grade-signoff, and the grade's own checks printed the same lines as in
+section 4.
+
+::
+
+   SIGNOFF PASS wdec_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wdec_partition_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS wdec_top_1200: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS wdec_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   22 passed, 0 failed
+   FAIL: 22 of 21 steps left a result
+
+The last line is a fault of ``tests/signoff.sh``, not of the design: its
+tally expected 21 results, while the two sequences run 22 steps, so
+``make signoff`` exited with 2. Commit fc534a7 names the 22 steps in the
+tally and fails on any without a passing result. It changes nothing else,
+so the layouts of fc534a7 are those of b14035b.
+
+After that run, ``signoff run --release``, each with its own ``--out``, gave
+on the layouts of b14035b:
+
+::
+
+   SIGNOFF PASS wdec_partition_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wdec_top_1200: 31 passed; not applicable: antenna, rebuilt, faults
+
+A CI dry run on a fresh clone of b14035b, with an empty home, passed 14 of
+14 steps in 664 s. The grade's drop maps drawn by the clean run are
+committed.
+
+A clean ``make signoff`` of fc534a7 was started after the fix and had not
+ended when this record was written.
+
+6 Not Checked
 =============
 
 The bench runs at 834 ps, not 833.3 ps, because it keeps a 1 ps time

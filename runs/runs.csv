@@ -42,6 +42,13 @@ top-release-1.1,2026-12-24,d2566af,wdec_top,release,46.6,0.0,9.4,0,0,5409,37788,
 grade-first-pass,2026-12-24,a44e4f1,wdec_partition_1200,route,9.6,0.0,11.7,0,0,,23676,flow timing at 833.3 ps; SLVT read by every step; 2.9% SLVT; top withdrawn (built from the 1.x netlist and abstract)
 grade-vt-plan,2026-12-24,0091bcd,wdec_partition_1200,route,15.2,0.0,11.6,0,0,,23806,flow timing; released partition pins kept; SLVT only in setup repair; 1.8% SLVT; placed +21.2
 grade-vt-plan,2026-12-24,0091bcd,wdec_top_1200,route,10.4,0.0,9.9,0,0,,38724,flow timing; grade netlist and abstract; 7.7% SLVT; frozen pins then failed (589 changes)
-grade-top-pins,2026-12-24,204efe8,wdec_top_1200,route,10.0,0.0,9.0,0,0,,38201,flow timing; 1.1 top pins copied; 6.9% SLVT; placed +19.6; after clock tree -43.7 on scan_in
-grade-signoff,2026-12-24,204efe8,wdec_partition_1200,sign-off,18.2,0.0,12.1,0,0,3919,23806,signoff run --record; SIGNOFF PASS 28 passed; power 30.68 mW; ir 0.307%
-grade-signoff,2026-12-24,204efe8,wdec_top_1200,sign-off,12.4,0.0,8.5,0,0,5494,38201,signoff run --record; SIGNOFF PASS 30 passed; flat +11.0 setup +9.0 hold +6.8 shift hold; skew 23.4/24.6; ir-instances 1.745%
+grade-top-pins,2026-12-24,f0b8a2b,wdec_top_1200,route,10.0,0.0,9.0,0,0,,38201,flow timing; 1.1 top pins copied; 6.9% SLVT; placed +19.6; after clock tree -43.7 on scan_in
+grade-signoff,2026-12-24,f0b8a2b,wdec_partition_1200,sign-off,18.2,0.0,12.1,0,0,3919,23806,signoff run --record; SIGNOFF PASS 28 passed; power 30.68 mW; ir 0.307%
+grade-signoff,2026-12-24,f0b8a2b,wdec_top_1200,sign-off,12.4,0.0,8.5,0,0,5494,38201,signoff run --record; SIGNOFF PASS 30 passed; flat +11.0 setup +9.0 hold +6.8 shift hold; skew 23.4/24.6; ir-instances 1.745%
+partition-signoff-clean-1.2,2026-12-25,b14035b,wdec_partition,sign-off,28.0,0.0,9.9,0,0,3927,23855,make signoff from a clean checkout; SIGNOFF PASS 29 passed
+top-signoff-clean-1.2,2026-12-25,b14035b,wdec_top,sign-off,46.6,0.0,9.4,0,0,5409,37788,make signoff from a clean checkout; SIGNOFF PASS 30 passed
+eco-signoff-clean-1.2,2026-12-25,b14035b,wdec_top_eco,sign-off,46.9,0.0,9.4,0,0,5415,37850,make signoff from a clean checkout; SIGNOFF PASS 31 passed
+grade-signoff-clean,2026-12-25,b14035b,wdec_partition_1200,sign-off,18.2,0.0,12.1,0,0,3919,23806,make signoff from a clean checkout; SIGNOFF PASS 29 passed; record 23 of 23
+grade-signoff-clean,2026-12-25,b14035b,wdec_top_1200,sign-off,12.4,0.0,8.5,0,0,5494,38201,make signoff from a clean checkout; SIGNOFF PASS 31 passed; record 24 of 24; own checks pass; make exited 2 on the tally miscount (22 steps, 21 expected); flat +11.0 setup +9.0 hold +6.8 shift hold; skew 23.4/24.6; ir-instances 1.745%
+grade-release,2026-12-25,b14035b,wdec_partition_1200,release,18.2,0.0,12.1,0,0,3919,23806,signoff run --release after make signoff; SIGNOFF PASS 29 passed
+grade-release,2026-12-25,b14035b,wdec_top_1200,release,12.4,0.0,8.5,0,0,5494,38201,signoff run --release after make signoff; SIGNOFF PASS 31 passed

@@ -19,19 +19,27 @@ straps of the supply mesh. The standard cells and signal wires are left out.
 
 ## Release
 
-Release 1.2 adds the speed grade 1200 MHz: both levels implemented again
-at a core clock of 833.3 ps at the slow corner, with release 1.1's
-function, memories, outlines and targets
-([grade plan](doc/grade_1200.rst)). The grade's top keeps the pins, pin
-order and outline of the routed 1.1 top, so it drops into the same place
-in the SoC, and its partition keeps the released partition's pins. The
-grade adds no RTL change and no floorplan change. SLVT cells come only
-from setup repair, on combinational cells (1.8% of the partition's cells,
-6.9% of the top's). `make grade` builds both grade levels beside the 1.x
-builds, which stay as released, and `make handoff` hands off the grade's
-views in build/handoff/grade_1200. Both grade levels pass the whole sign-off on the grade's layouts, and the
-release run from a clean checkout is recorded in the run record
-(runs/2026-12-24-speed-grade-1200.rst) once it has run.
+Release 1.2 adds the speed grade 1200 MHz: both levels implemented again at
+a core clock of 833.3 ps at the slow corner, with release 1.1's function,
+memories, outlines and targets ([grade plan](doc/grade_1200.rst)). The
+grade's top keeps the pins, pin order and outline of the routed 1.1 top, so
+it drops into the same place in the SoC, and its partition keeps the
+released partition's pins. The grade adds no RTL change and no floorplan
+change. SLVT cells come only from setup repair, on combinational cells
+(1.8% of the partition's cells, 6.9% of the top's). `make grade` builds
+both grade levels beside the 1.x builds, which stay as released, and `make
+handoff` hands off the grade's views in build/handoff/grade_1200.
+
+Release 1.2 is commit fc534a7. A `make signoff` from a clean checkout of
+commit b14035b (`build/` empty) built the 1.x levels, the ECO and both
+grade levels, and all 22 of its steps passed: SIGNOFF PASS for
+`wdec_partition`, the 1.0 `wdec_top`, the ECO'd top, `wdec_partition_1200`
+(29 checks) and `wdec_top_1200` (31), and every own check on both 1.x tops
+and on the grade's top. It then exited 2 on a fault of its own tally, which
+expected 21 steps. Commit fc534a7 fixes only that tally, so its layouts are
+those of b14035b. `signoff run signoff/NAME.toml --release` passed on both
+grade configurations on those layouts. `signoff/pending` is empty.
+A clean `make signoff` of fc534a7 itself had not ended when this was written.
 
 Release 1.1 adds the status reset ECO to the top: the register file sees the
 core reset through a synchronizer of its own, shows the reset view from the
@@ -77,9 +85,11 @@ checkout of commit d2566af: its sign-off and the own checks on its netlist
 in that run as in release 1.0.
 
 Rows marked 1.2 give the speed grade at 833.3 ps, from the whole sign-off
-of both grade levels and the own checks on the grade's top, from `signoff run --record` on the grade layouts (grade-signoff).
-Its other targets (rate, coverage, cell counts, outline) are listed with
-the run record (runs/2026-12-24-speed-grade-1200.rst).
+of both grade levels and the own checks on the grade's top, from `make
+signoff` on a clean checkout of commit b14035b (grade-signoff-clean), which
+gave the same figures as the recording run. Its other targets (rate,
+coverage, cell counts, outline) are listed with the run record
+(runs/2026-12-24-speed-grade-1200.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -127,11 +137,13 @@ the run record (runs/2026-12-24-speed-grade-1200.rst).
 
 ## Status
 
-The speed grade 1200 MHz passes the whole sign-off at both levels
-(SIGNOFF PASS for `wdec_partition_1200` and `wdec_top_1200`) and every own
-check on its top, on the layouts of grade-signoff.
+Releases 1.0, 1.1 and 1.2 are signed off. The speed grade 1200 MHz of
+release 1.2 passes the whole sign-off at both levels (SIGNOFF PASS for
+`wdec_partition_1200` and `wdec_top_1200`) and every own check on its top,
+from a clean checkout of commit b14035b, and the release runs pass on both
+grade configurations.
 
-Releases 1.0 and 1.1 are signed off. For 1.1, the partition, the 1.0 top
+For 1.1, the partition, the 1.0 top
 and the ECO'd top pass the whole sign-off from a clean checkout of commit
 d2566af, the release run passes on the ECO's configuration, and
 `signoff/pending` is empty. The project's own checks pass: scan shift
