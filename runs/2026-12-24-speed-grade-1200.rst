@@ -179,8 +179,17 @@ A CI dry run on a fresh clone of b14035b, with an empty home, passed 14 of
 14 steps in 664 s. The grade's drop maps drawn by the clean run are
 committed.
 
-A clean ``make signoff`` of fc534a7 was started after the fix and had not
-ended when this record was written.
+A clean ``make signoff`` of fc534a7 was started after the fix. Its build
+took 36 minutes, and both partitions' sign-offs passed (the grade's with
+the record check equal, 23 of 23 figures)::
+
+   SIGNOFF PASS wdec_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wdec_partition_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It was stopped while the two tops' sign-offs ran side by side, so the fixed
+tally has been seen to pass only on the results of the b14035b run (22 of
+22) and to fail on a copy with one result removed and one failed, not at
+the end of a clean run.
 
 6 Not Checked
 =============

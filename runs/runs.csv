@@ -52,3 +52,4 @@ grade-signoff-clean,2026-12-25,b14035b,wdec_partition_1200,sign-off,18.2,0.0,12.
 grade-signoff-clean,2026-12-25,b14035b,wdec_top_1200,sign-off,12.4,0.0,8.5,0,0,5494,38201,make signoff from a clean checkout; SIGNOFF PASS 31 passed; record 24 of 24; own checks pass; make exited 2 on the tally miscount (22 steps, 21 expected); flat +11.0 setup +9.0 hold +6.8 shift hold; skew 23.4/24.6; ir-instances 1.745%
 grade-release,2026-12-25,b14035b,wdec_partition_1200,release,18.2,0.0,12.1,0,0,3919,23806,signoff run --release after make signoff; SIGNOFF PASS 29 passed
 grade-release,2026-12-25,b14035b,wdec_top_1200,release,12.4,0.0,8.5,0,0,5494,38201,signoff run --release after make signoff; SIGNOFF PASS 31 passed
+grade-signoff-rerun,2026-12-25,fc534a7,wdec_partition_1200,sign-off,18.2,0.0,12.1,0,0,3919,23806,make signoff from a clean checkout of the tally fix; SIGNOFF PASS 29 passed; record 23 of 23; stopped before the tops ended

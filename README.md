@@ -38,8 +38,12 @@ grade levels, and all 22 of its steps passed: SIGNOFF PASS for
 and on the grade's top. It then exited 2 on a fault of its own tally, which
 expected 21 steps. Commit fc534a7 fixes only that tally, so its layouts are
 those of b14035b. `signoff run signoff/NAME.toml --release` passed on both
-grade configurations on those layouts. `signoff/pending` is empty.
-A clean `make signoff` of fc534a7 itself had not ended when this was written.
+grade configurations on those layouts. `signoff/pending` is empty. A clean
+`make signoff` of fc534a7 itself was started: its build and both
+partitions' sign-offs passed (SIGNOFF PASS for `wdec_partition` and
+`wdec_partition_1200`, the record check equal), and it was stopped with the
+tops' sign-offs still running, so the tally of fc534a7 has not been seen to
+pass on a clean run.
 
 Release 1.1 adds the status reset ECO to the top: the register file sees the
 core reset through a synchronizer of its own, shows the reset view from the
@@ -173,6 +177,10 @@ The following stay open as known weaknesses, listed in the run record:
 - In release 1.0, STATUS may show the snapshot from before a core reset for
   up to 27.8 ns after it, with no mark that tells it from new status. The
   ECO of release 1.1 removes this.
+- `make signoff` of commit b14035b exited 2 on a miscount of its own
+  tally after all 22 steps had passed. The fix (fc534a7) was not run to the
+  end on a clean checkout: its run passed the build and both partitions'
+  sign-offs and was stopped during the tops' sign-offs.
 - Review row E3 of the status reset ECO (a read in the data phase of a
   STATUS write) is covered only in part, because the testbench is locked.
   Row E8 (a capture mixed from old bits and reset data) cannot be shown in
