@@ -23,11 +23,15 @@ PARTITION_VT    ?= RVT LVT
 
 # A layout of the partition whose pins are kept; empty places them anew.
 PARTITION_PIN_DEF ?=
+# A derivative's outline (width and height in um) and utilization target;
+# empty keeps release 1.x's.
+PARTITION_OUTLINE ?=
+PARTITION_UTILIZATION ?=
 PARTITION_VT_TAGS := $(subst VT,,$(PARTITION_VT))
 
 # The layout scripts take the build folder, the functional constraints and
 # the flavours from the environment.
-export PARTITION_FUNC_SDC PARTITION_VT PARTITION_PIN_DEF
+export PARTITION_FUNC_SDC PARTITION_VT PARTITION_PIN_DEF PARTITION_OUTLINE PARTITION_UTILIZATION
 export PARTITION_BUILD_DIR := $(abspath $(PARTITION_BUILD))
 
 # ----------------------------------------------------------------------------

@@ -28,7 +28,10 @@ TOP_RTL_DIR ?= rtl
 
 # A layout of the top whose pins are kept; empty places them anew.
 TOP_PIN_DEF ?=
-export TOP_PIN_DEF
+# A layout of the top whose pin edges and order are kept where the pins are
+# placed anew in another outline; empty leaves the order to the placer.
+TOP_PIN_ORDER_DEF ?=
+export TOP_PIN_DEF TOP_PIN_ORDER_DEF
 
 TOP_COMMON  := $(sort $(wildcard flow/common/*.tcl))
 TOP_RTL     := $(sort $(wildcard $(TOP_RTL_DIR)/*.sv))
@@ -86,7 +89,7 @@ top-pdn: top-floorplan
 	  $(call layout,$(TOP_FLOW)/pdn.tcl,$(TOP_BUILD)/pdn.log))
 
 top-io: top-pdn
-	$(call top_when_changed,io,$(TOP_SETUP) $(TOP_FLOW)/io.tcl $(TOP_BUILD)/pdn.odb $(TOP_PIN_DEF),\
+	$(call top_when_changed,io,$(TOP_SETUP) $(TOP_FLOW)/io.tcl $(TOP_BUILD)/pdn.odb $(TOP_PIN_DEF) $(TOP_PIN_ORDER_DEF),\
 	  $(call layout,$(TOP_FLOW)/io.tcl,$(TOP_BUILD)/io.log))
 
 top-place: top-io

@@ -42,18 +42,34 @@ set height [um [$die dy]]
 rule outline [expr {abs($width - $outline_width) < 0.001 && abs($height - $outline_height) < 0.001}] \
   "die $width x $height um, set $outline_width x $outline_height"
 
+# The outline is sized from the synthesized netlist, so the floorplan's
+# utilization also counts each scan flop at the area of the flop it replaced.
+set plain_of {}
+dict for {plain twin} $scan::twins {
+  dict set plain_of $twin $plain
+}
 set cell_area 0.0
+set synthesized_area 0.0
 foreach inst [$block getInsts] {
   if {![is_physical $inst]} {
     set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^([A-Z]+x[0-9])_(ASAP7_75t_[A-Z]+)$} [$master getName] -> kind suffix] &&
+        [dict exists $plain_of $kind]} {
+      set plain [[ord::get_db] findMaster "[dict get $plain_of $kind]_$suffix"]
+      set area [expr {[um [$plain getWidth]] * [um [$plain getHeight]]}]
+    }
+    set synthesized_area [expr {$synthesized_area + $area}]
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$cell_area / $core_area}]
 if {$stage eq "floorplan"} {
-  rule utilization [expr {abs($utilization - $target_utilization) <= 0.04}] \
-    [format "%.1f%% of the core, target %.0f%% within 4 points" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+  set synthesized [expr {$synthesized_area / $core_area}]
+  rule utilization [expr {abs($synthesized - $target_utilization) <= 0.01}] \
+    [format "%.1f%% of the core as synthesized (%.1f%% with scan), target %.0f%% within 1 point" \
+      [expr {100 * $synthesized}] [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 } else {
   puts [format "INFO  utilization %.1f%%" [expr {100 * $utilization}]]
 }

@@ -74,9 +74,9 @@ if {[llength $timing_corners] > 1} {
 # beside 3090 um2 of macros. At 52% utilization the core needs 12000 um2,
 # which at the planned aspect of 134 to 87 is 135.6 x 88.6 um. The width is a multiple of 0.432 um
 # (sites and M5 tracks) and the height of 2.16 um (rows and M4 tracks).
-set outline_width  135.648
-set outline_height 88.56
-set target_utilization 0.52
+# A derivative gives its own outline and utilization target.
+lassign [env_or PARTITION_OUTLINE {135.648 88.56}] outline_width outline_height
+set target_utilization [env_or PARTITION_UTILIZATION 0.52]
 
 source $flow_dir/bus_bands.tcl
 

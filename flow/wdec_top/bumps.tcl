@@ -11,8 +11,11 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Bump array
 # ----------------------------------------------------------------------------
-# VDD and VSS alternate in a checkerboard at 50 um, with a VDD bump on the die
-# centre. A bump is kept only where its whole landing pad lies on the die.
+# VDD and VSS alternate in a checkerboard at 50 um, centred on the die, with
+# a VDD bump on the die centre. A bump is kept only where its whole landing
+# pad lies on the die. Where a die is too low for the rows at twice the pitch
+# from the centre, rows at half and one and a half pitches fit one more row:
+# BUMP_ROW_OFFSET = 0.5 centres the array between two rows.
 set bump_pitch   50.0
 set pad_size     16.0
 set point_step   4.0
@@ -26,15 +29,18 @@ set die_y1 [um [$die yMax]]
 set centre_x [expr {($die_x0 + $die_x1) / 2.0}]
 set centre_y [expr {($die_y0 + $die_y1) / 2.0}]
 set half_pad [expr {$pad_size / 2.0}]
+set row_offset [env_or BUMP_ROW_OFFSET 0.0]
 set reach_x  [expr {int(floor(($centre_x - $die_x0 - $half_pad) / $bump_pitch))}]
-set reach_y  [expr {int(floor(($centre_y - $die_y0 - $half_pad) / $bump_pitch))}]
+set room_y   [expr {($centre_y - $die_y0 - $half_pad) / $bump_pitch}]
+set first_row [expr {int(ceil(-$room_y - $row_offset))}]
+set last_row  [expr {int(floor($room_y - $row_offset))}]
 
 set bumps {}
-for {set j [expr {-$reach_y}]} {$j <= $reach_y} {incr j} {
+for {set j $first_row} {$j <= $last_row} {incr j} {
   for {set i [expr {-$reach_x}]} {$i <= $reach_x} {incr i} {
     set net [expr {(($i + $j) % 2) == 0 ? "VDD" : "VSS"}]
     lappend bumps [list $net \
-      [expr {$centre_x + $i * $bump_pitch}] [expr {$centre_y + $j * $bump_pitch}]]
+      [expr {$centre_x + $i * $bump_pitch}] [expr {$centre_y + ($j + $row_offset) * $bump_pitch}]]
   }
 }
 
