@@ -11,6 +11,7 @@ include flow/top.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/grade.mk
+include flow/compact.mk
 include tests/checks.mk
 include tests/flat/flat.mk
 include tests/ir/ir.mk

@@ -49,6 +49,9 @@ partition_flows() {
   step grade_partition_place make grade-partition-place &&
     signoff_step grade_partition_early signoff/wdec_partition_1200.toml \
       --early build/wdec_partition_1200/place.def --out build/ci/grade_partition_early
+  step compact_partition_check make compact-partition-check &&
+    signoff_step compact_partition_early signoff/wdec_partition_compact.toml \
+      --early build/wdec_partition_compact/place.def --out build/ci/compact_partition_early
 }
 
 # The synthesized tops of the release and of the grade, whose RTL is
@@ -59,6 +62,9 @@ top_flows() {
   step grade_top_synth make grade-top-synth &&
     signoff_step grade_top_early signoff/wdec_top_1200.toml --early build/wdec_top_1200/synth/synth.v \
       --out build/ci/grade_top_early
+  step compact_top_synth make compact-top-synth &&
+    signoff_step compact_top_early signoff/wdec_top_compact.toml --early build/wdec_top_compact/synth/synth.v \
+      --out build/ci/compact_top_early
 }
 
 # Patched testbench on the patched RTL of the ECO
@@ -82,7 +88,8 @@ wait
 
 steps=(model_selftest top_function partition_mutants partition_flow macro_liberty partition_early
        top_synth top_early eco_source eco_bench grade_partition_place grade_partition_early
-       grade_top_synth grade_top_early)
+       grade_top_synth grade_top_early compact_partition_check compact_partition_early compact_top_synth
+       compact_top_early)
 passed=0
 failures=()
 for name in "${steps[@]}"; do

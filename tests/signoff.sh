@@ -8,8 +8,8 @@ cd "$(dirname "$0")/.."
 mkdir -p build/signoff
 rm -f build/signoff/*.result
 
-# Each step writes its log and a result line. The release and the speed
-# grade do not depend on each other and run side by side.
+# Each step writes its log and a result line. The release, the speed grade
+# and the compact derivative do not depend on each other and run side by side.
 run() {
   local name=$1
   shift
@@ -77,16 +77,44 @@ grade() {
   run grade_ir_maps make ir-maps $ir_runs IR_IMAGES=doc/images/grade_1200
 }
 
+compact() {
+  local partition=build/wdec_partition_compact
+  local top=build/wdec_top_compact
+  local source=build/eco/source
+
+  run wdec_partition_compact signoff run signoff/wdec_partition_compact.toml
+  run wdec_top_compact signoff run signoff/wdec_top_compact.toml
+
+  # The derivative's function is release 1.1's, at the release's clock
+  run compact_check_scan make check-scan SCAN_PARTITION_NETLIST=$partition/final.v \
+    SCAN_TOP_NETLIST=$top/final.v CHECK_BUILD=build/checks_compact
+  run compact_check_xsim make check-xsim CHECK_BUILD=build/checks_compact \
+    XSIM_RTL="$(ls $source/rtl/*.sv $source/rtl/models/*.sv | tr '\n' ' ')" \
+    XSIM_TB=$source/tests/xsim/xsim_tb.sv
+  run compact_check_slvt make check-slvt SLVT_PARTITION_VIEW=$partition/final.def SLVT_TOP_VIEW=$top/final.def
+  run compact_check_flat make check-flat FLAT_TOP_NETLIST=$top/final.v FLAT_TOP_SPEF=$top/final.spef \
+    FLAT_PARTITION_NETLIST=$partition/final.v FLAT_PARTITION_SPEF=$partition/views/wdec_partition_SS.spef \
+    FLAT_BUILD=build/flat_compact
+
+  # Drop by instance at 1.25 times the virus power, and its maps
+  local ir_runs="IR_TOP_RUN=build/signoff/wdec_top_compact IR_PARTITION_RUN=build/signoff/wdec_partition_compact"
+  run compact_ir_instances make ir-instances $ir_runs
+  run compact_ir_maps make ir-maps $ir_runs IR_IMAGES=doc/images/compact
+}
+
 release > build/signoff/release.out 2>&1 &
 grade > build/signoff/grade.out 2>&1 &
+compact > build/signoff/compact.out 2>&1 &
 wait
-cat build/signoff/release.out build/signoff/grade.out
+cat build/signoff/release.out build/signoff/grade.out build/signoff/compact.out
 
 # Every step of both sequences must leave a passing result
 steps=(wdec_partition wdec_top wdec_top_eco check_scan check_xsim check_slvt check_flat
        eco_check_scan eco_check_xsim eco_check_slvt eco_check_flat ir_instances eco_ir_instances
        eco_ir_maps wdec_partition_1200 wdec_top_1200 grade_check_scan grade_check_xsim
-       grade_check_slvt grade_check_flat grade_ir_instances grade_ir_maps)
+       grade_check_slvt grade_check_flat grade_ir_instances grade_ir_maps wdec_partition_compact
+       wdec_top_compact compact_check_scan compact_check_xsim compact_check_slvt compact_check_flat
+       compact_ir_instances compact_ir_maps)
 failed=()
 for name in "${steps[@]}"; do
   if ! grep -qs '^PASS' build/signoff/$name.result; then

@@ -1,0 +1,99 @@
+{
+  "top": "wdec_partition",
+  "files": [
+    "rtl/wdec_partition.sv",
+    "rtl/wdec_partition_ports.sv",
+    "rtl/wdec_lane.sv",
+    "rtl/wdec_fetcher.sv",
+    "rtl/wdec_symbol_queue.sv",
+    "rtl/wdec_slice_assembler.sv",
+    "rtl/wdec_word_buffer.sv",
+    "rtl/wdec_read_arbiter.sv",
+    "rtl/wdec_clock_gate.sv",
+    "rtl/wdec_ram_256x32.sv",
+    "rtl/wdec_regfile_128x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.9434,
+      "target_ns": 0.9434
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "wdec_tb",
+    "files": [
+      "build/eco/source/rtl/wdec_core_control.sv",
+      "build/eco/source/rtl/wdec_core_reset.sv",
+      "build/eco/source/rtl/wdec_event_counter.sv",
+      "build/eco/source/rtl/wdec_handshake_receive.sv",
+      "build/eco/source/rtl/wdec_handshake_send.sv",
+      "build/eco/source/rtl/wdec_input_buffer.sv",
+      "build/eco/source/rtl/wdec_output_stage.sv",
+      "build/eco/source/rtl/wdec_ram_256x64.sv",
+      "build/eco/source/rtl/wdec_realign.sv",
+      "build/eco/source/rtl/wdec_regfile_64x64.sv",
+      "build/eco/source/rtl/wdec_registers.sv",
+      "build/eco/source/rtl/wdec_sequencer.sv",
+      "build/eco/source/rtl/wdec_slot_queue.sv",
+      "build/eco/source/rtl/wdec_spine_port.sv",
+      "build/eco/source/rtl/wdec_splitter.sv",
+      "build/eco/source/rtl/wdec_sync.sv",
+      "build/eco/source/rtl/wdec_table_staging.sv",
+      "build/eco/source/rtl/wdec_top.sv",
+      "build/eco/source/tb/wdec_tb_ahb.sv",
+      "build/eco/source/tb/wdec_tb_source.sv",
+      "build/eco/source/tb/wdec_tb_sink.sv",
+      "build/eco/source/tb/wdec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "instance": "dut.u_partition_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=basic +seed=1",
+      "+test=random +seed=2",
+      "+test=random +case=random_short +seed=3",
+      "+test=edge +seed=4",
+      "+test=skew",
+      "+test=framing",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=reset_min +seed=5",
+      "+test=reset_min +seed=6",
+      "+test=reset_sweep"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/wdec_partition_func.sdc",
+      "constraints/wdec_partition_shift.sdc"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/decoder.py",
+  "platform": "asap7",
+  "goal": {
+    "figure": "bench_cycles_per_word",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
