@@ -4,7 +4,8 @@
 
 set project_dir  [file normalize [file dirname [info script]]/../..]
 set platform_dir $::env(PLATFORM_DIR)
-set build_dir    $project_dir/build/wdec_top
+set build_dir    [expr {[info exists ::env(TOP_BUILD_DIR)] ? $::env(TOP_BUILD_DIR) : "$project_dir/build/wdec_top"}]
+set abstract     [expr {[info exists ::env(PARTITION_LEF)] ? $::env(PARTITION_LEF) : "$project_dir/build/wdec_partition/views/wdec_partition.lef"}]
 set picture      [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$project_dir/doc/images/top_layout.png"}]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -14,7 +15,7 @@ foreach vt {R L} {
 foreach macro {fakeram_256x64 fakeregfile_64x64} {
   read_lef $platform_dir/lef/$macro.lef
 }
-read_lef $project_dir/build/wdec_partition/views/wdec_partition.lef
+read_lef $abstract
 read_def $build_dir/final.def
 
 # ----------------------------------------------------------------------------
