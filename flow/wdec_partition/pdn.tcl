@@ -118,6 +118,65 @@ foreach memory [concat [instances_of fakeram7_256x32] [instances_of fakeregfile_
 }
 puts "supply vias removed at the memories' sides: $removed_vias"
 
+# The via arrays on the memories' pins may be built with an M4 pad as tall
+# as the pin (96 nm). Where the pin is not drawn, as in the top's GDS, that
+# pad alone is twice the even width rule of M4. Such vias are replaced by a
+# copy whose pad is only as tall as its cuts.
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_width [$m4 getWidth]
+set slim_vias [dict create]
+set slimmed 0
+foreach memory [concat [instances_of fakeram7_256x32] [instances_of fakeregfile_128x64]] {
+  set box [$memory getBBox]
+  foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [$sbox xMax] <= [$box xMin] || [$sbox xMin] >= [$box xMax] ||
+            [$sbox yMax] <= [$box yMin] || [$sbox yMin] >= [$box yMax]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          continue
+        }
+        set pad ""
+        set cut_low  ""
+        set cut_high ""
+        foreach via_box [$via getBoxes] {
+          set layer [$via_box getTechLayer]
+          if {$layer eq $m4} {
+            set pad $via_box
+          } elseif {[$layer getType] eq "CUT" && [[$via getBottomLayer] getName] eq "M4"} {
+            set cut_low  [expr {$cut_low eq "" ? [$via_box yMin] : min($cut_low, [$via_box yMin])}]
+            set cut_high [expr {$cut_high eq "" ? [$via_box yMax] : max($cut_high, [$via_box yMax])}]
+          }
+        }
+        if {$pad eq "" || $cut_low eq "" || [$pad getDY] <= $m4_width} {
+          continue
+        }
+        set name [$via getName]
+        if {![dict exists $slim_vias $name]} {
+          set slim [odb::dbVia_create [ord::get_db_block] ${name}_slim]
+          foreach via_box [$via getBoxes] {
+            if {$via_box eq $pad} {
+              odb::dbBox_create $slim $m4 [$pad xMin] $cut_low [$pad xMax] $cut_high
+            } else {
+              odb::dbBox_create $slim [$via_box getTechLayer] [$via_box xMin] [$via_box yMin] \
+                [$via_box xMax] [$via_box yMax]
+            }
+          }
+          dict set slim_vias $name $slim
+        }
+        lassign [$sbox getViaXY] x y
+        odb::dbSBox_create $swire [dict get $slim_vias $name] $x $y [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        incr slimmed
+      }
+    }
+  }
+}
+puts "supply vias on the memories' pins given a slim M4 pad: $slimmed"
+
 check_supply_pins
 check_grid {VDD VSS}
 
