@@ -419,3 +419,139 @@ named as in the table of runs in ``runs/``.
        as the specification words it, and the grade's leakage is in its
        power report.
      - Passed: the SLVT check and power in the grade sign-offs.
+
+Compact Derivative
+==================
+
+The rows below were found by review of the WDEC Compact Derivative plan
+after its first layout (compact-first-pass). Row K10 was found by that
+layout itself and row K11 by the first sign-off of the derivative's top. Sections are those of that document. Layout runs are named
+as in the table of runs in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 28 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - With four rows of bumps the checkerboard is no longer symmetric:
+       the top corners have no VDD bump and the bottom corners no VSS
+       bump. The worst distance to a bump of the own net grows from
+       64.9 um (VDD) and 75.9 um (VSS) to 87.2 um, so scaling the drop by
+       bump count alone (1.25%) is optimistic, and a sheet model of the
+       mesh gave up to about 1.9% on VDD.
+     - gap
+     - The claim of an unchanged worst distance was removed. Section 6
+       gives the range 1.25% to 1.9% and leaves the figure to the
+       sign-off's ir check and the drop by instance, per rail and
+       instance.
+     - Passed: ir in the derivative top's sign-off, 1.05% VDD and 1.09%
+       VSS, and ``make ir-instances``, worst 1.71% at 1.25 times
+       (compact-signoff).
+   * - K2
+     - The WDEC Specification places a VDD bump on the die centre (13 VDD,
+       12 VSS) and rests the top's 2.0% share on about 13 bumps a rail.
+       The plan's array has no bump on the centre and was not listed as a
+       change.
+     - gap
+     - Section 1 lists the 5 x 4 array of 10 VDD and 10 VSS bumps, and
+       section 6.1 gives the reason (a centre bump leaves 7 VDD and 8 VSS
+       on this die) and the effect on the share.
+     - Passed: the same ir check with the 20-bump table of
+       ``signoff/wdec_top_compact_bumps.toml`` (compact-signoff).
+   * - K3
+     - The specification sizes partitions at 52% and fixes the outlines
+       at RTL freeze. The plan used 60% and new outlines and bus bands
+       without saying that these rules take the derivative's own figures.
+     - gap
+     - Section 1 states it. The floorplan check takes the target of each
+       configuration (52% for 1.x, 61.7% here), and the integration notes
+       give the derivative's outline and band heights.
+     - Passed: the floorplan check of the derivative's partition (62.4%
+       against 61.7%), seen to fail against a 60% target.
+   * - K4
+     - The spine's fill was given against the spine and channel together;
+       against the spine's free rows, less macros and halos, it is higher,
+       and the first pass left only 1.08 um and 2.28 um of rows beside the
+       staging memories.
+     - gap
+     - Section 3.1 gives the fill against the spine's free area (38% at
+       the floorplan, 52% after routing) and the rows beside the staging
+       memories (7.68 um after the spine was raised, row K10).
+     - Passed: global route of the top in compact-spine, no overflow.
+   * - K5
+     - The plan quoted 1.x's smallest flat shift hold as +6.4 ps where the
+       specification gives +7.2 ps, named no hold repair in shift mode,
+       and budgeted nothing for the 4.7 to 7.8 ps lost between repair and
+       flat timing in 1.x.
+     - gap
+     - Section 4.2 gives both figures (1.0 and the ECO), states that hold
+       repair runs with ``scan_en`` free so shift paths are repaired, and
+       makes flat timing in both modes at FF a gate.
+     - Passed: ``make check-flat`` on the derivative, hold +11.1 ps at FF
+       and +4.8 ps in scan shift at FF (compact-signoff), the thinnest
+       margin of the derivative.
+   * - K6
+     - The plan put the moved lane logic's cost on window and fetcher
+       paths "not cycle B", but the window bit extraction is part of
+       cycle B, and each table moves 1.13 um, not 2.3 um, towards its
+       lane.
+     - note
+     - Section 4.1 counts window endpoints as cycle B and corrects the
+       distance. The 645 ps budget stays, as it includes the 30 ps skew
+       row of the grade plan's section 2.1.
+     - Passed: setup at SS in the derivative partition's sign-off
+       (+41.9 ps, compact-signoff).
+   * - K7
+     - A 5 x 3 array with a VDD bump on the centre has 7 VDD and 8 VSS
+       bumps, not 8 and 7.
+     - note
+     - Corrected in section 6.1.
+     - Not a layout change.
+   * - K8
+     - Between the word buffer and the tables above it the M1 to M4 gap is
+       a few microns on the line that the buffer's read data crosses, and
+       counted against the area outside halos and strips the routed cells
+       fill about 65%, not 54%.
+     - note
+     - Section 2.2 states the cut and the density. The lower partition of
+       compact-spine leaves no row between the halos, so the router's
+       report at the buffer is read in each run.
+     - Passed: partition global route without overflow (tightest 116% in
+       lanes 1 and 2) and detailed route without violation (compact-spine).
+   * - K9
+     - The plan named a first "placement" that supplied routed figures,
+       promised closing figures in a section that had none, and quoted
+       the top's scan port slack without a run.
+     - note
+     - Runs are named with their stage, the top's figure is that of
+       compact-spine, and section 9 holds the closing figures.
+     - Not a layout change.
+   * - K10
+     - In compact-first-pass (partition 126.576 x 82.08 um, spine
+       47.52 um) the top's global route ended with 721 edges over
+       capacity, all horizontal, over the second staging memory, and
+       repair raised it to 1,089. The rows beside the staging memories had
+       shrunk from 5.52 um to 3.36 um.
+     - serious
+     - The partition height drops to 79.92 um, the lowest that the word
+       buffer and tables allow, which raises the spine to 51.84 um in the
+       same die and leaves 7.68 um of rows beside the memories (section
+       3.1).
+     - Passed: top global route without overflow and detailed route
+       without violation (compact-spine), top sign-off (compact-signoff).
+   * - K11
+     - The via arrays on the compact partition's memory pins had M4 pads as
+       tall as the pins. In the top's GDS, where those memories are black
+       boxes, 1,526 pads broke M4.W.3 in the sampled windows
+       (compact-signoff-1).
+     - serious
+     - The partition's grid script gives every such array over a memory a
+       pad only as tall as its cuts. No via of the release or grade
+       partitions qualifies.
+     - Passed: drc of the derivative's top and partition (compact-signoff),
+       and the release and grade final DEFs byte-equal.

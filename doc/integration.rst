@@ -485,3 +485,122 @@ partitions and 1.0 ps for hold out of them, and 8.5 ps for setup and 5.8 ps
 for hold on the scan ports at FF. In flat timing the worst boundary path has
 +19.1 ps of setup slack at SS (a ``scan_in`` port into a partition) and
 +44.8 ps of hold slack at FF.
+
+
+12 Compact Derivative
+=====================
+
+Release 1.3 adds a compact derivative of release 1.1 (WDEC Compact
+Derivative): the same function, ports, pin edges, pin order, clocks,
+timing and power targets in a smaller outline at both levels. ``make
+handoff`` gathers its views beside the release's in
+``build/handoff/compact``, with the same files as section 2 for each level.
+The figures of this section are read from the derivative's layouts of
+compact-signoff.
+
+12.1 Outline and Pins
+---------------------
+
+The outlines and the instances' places are listed below.
+
+=================  ==============================  ===========
+Item               Compact                         Release 1.1
+=================  ==============================  ===========
+Die                265.194 x 211.68 um             283.338 x 226.8 um
+Partition          126.576 x 79.92 um              135.648 x 88.56 um
+``u_partition_0``  0, 131.76 (R0), north-west      0, 138.24
+``u_partition_1``  138.576, 131.76 (R0)            147.648, 138.24
+``u_partition_2``  0, 0 (MX), south-west           0, 0
+``u_partition_3``  138.576, 0 (MX)                 147.648, 0
+=================  ==============================  ===========
+
+The top's signal pins keep the edges, layers and order of release 1.1 on
+every edge, at new places listed below, measured from the south-west corner
+of the die. ``core_clk`` stands at x = 134.7 um, ``fabric_clk`` at
+132.588 um, ``core_rst_n`` at 131.628 um and ``fabric_rst_n`` at
+131.724 um.
+
+=====  =====  ======================================================  ====  ==================
+Edge   Layer  Ports                                                   Pins  Span (um)
+=====  =====  ======================================================  ====  ==================
+West   M4     ``s_axis_*``                                            290   y 81.036 to 130.668
+East   M4     ``m_axis_*``                                            260   y 83.532 to 108.396
+South  M5     ``ahb_*``, ``core_clk``, ``fabric_clk``, both resets    87    x 127.116 to 138.06
+North  M5     ``scan_*``                                              39    x 127.116 to 138.06
+=====  =====  ======================================================  ====  ==================
+
+The partition's 248 signal pins lie on M5 on its port edge between
+x = 0.924 and 125.34 um, placed anew for the smaller outline, so its pin map
+differs from release 1.1's. Its clock pin is at x = 70.332 um. The
+abstracts of both levels keep the rules of section 3.
+
+12.2 Activation Bus Bands
+-------------------------
+
+The bus bands follow the lower partition: each is 13.32 um high (208
+tracks of 64 nm), at the die heights listed below.
+
+====  ===============  ===================  =====================
+Band  Row              y (um)               Partition band (um)
+====  ===============  ===================  =====================
+1     south            13.32 to 26.64       53.28 to 66.6
+2     south            53.28 to 66.6        13.32 to 26.64
+3     north            145.08 to 158.4      13.32 to 26.64
+4     north            185.04 to 198.36     53.28 to 66.6
+====  ===============  ===================  =====================
+
+12.3 Bumps and Supply
+---------------------
+
+The VDD and VSS bumps stand at 50 um in a checkerboard of 5 columns and 4
+rows centred on the die, between its two middle rows: x = 32.597 to
+232.597 um and y = 30.84, 80.84, 130.84 and 180.84 um, 10 VDD and 10 VSS
+bumps, the south-west bump VDD. The grid of both levels is that of release
+1.1. The bump table is ``signoff/wdec_top_compact_bumps.toml``.
+
+12.4 Clocks
+-----------
+
+The insertion delay of each clock of the derivative's top is listed below,
+as in section 6, from the views sessions of its top.
+
+===========  ================  ================  ================
+Clock        SS                TT                FF
+===========  ================  ================  ================
+core_clk     310 to 412 ps     224 to 290 ps     173 to 222 ps
+fabric_clk   77 to 116 ps      54 to 86 ps       40 to 68 ps
+===========  ================  ================  ================
+
+The core clock reaches the registers 12 to 19 ps later than in release
+1.1 at SS (290 to 400 ps). The run record of the speed grade, section 6,
+traces the same kind of difference to the partition's own tree and the
+top's padding of its registers to the partition pins. Flat timing gives a
+skew of 34.8 ps at SS and 24.3 ps at FF over the 26,140 core registers of
+both levels.
+
+12.5 Models Against Flat Timing
+-------------------------------
+
+The differences of the derivative's partition models from flat timing,
+models minus flat, are listed below in ps as the range over the ten worst
+paths of each class, from ``make compact-model-against-flat`` on the
+layouts of compact-signoff.
+
+========  ==============  ==============  ==============  ==============
+Class     SS setup        SS hold         FF setup        FF hold
+========  ==============  ==============  ==============  ==============
+into      +0.5 to +0.6    -0.7 to -0.6    +0.4 to +0.5    -0.7 to -0.6
+out       -0.9 to -0.7    +0.2 to +0.4    -0.8 to -0.7    +0.3 to +0.5
+port in   -11.1 to -11.0  +9.7 to +9.8    +2.0 to +2.1    +0.8 to +0.9
+port out  +10.6 to +10.9  -10.3 to -10.0  -2.4 to -2.3    -1.2 to -1.0
+========  ==============  ==============  ==============  ==============
+
+The port classes carry the difference of the mean clock arrival from which
+their budgets count (364.5 ps on the models against 353.4 ps flat at SS,
+and 198.9 ps in both at FF). An integration that times the derivative's
+top on the partition models should keep 0.6 ps for setup into the
+partitions and 0.5 ps for hold out of them, and 10.9 ps for setup on the
+``scan_out`` ports and 9.8 ps for hold on the ``scan_in`` ports at SS, and
+2.1 ps and 0.9 ps on the same ports at FF. Among these paths flat timing
+gives at least +63.9 ps of setup slack at SS (a ``scan_in`` port) and
++47.6 ps of hold slack at FF (a ``scan_in`` port).

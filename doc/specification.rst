@@ -37,6 +37,7 @@ Cells, partition             20,573 from synthesis (estimate 23,000)
 Cells, top's own logic       about 22,400 from synthesis (estimate 14,000)
 Partition outline            135.648 x 88.56 um (12,013 um²)
 Die                          283.338 x 226.8 um (64,261 um²)
+Compact derivative           126.576 x 79.92 um and 265.194 x 211.68 um, WDEC Compact Derivative
 ===========================  ======================================================
 
 The rate is 256 bits in two periods of 943.4 ps, which is 256 / 1.8868 ns =

@@ -191,7 +191,61 @@ tally has been seen to pass only on the results of the b14035b run (22 of
 22) and to fail on a copy with one result removed and one failed, not at
 the end of a clean run.
 
-6 Not Checked
+6 Core Clock Insertion Delay
+============================
+
+The grade's core clock reaches the top's registers and memories about 70 ps
+later than in release 1.1 at SS (361 to 470 ps against 290 to 400 ps in the
+views sessions), while the flat skew stays at 23.4 ps. Both clock stages ran
+the same script with the same settings (60 ps slew, 30 ps skew, a BUFx12f
+before each partition pin). SLVT is held out of the tree build, so every
+clock buffer of both trees is RVT and the grade's threshold flavours play no
+part in the delay.
+
+The tree balances each partition pin against the insertion delay of the
+partition's timing model, and the top's registers are padded to the pin plus
+that delay. Two things moved this target. The grade partition's model is 23
+to 26 ps longer at equal input slew (207.4 to 239.0 ps against 184.5 to
+213.3 ps at zero slew), because its own tree puts a BUFx12f at the clock pin
+and is one level deeper (path depth 6 to 7 against 5 to 6). The model is
+written for an ideal edge and counts that level in full. Behind the BUFx4
+driver of the constraints both partition trees are equal (219 to 277 ps
+against 222 to 278 ps). The larger share comes from the top's tree, which
+now has a BUFx12f at the clock port, a BUFx16f in the spine and a leaf buffer
+on each side ahead of the partition buffers. That is four stages where 1.1
+had two, so the pins arrive 58 ps later. The register tree then hangs from
+those leaves through buffers of fanout one (a BUFx10 and a BUFx5 on the west
+side, two BUFx5 on the east), and the median register sits nine stages deep
+instead of five.
+
+The late arrivals at SS on the routed layouts are listed below, with an
+ideal edge at the port as in the views sessions, as means over each class.
+
+===================================  =========  =========  ========
+Sink class                           1.1 top    Grade      Change
+===================================  =========  =========  ========
+Partition clock pins (4)             122.3 ps   180.8 ps   +58.5 ps
+Partition model at the pin's slew    225.4 ps   245.0 ps   +19.6 ps
+Partition registers, pin and model   347.7 ps   425.8 ps   +78.1 ps
+Spine registers (952)                351.4 ps   427.4 ps   +76.0 ps
+Top registers (6,088)                352.3 ps   425.9 ps   +73.6 ps
+Latest memory clock (realign read)   399.6 ps   470.6 ps   +71.0 ps
+Top registers, BUFx4 at the port     393.6 ps   438.2 ps   +44.6 ps
+===================================  =========  =========  ========
+
+About 27 ps of the difference exists only for an ideal edge. The 1.1 top
+drove its 86 um trunk from the port without a buffer, which costs 32 ps
+behind the BUFx4 against 5 ps in the grade, so the tree seen by the clock
+stage, flat timing and sign-off is 42 to 47 ps longer. The cause is the tree
+builder's choice of topology on the grade's inputs, not a flow setting. It
+was not isolated whether the SLVT libraries, the period or the partition
+model steered that choice, because no clock stage was run again, and only
+the SS corner was traced. The compact derivative's first top (RVT and LVT,
+1.06 GHz) is also later than 1.1 (311 to 439 ps) at the release's depth of
+seven levels. It shares the longer partition model (226.2 ps against
+213.3 ps at zero slew) but not the extra levels.
+
+7 Not Checked
 =============
 
 The bench runs at 834 ps, not 833.3 ps, because it keeps a 1 ps time

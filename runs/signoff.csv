@@ -41,6 +41,27 @@ wdec_partition_1200,setup_slack_ns,0.018204
 wdec_partition_1200,synth_cells,20787
 wdec_partition_1200,timed_endpoints,21826
 wdec_partition_1200,wire_length_um,163949
+wdec_partition_compact,bench_cycles,5031
+wdec_partition_compact,bench_cycles_per_word,2
+wdec_partition_compact,bench_maxbits_cycles_per_word,2
+wdec_partition_compact,bench_skew_cycles_per_word,2
+wdec_partition_compact,bench_staging_cycles,233
+wdec_partition_compact,bench_table_reads_per_lane_cycle,1
+wdec_partition_compact,bench_tensor_gap_cycles,269
+wdec_partition_compact,bench_virus_end_ns,1773.3
+wdec_partition_compact,bench_virus_start_ns,1322.07
+wdec_partition_compact,cell_area_um2,3915.05
+wdec_partition_compact,core_area_um2,10116
+wdec_partition_compact,die_area_um2,10116
+wdec_partition_compact,excepted_endpoints,0
+wdec_partition_compact,exceptions,1
+wdec_partition_compact,hold_slack_ns,0.01382
+wdec_partition_compact,period_ns,0.9434
+wdec_partition_compact,power_mw,26.7937
+wdec_partition_compact,setup_slack_ns,0.04185
+wdec_partition_compact,synth_cells,20676
+wdec_partition_compact,timed_endpoints,21826
+wdec_partition_compact,wire_length_um,162987
 wdec_top,bench_cycles,5031
 wdec_top,bench_cycles_per_word,2
 wdec_top,bench_maxbits_cycles_per_word,2
@@ -85,6 +106,28 @@ wdec_top_1200,setup_slack_ns,0.012417
 wdec_top_1200,synth_cells,22413
 wdec_top_1200,timed_endpoints,28030
 wdec_top_1200,wire_length_um,347478
+wdec_top_compact,bench_cycles,5031
+wdec_top_compact,bench_cycles_per_word,2
+wdec_top_compact,bench_maxbits_cycles_per_word,2
+wdec_top_compact,bench_skew_cycles_per_word,2
+wdec_top_compact,bench_staging_cycles,233
+wdec_top_compact,bench_table_reads_per_lane_cycle,1
+wdec_top_compact,bench_tensor_gap_cycles,269
+wdec_top_compact,bench_virus_end_ns,1773.3
+wdec_top_compact,bench_virus_start_ns,1322.07
+wdec_top_compact,cell_area_um2,5415.83
+wdec_top_compact,core_area_um2,56136.3
+wdec_top_compact,die_area_um2,56136.3
+wdec_top_compact,excepted_endpoints,444
+wdec_top_compact,exceptions,7
+wdec_top_compact,hold_slack_ns,0.010724
+wdec_top_compact,max_delays_ns,10.9434
+wdec_top_compact,period_ns,0.9434
+wdec_top_compact,power_mw,135.804
+wdec_top_compact,setup_slack_ns,0.017786
+wdec_top_compact,synth_cells,22658
+wdec_top_compact,timed_endpoints,28030
+wdec_top_compact,wire_length_um,339296
 wdec_top_eco,bench_cycles,5031
 wdec_top_eco,bench_cycles_per_word,2
 wdec_top_eco,bench_maxbits_cycles_per_word,2

@@ -1,0 +1,182 @@
+==============================================
+Compact Derivative: Layouts and Sign-off
+==============================================
+
+The derivative implements release 1.1's function at 1.06 GHz in a smaller
+outline at both levels (WDEC Compact Derivative). Both levels are built by
+``make compact`` with the release's scripts and the derivative's settings,
+beside the 1.x and grade builds. After each flow change below, the final
+DEFs of ``wdec_partition``, ``wdec_top``, ``wdec_top_eco``,
+``wdec_partition_1200`` and ``wdec_top_1200`` were compared by checksum with
+those of the clean release 1.2 build and were equal, and the release's bump
+table came out unchanged. Every run used four threads.
+
+The runs that decided something are listed below. Figures are the flow's
+own timing after the named stage, at SS for setup and at SS and FF for
+hold, except the sign-off rows.
+
+======================  =======  ===================================================  ==========================
+Run                     Commit   What changed                                         Result
+======================  =======  ===================================================  ==========================
+compact-first-pass      24c8d34  partition 126.576 x 82.08 um, die 265.194 x          partition routed +29.3 /
+                                 211.68 um, spine 47.52 um (working tree)             +14.1 ps; top 721 GR
+                                                                                      overflow, stopped
+compact-spine           124f8f9  partition 79.92 um high, spine 51.84 um              partition +20.4 / +12.8,
+                                                                                      top +29.4 / +6.8 ps, clean
+compact-signoff-1       124f8f9  whole sign-off of both levels, --record              partition PASS, top FAIL
+                                                                                      on drc (section 3)
+compact-signoff         7683c48  slim M4 pads on the memories' via arrays, both       see section 4
+                                 levels laid out again and signed off, --record
+======================  =======  ===================================================  ==========================
+
+
+1 First Pass
+============
+
+The partition of 126.576 x 82.08 um (10,389 um2, 60.1% of the synthesized
+area with macros) placed at +36.7 ps and routed on the first try: global
+routing ended without overflow (tightest spot 114% in lane 1's cluster),
+the detailed router with no violation, at +29.3 ps setup and +14.1 ps hold.
+
+The top in the die of 265.194 x 211.68 um placed without a failing path,
+and after its clock tree only ``scan_in`` ports into the partitions missed
+(-22.8 ps, three paths). Global routing did not converge::
+
+   [INFO GRT-9038] Overflow of the first routes: 11368 tracks on 6833 gcell edges
+   [INFO GRT-9038] Overflow: 1499 tracks on 1462 gcell edges
+   [INFO GRT-9038] Overflow: 2832 tracks on 2765 gcell edges
+   M4   405663   162428   40.04%   1 / 0 / 313
+   M6   308785   139151   45.06%   1 / 0 / 358
+   Total                            3 / 0 / 721
+
+and after repair the overflow rose to 1,089 edges. The detailed router was
+stopped at 11,238 violations. Of the 911 congested gcells in the router's
+report, 890 were horizontal and lay between x = 40 and 62 um over the whole
+spine height: over the second staging memory and in the gap between the
+two. Every wire along the spine passes the staging memories on M6 over them
+or in the rows above and below them. In 1.x those rows were 5.52 um high in
+all, and its tightest global-route spot was already there (120% of what
+the detailed router can fill). The lower spine of 47.52 um left 3.36 um.
+
+Widening the spine is bound by the die area: at 5:4, 56,300 um2 gives about
+212 um for two partitions and the spine. The partition's height is set by
+the word buffer and the tables stacked above it, which fit at 79.92 um as
+well, with their halos overlapping. That frees 2 x 2.16 um for the spine in
+the same die.
+
+
+2 Spine Raised
+==============
+
+With partitions of 126.576 x 79.92 um (10,116 um2) the spine is 51.84 um
+and the rows beside the staging memories 7.68 um. The table below compares
+both runs.
+
+==============================  ====================  ====================
+Figure                          compact-first-pass    compact-spine
+==============================  ====================  ====================
+Partition placed setup          +36.7 ps              +39.5 ps
+Partition GR tightest spot      114%, no overflow     116%, no overflow
+Partition routed setup / hold   +29.3 / +14.1 ps      +20.4 / +12.8 ps
+Top placed worst setup          +30.8 ps              +55.0 ps
+Top after clock tree            -22.8 ps, 3 paths     -14.4 ps, 3 paths
+Top GR overflow                 721 (1,089 repaired)  0
+Top GR tightest spot            161%                  122%
+Top detailed route              11,238, stopped       0 violations
+Top routed setup / hold         none                  +29.4 / +6.8 ps
+==============================  ====================  ====================
+
+The partition's worst routed path moved from cycle B into a state bit to
+the window of substream 0 (lane 0's even table into ``window[10]``), which
+is also cycle B. The floorplan check measures 62.4% of the core as
+synthesized (66.0% with scan flops), against a target of 61.7%, and passes
+every other rule. It fails against a 60% target, as it should.
+
+
+3 First Sign-off
+================
+
+Both levels were signed off with ``--record`` on the layouts of 124f8f9
+(compact-signoff-1). The partition passed (SIGNOFF PASS, 28 checks; setup
++28.1 ps at SS, hold +12.7 ps at FF, drop 0.317%). The top failed one
+check::
+
+   FAIL  drc          3 of 4 items passed, 1732 s
+     fail rule/M4.W.3: 1526 of 'M4 vertical width may not be an even integer
+     multiple of its minimum width' at (65.50, 133.97) in wdec_top, ...
+     note: the deck ran on 119 of the die's 594 windows
+
+Every other check of the top passed, among them setup +40.8 ps, hold
++8.7 ps, drop 1.05% VDD and 1.09% VSS against the 2.0% share, frozen
+``pin_order`` and mutants 29 of 30.
+
+The markers lay inside the partitions, over the word buffers and the lane
+tables. Each was an M4 pad of 216 x 96 nm at a via array on a memory's
+supply pin. In the partition's own GDS the memory's pin (96 nm high)
+covers the pad; in the top's GDS the memories inside a partition stay
+black boxes, so the pad stands alone and is an even multiple of the M4
+minimum width. The release partition has the same 3,124 via arrays on its
+memories, but their pads are 162 x 24 nm, and the top's drc of 1.x found
+none. Both come from the same grid script, and why the grid generator
+built the compact partition's pads as tall as the pin was not traced.
+
+The partition's grid script now replaces every via array over a memory
+whose M4 pad is taller than the layer's minimum width by a copy with a pad
+only as tall as its cuts. It found 3,124 in the compact partition and none
+in the release and grade partitions, whose final DEFs stayed byte-equal.
+Both derivative levels were laid out again.
+
+
+4 Sign-off
+==========
+
+Both levels were signed off with ``--record`` on the layouts of 7683c48
+(compact-signoff).
+
+``wdec_partition_compact``: SIGNOFF PASS, 28 checks passed, with frozen,
+antenna, rebuilt, levels, faults and record not applicable. Setup +41.9 ps
+at SS, hold +13.8 ps at FF, drop 0.320% (share 0.4%), power 26.8 mW at the
+virus load, mutants 26 of 30, die 10,116 um2 (limit 10,400), 20,676 cells
+synthesized and 23,852 placed.
+
+``wdec_top_compact``: the whole run ended with 29 checks passed and levels
+failed ("no run of its own has judged this GDS"), because it was started
+while the partition's run was still going. Its power and ir checks
+therefore counted the partitions at no power (28.6 mW in all). Once the
+partition's run had passed, ``--only power,ir,levels --record`` (own
+``--out``) passed all three, with each partition counted at the 26.79 mW
+of its own run, and renewed the power figure in ``runs/signoff.csv``. The
+top's figures: setup +17.8 ps at SS, hold +10.7 ps at FF, drc (119 of 594
+windows) and lvs pass, frozen ``pin_order`` kept against the routed 1.1
+top, mutants 29 of 30, drop 1.05% VDD and 1.09% VSS (share 2.0%), power
+135.8 mW for the whole block, 22,658 cells synthesized. ``make signoff``
+runs the partition before the top, so the whole sign-off of the closing
+clean run is the one that counts (section 5).
+
+The project's own checks on the derivative's top all passed on these
+layouts, as listed below.
+
+===============================  ===========================================================
+Check                            Result
+===============================  ===========================================================
+``make check-scan``              19 chains, 26,307 flops shifted, partition 4 chains alone
+``make check-xsim``              no control output unknown after reset
+``make check-slvt``              0.0% SLVT
+``make check-flat``, SS          setup +24.0 ps, hold +19.8 ps func, +12.8 ps shift
+``make check-flat``, FF          hold +11.1 ps func, +4.8 ps shift (``ahb_hwrite``)
+Flat registers, skew             26,349 of 26,349 in both modes; 34.8 ps SS, 24.3 ps FF
+``make ir-instances``            worst 1.71% at 1.25 times (``u_partition_1``, VDD)
+===============================  ===========================================================
+
+The drop by instance at the virus power, in mV, the top's at the
+instance's node plus the partition's own, is given below. The check scales
+each sum by 1.25 against 3%.
+
+=================  ============  ============
+Instance           VDD           VSS
+=================  ============  ============
+``u_partition_0``  5.64 + 2.24   6.86 + 1.61
+``u_partition_1``  7.34 + 2.24   4.97 + 1.61
+``u_partition_2``  4.44 + 2.24   7.62 + 1.61
+``u_partition_3``  6.94 + 2.24   6.27 + 1.61
+=================  ============  ============

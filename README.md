@@ -19,6 +19,30 @@ straps of the supply mesh. The standard cells and signal wires are left out.
 
 ## Release
 
+Release 1.3 adds a compact derivative of release 1.1: the same function,
+memories, clocks and targets at 1.06 GHz in a partition of 126.576 x
+79.92 um (10,116 um², 1.x 12,013 um²) and a top of 265.194 x 211.68 um
+(56,136 um², 1.x 64,261 um²), 12.6% less silicon ([derivative
+plan](doc/compact.rst)). The top keeps the pin edges and pin order of the
+routed 1.1 top at new places, and the partition's pins are placed anew on
+its port edge. The partition is one 2.16 um grid step lower than at 60% of
+its synthesized area, so that the spine between the rows is 51.84 um high:
+the first layout, with a spine of 47.52 um, did not route past the staging
+memories. The bump array has 10 VDD and 10 VSS bumps, centred between its
+two middle rows, because a bump on the die centre leaves only 15 bumps on
+this die. There is no RTL change. `make compact` builds both levels beside
+the 1.x and grade builds, which stay as released, and `make handoff` hands
+off the derivative's views in build/handoff/compact.
+
+<img src="doc/images/compact/top_layout.png" width="320" alt="Compact top layout: four partitions around a 51.84 um spine">
+
+Both derivative levels pass their sign-off on the layouts of commit
+7683c48 (compact-signoff): SIGNOFF PASS for `wdec_partition_compact` and,
+run in order after it, every check of `wdec_top_compact` (see the run
+record for how its levels, power and ir checks were run again). The
+closing clean `make signoff` of every level is recorded in
+runs/2026-12-25-compact-derivative.rst.
+
 Release 1.2 adds the speed grade 1200 MHz: both levels implemented again at
 a core clock of 833.3 ps at the slow corner, with release 1.1's function,
 memories, outlines and targets ([grade plan](doc/grade_1200.rst)). The
@@ -88,6 +112,10 @@ checkout of commit d2566af: its sign-off and the own checks on its netlist
 (runs/2026-12-24-status-reset-eco.rst). The partition's rows are the same
 in that run as in release 1.0.
 
+Rows marked 1.3 give the compact derivative at 1.06 GHz, from the sign-off
+of both derivative levels and the own checks on its top on the layouts of
+commit 7683c48 (compact-signoff, runs/2026-12-25-compact-derivative.rst).
+
 Rows marked 1.2 give the speed grade at 833.3 ps, from the whole sign-off
 of both grade levels and the own checks on the grade's top, from `make
 signoff` on a clean checkout of commit b14035b (grade-signoff-clean), which
@@ -97,6 +125,21 @@ coverage, cell counts, outline) are listed with the run record
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| 1.3 partition outline | at most 10,400 um² | 126.576 x 79.92 um, 10,116 um² (1.1: 12,013 um²) | derivative sign-off goals |
+| 1.3 partition utilization | 60% or more of the synthesized area | 62.4% synthesized, 69.2% cells and macros after layout (1.1: 52.5%, 58%) | floorplan check, sign-off size |
+| 1.3 top die | at most 56,300 um² | 265.194 x 211.68 um, 56,136 um², aspect 1.253 (1.1: 64,261 um²) | derivative sign-off goals |
+| 1.3 setup at SS with OCV, functional | not negative | partition +41.9 ps, top +17.8 ps, flat +24.0 ps | derivative sign-off slack, `make check-flat` |
+| 1.3 hold at FF, functional | not negative | partition +13.8 ps, top +10.7 ps, flat +11.1 ps | derivative sign-off slack, `make check-flat` |
+| 1.3 flat scan shift hold at FF | not negative | +4.8 ps | `make check-flat` on the derivative |
+| 1.3 registers timed flat, both modes | every register | 26,349 of 26,349 | `make check-flat` on the derivative |
+| 1.3 core clock skew across the hierarchy | 100 ps | 34.8 ps (SS), 24.3 ps (FF) | `make check-flat` on the derivative |
+| 1.3 static drop at virus power | 0.4% partition, 2.0% top | 0.32%; 1.05% VDD, 1.09% VSS | derivative sign-off ir |
+| 1.3 drop at 1.25 times, every instance and the top | 3% | worst 1.71% (`u_partition_1`, VDD) | `make ir-instances` on the derivative |
+| 1.3 SLVT share | at most 25% of cells | 0.0% | `make check-slvt` on the derivative |
+| 1.3 pin edges and order of the 1.1 top | no change | kept | derivative sign-off frozen |
+| 1.3 scan shift, every chain | no mismatch | 19 chains, 26,307 flops | `make check-scan` on the derivative |
+| 1.3 mutants, partition and top draws | 26 of 30 | 26 of 30, 29 of 30 | derivative sign-off mutants |
+| 1.3 power at the virus load | estimate | 26.8 mW a partition, 135.8 mW in all | derivative sign-off power |
 | 1.2 setup at SS with OCV, functional | not negative | partition +18.2 ps, top +12.4 ps, flat +11.0 ps | grade sign-off slack, `make check-flat` |
 | 1.2 hold at FF, functional | not negative | partition +12.1 ps, top +8.5 ps, flat +9.0 ps | grade sign-off slack, `make check-flat` |
 | 1.2 flat scan shift hold at FF | not negative | +6.8 ps | `make check-flat` on the grade |
@@ -314,16 +357,18 @@ versions in [tools/README.rst](tools/README.rst).
 | `make ci` | the landing checks (the test command) |
 | `make model` | regenerates the test cases from the reference model |
 | `make bench` | every testbench run on the RTL |
-| `make` (`make handoff`) | both levels of both grades to GDS and the hand-off views in build/handoff |
+| `make` (`make handoff`) | every level of the release, the grade and the derivative to GDS, and the hand-off views in build/handoff |
 | `make grade` | both levels of the 1200 MHz grade in build/wdec_partition_1200 and build/wdec_top_1200 |
 | `make grade-model-against-flat` | the grade's partition models against flat timing |
-| `make signoff` | the whole sign-off of every level of both grades and the project's own checks |
+| `make compact` | both levels of the compact derivative in build/wdec_partition_compact and build/wdec_top_compact |
+| `make compact-model-against-flat` | the derivative's partition models against flat timing |
+| `make signoff` | the whole sign-off of every level of the release, the grade and the derivative, and the project's own checks |
 | `make check-scan check-xsim check-slvt check-flat` | the project's own checks |
 | `make ir-instances ir-maps power-levels` | drop of every instance, drop maps and power by level |
 | `make worst-paths model-against-flat` | worst paths of the sign-off runs, partition models against flat timing |
 
 Documents: [specification](doc/specification.rst),
-[grade plan](doc/grade_1200.rst),
+[grade plan](doc/grade_1200.rst), [derivative plan](doc/compact.rst),
 [interface](doc/interface.rst), [integration notes](doc/integration.rst),
 [design review](doc/design_review.rst), [reference model](model/README.rst),
 [testbench](tb/README.rst), and the run records in [runs/](runs/).
