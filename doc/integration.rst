@@ -458,7 +458,9 @@ fabric_clk   95 to 128 ps      69 to 94 ps       52 to 75 ps
 
 The core clock reaches the grade's registers about 70 ps later than in
 release 1.1 at SS, and the latest arrival is again at a realign FIFO
-macro's read clock. The cause of the longer tree was not traced. The skew
+macro's read clock. The grade's run record, section 6, traces the longer
+tree to the tree builder's topology at both levels, not to a flow setting.
+The skew
 stays small: 23.4 ps at SS and 24.6 ps at FF over the 26,140 core registers
 of both levels, by flat timing.
 

@@ -53,3 +53,11 @@ grade-signoff-clean,2026-12-25,b14035b,wdec_top_1200,sign-off,12.4,0.0,8.5,0,0,5
 grade-release,2026-12-25,b14035b,wdec_partition_1200,release,18.2,0.0,12.1,0,0,3919,23806,signoff run --release after make signoff; SIGNOFF PASS 29 passed
 grade-release,2026-12-25,b14035b,wdec_top_1200,release,12.4,0.0,8.5,0,0,5494,38201,signoff run --release after make signoff; SIGNOFF PASS 31 passed
 grade-signoff-rerun,2026-12-25,fc534a7,wdec_partition_1200,sign-off,18.2,0.0,12.1,0,0,3919,23806,make signoff from a clean checkout of the tally fix; SIGNOFF PASS 29 passed; record 23 of 23; stopped before the tops ended
+compact-first-pass,2026-12-25,24c8d34,wdec_partition_compact,route,29.3,0.0,14.1,0,0,10389,,outline 126.576 x 82.08; GR tightest 114%; flow figures
+compact-first-pass,2026-12-25,24c8d34,wdec_top_compact,global route,,,,721,11238,56136,,spine 47.52; GR overflow 721 rising to 1089 over the second staging memory; detailed route stopped at 11238 violations
+compact-spine,2026-12-25,124f8f9,wdec_partition_compact,route,20.4,0.0,12.8,0,0,10116,,outline 126.576 x 79.92; GR tightest 116%; flow figures
+compact-spine,2026-12-25,124f8f9,wdec_top_compact,route,29.4,0.0,6.8,0,0,56136,,spine 51.84; GR tightest 122%; flow figures
+compact-signoff-1,2026-12-25,124f8f9,wdec_partition_compact,sign-off,28.1,0.0,12.7,0,0,3918,23869,SIGNOFF PASS 28 passed; ir 0.317%
+compact-signoff-1,2026-12-25,124f8f9,wdec_top_compact,sign-off,40.8,0.0,8.7,0,1526,5475,38670,SIGNOFF FAIL on drc M4.W.3 (1526 markers at memory via pads); ir 1.05%/1.09%
+compact-signoff,2026-12-25,7683c48,wdec_partition_compact,sign-off,41.9,0.0,13.8,0,0,3915,23852,SIGNOFF PASS 28 passed; ir 0.320%; power 26.8 mW; record written
+compact-signoff,2026-12-25,7683c48,wdec_top_compact,sign-off,17.8,0.0,10.7,0,0,5416,38063,29 checks passed; levels power ir rerun after the partition's run: pass; ir 1.05%/1.09%; power 135.8 mW; own checks pass; flat +24.0/+11.1/+4.8; skew 34.8/24.3; ir-instances 1.712%

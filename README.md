@@ -199,6 +199,14 @@ skew over every register of both levels in both modes, the drop maps and
 the drop of every partition instance at 1.25 times the virus power, on
 the 1.0 top and on the ECO'd top.
 
+The compact derivative of release 1.3 passes the sign-off of both levels
+and every own check on its top (runs/2026-12-25-compact-derivative.rst).
+Its thinnest margin is the flat hold of scan shift at FF, +4.8 ps on
+`ahb_hwrite` into the register file, the same path as the smallest margin
+of release 1.1. Its bump array stands between two rows, with no bump on the
+die centre, which the specification's bump rule for 1.x asks for (design
+review row K2).
+
 The following stay open as known weaknesses, listed in the run record:
 
 - The DRC deck runs on a sample of windows (36 of 126 in the partition, 134
