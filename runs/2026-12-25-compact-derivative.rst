@@ -168,6 +168,12 @@ Flat registers, skew             26,349 of 26,349 in both modes; 34.8 ps SS, 24.
 ``make ir-instances``            worst 1.71% at 1.25 times (``u_partition_1``, VDD)
 ===============================  ===========================================================
 
+The top's floorplan check (``make compact-top-check``) passed all 64 of its
+rules on the placed derivative top (aspect 1.2528, channel 12.000 um, every
+partition pin on its edge facing the spine and on the top's tracks). CI
+runs only the partition's floorplan check of the derivative, because the
+top's placement needs the routed release 1.1 top for its pin order.
+
 The drop by instance at the virus power, in mV, the top's at the
 instance's node plus the partition's own, is given below. The check scales
 each sum by 1.25 against 3%.
