@@ -22,11 +22,31 @@ run() {
   fi
 }
 
+# Three top sign-offs side by side overloaded 15 cores, and the timing
+# audit of two of them ran past its time-out. Each sign-off run therefore
+# takes one of two slots, and waits while both are held.
+slot() {
+  local fd number status
+  while true; do
+    for number in 1 2; do
+      exec {fd}> build/signoff/slot$number.lock
+      if flock -n "$fd"; then
+        "$@"
+        status=$?
+        exec {fd}>&-
+        return $status
+      fi
+      exec {fd}>&-
+    done
+    sleep 20
+  done
+}
+
 release() {
   # The partition first: the levels check of each top reads its run
-  run wdec_partition signoff run signoff/wdec_partition.toml
-  run wdec_top signoff run signoff/wdec_top.toml
-  run wdec_top_eco signoff run signoff/wdec_top_eco.toml
+  run wdec_partition slot signoff run signoff/wdec_partition.toml
+  run wdec_top slot signoff run signoff/wdec_top.toml
+  run wdec_top_eco slot signoff run signoff/wdec_top_eco.toml
 
   # Checks that the sign-off command does not make, on the release 1.0 top
   run check_scan make check-scan
@@ -56,8 +76,8 @@ grade() {
   local top=build/wdec_top_1200
   local source=build/eco/source
 
-  run wdec_partition_1200 signoff run signoff/wdec_partition_1200.toml
-  run wdec_top_1200 signoff run signoff/wdec_top_1200.toml
+  run wdec_partition_1200 slot signoff run signoff/wdec_partition_1200.toml
+  run wdec_top_1200 slot signoff run signoff/wdec_top_1200.toml
 
   # The grade's function is release 1.1's, so the four-state run takes the
   # patched RTL. Flat timing reads the grade's functional constraints.
@@ -82,8 +102,8 @@ compact() {
   local top=build/wdec_top_compact
   local source=build/eco/source
 
-  run wdec_partition_compact signoff run signoff/wdec_partition_compact.toml
-  run wdec_top_compact signoff run signoff/wdec_top_compact.toml
+  run wdec_partition_compact slot signoff run signoff/wdec_partition_compact.toml
+  run wdec_top_compact slot signoff run signoff/wdec_top_compact.toml
 
   # The derivative's function is release 1.1's, at the release's clock
   run compact_check_scan make check-scan SCAN_PARTITION_NETLIST=$partition/final.v \
