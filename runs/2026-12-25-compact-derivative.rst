@@ -186,3 +186,47 @@ Instance           VDD           VSS
 ``u_partition_2``  4.44 + 2.24   7.62 + 1.61
 ``u_partition_3``  6.94 + 2.24   6.27 + 1.61
 =================  ============  ============
+
+
+5 Clean Run
+===========
+
+``make signoff`` from a clean checkout of bd818e8 (``build/`` empty, four
+threads) built every level in about 49 minutes, while a CI dry run (18 of
+18 steps passed, 795 s) ran beside it. All seven final DEFs were byte-equal
+to the layouts above and to the release 1.2 builds. Its steps are listed
+below. The run took 11,361 s and its tally reported 28 of 30 steps passed,
+naming the two failures, and exited 2.
+
+=======================================  ========  ==============================================
+Step                                     Result    Note
+=======================================  ========  ==============================================
+``wdec_partition``                       PASS      2,161 s, three partitions side by side
+``wdec_partition_1200``                  PASS      2,209 s
+``wdec_partition_compact``               PASS      29 checks, record compared
+``wdec_top``                             FAIL      timing audit past its 60-minute time-out
+``wdec_top_1200``                        FAIL      the same
+``wdec_top_compact``                     PASS      31 checks, record compared
+``wdec_top_eco``                         PASS      31 checks, started once the others ended
+own checks of the grade and derivative   PASS      scan, four-state, SLVT, flat, drop, maps
+own checks of 1.0 and the ECO            PASS      scan, four-state, SLVT, flat, drop, maps
+=======================================  ========  ==============================================
+
+The two failures came from oversubscription: three top sign-offs and their
+drc windows ran side by side on 15 cores (load above 30), and the timing
+audit of ``wdec_top`` and ``wdec_top_1200``, a single-threaded session, did
+not finish within 60 minutes::
+
+   ERROR sdc    0 of 1 items passed, 4109 s
+     openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+   FAIL  record 19 of 20 items passed
+     fail measured: 4 recorded figures were not measured: excepted_endpoints,
+     exceptions, max_delays_ns, timed_endpoints
+
+Every other check of both runs passed. The same four checks, run again on
+the same layouts with ``--only clocks,sdc,constrained,exceptions`` and
+their own ``--out``, passed on both tops in about 34 minutes, and the ECO'd
+top's audit, started later with less load, passed in its whole run. The
+fix (eec7af0) lets at most two sign-off runs go at a time. It has not been
+through a clean run, and ``signoff run --release`` was not run on the
+derivative's configurations, so release 1.3 is not yet named.

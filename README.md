@@ -36,12 +36,22 @@ off the derivative's views in build/handoff/compact.
 
 <img src="doc/images/compact/top_layout.png" width="320" alt="Compact top layout: four partitions around a 51.84 um spine">
 
-Both derivative levels pass their sign-off on the layouts of commit
-7683c48 (compact-signoff): SIGNOFF PASS for `wdec_partition_compact` and,
-run in order after it, every check of `wdec_top_compact` (see the run
-record for how its levels, power and ir checks were run again). The
-closing clean `make signoff` of every level is recorded in
-runs/2026-12-25-compact-derivative.rst.
+Release 1.3 is not yet signed off as a release. A `make signoff` from a
+clean checkout of commit bd818e8 (`build/` empty) built every level; all
+seven final DEFs came out byte-equal to the layouts signed off during the
+work. It gave SIGNOFF PASS for `wdec_partition`, `wdec_partition_1200`,
+`wdec_partition_compact` (29 checks), `wdec_top_compact` (31),
+`wdec_top_eco` (31), and every own check on the 1.0, ECO'd, grade and derivative tops (28 of 30
+steps). `wdec_top` and `wdec_top_1200` failed: their timing audit ran
+past its 60-minute time-out while three top sign-offs shared 15 cores, so
+clocks, sdc, constrained, exceptions and four record figures failed, with
+every other check passing. The four failed checks, run again on the same
+layouts with `--only` and their own `--out` while less else ran, passed on
+both tops (about 34 minutes each). Commit eec7af0 lets at most two sign-off runs go
+at a time; it has not yet been through a clean run. `signoff run --release`
+was not run on the derivative. The derivative's figures below come from
+that clean run, which gave the same figures as the recording runs on the
+layouts of 7683c48 (runs/2026-12-25-compact-derivative.rst).
 
 Release 1.2 adds the speed grade 1200 MHz: both levels implemented again at
 a core clock of 833.3 ps at the slow corner, with release 1.1's function,
@@ -113,8 +123,9 @@ checkout of commit d2566af: its sign-off and the own checks on its netlist
 in that run as in release 1.0.
 
 Rows marked 1.3 give the compact derivative at 1.06 GHz, from the sign-off
-of both derivative levels and the own checks on its top on the layouts of
-commit 7683c48 (compact-signoff, runs/2026-12-25-compact-derivative.rst).
+of both derivative levels and the own checks on its top in the clean
+`make signoff` of commit bd818e8, whose layouts are byte-equal to those of
+compact-signoff (runs/2026-12-25-compact-derivative.rst).
 
 Rows marked 1.2 give the speed grade at 833.3 ps, from the whole sign-off
 of both grade levels and the own checks on the grade's top, from `make
@@ -199,8 +210,9 @@ skew over every register of both levels in both modes, the drop maps and
 the drop of every partition instance at 1.25 times the virus power, on
 the 1.0 top and on the ECO'd top.
 
-The compact derivative of release 1.3 passes the sign-off of both levels
-and every own check on its top (runs/2026-12-25-compact-derivative.rst).
+The compact derivative passes the sign-off of both levels and every own
+check on its top, in the clean run of bd818e8 and in its recording runs
+(runs/2026-12-25-compact-derivative.rst).
 Its thinnest margin is the flat hold of scan shift at FF, +4.8 ps on
 `ahb_hwrite` into the register file, the same path as the smallest margin
 of release 1.1. Its bump array stands between two rows, with no bump on the
@@ -228,10 +240,13 @@ The following stay open as known weaknesses, listed in the run record:
 - In release 1.0, STATUS may show the snapshot from before a core reset for
   up to 27.8 ns after it, with no mark that tells it from new status. The
   ECO of release 1.1 removes this.
-- `make signoff` of commit b14035b exited 2 on a miscount of its own
-  tally after all 22 steps had passed. The fix (fc534a7) was not run to the
-  end on a clean checkout: its run passed the build and both partitions'
-  sign-offs and was stopped during the tops' sign-offs.
+- The step tally of `make signoff` (fixed in fc534a7) was not seen to pass
+  at the end of a clean run. The clean run of bd818e8 failed two steps on
+  the timing audit's time-out (release 1.3 above); its tally counted all
+  30 steps, reported 28 passed, named the two failures and exited 2.
+- The clean run with at most two sign-off runs at a time (eec7af0), and
+  `signoff run --release` on both derivative configurations, are still to
+  be run. Release 1.3 is named only once they pass.
 - Review row E3 of the status reset ECO (a read in the data phase of a
   STATUS write) is covered only in part, because the testbench is locked.
   Row E8 (a capture mixed from old bits and reset data) cannot be shown in
