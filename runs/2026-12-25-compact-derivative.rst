@@ -230,3 +230,72 @@ top's audit, started later with less load, passed in its whole run. The
 fix (eec7af0) lets at most two sign-off runs go at a time. It has not been
 through a clean run, and ``signoff run --release`` was not run on the
 derivative's configurations, so release 1.3 is not yet named.
+
+
+6 Top Setup Between the Two Layouts
+===================================
+
+The derivative top's setup slack at sign-off fell from +40.8 ps on the
+layouts of 124f8f9 to +17.8 ps on those of 7683c48, while flat timing
+(``make check-flat``, SS) moved from +22.6 ps to +24.0 ps. The sign-off's
+reports of the first run were not kept, so the two layouts were compared
+in the flow's own final reports at SS (``final_setup_SS.rpt`` of each
+build, read here):
+
+================================================  ==========  ==========
+Core clock paths, flow's report at SS             124f8f9     7683c48
+================================================  ==========  ==========
+worst of all                                      +29.4 ps    +14.3 ps
+``u_partition_3`` to ``scan_out[15]``             +29.4 ps    not listed
+``m_axis_tready`` to the output stage, worst      +37.7 ps    +14.3 ps
+``u_dropped`` counter carry                       +35.5 ps    +23.3 ps
+================================================  ==========  ==========
+
+The scan output path of 124f8f9 is not among the paths that the report of
+7683c48 lists. The sign-off's worst path on 7683c48 also runs from ``m_axis_tready``, into
+``u_output_stage.m_axis_tdata[233]`` (+17.8 ps). Set
+side by side, the two worst ``m_axis_tready`` paths differ as follows:
+
+- Clock: the port's budget counts from its reference register, whose clock
+  arrives 60.1 ps after the capturing flop's in 124f8f9 and 58.0 ps after
+  it in 7683c48. The clock gives 2.1 ps back.
+- Hold buffers on the input: two (58.0 ps) in 124f8f9, three (79.4 ps) in
+  7683c48, that is 21.4 ps more.
+- Input buffer: 38.2 ps, then 25.3 ps, that is 12.8 ps less.
+- Fan-out from the input buffer to the flop, through the buffer tree to the
+  output stage's 256 data flops: 313.7 ps, then 334.1 ps, that is 20.4 ps
+  more.
+
+The data path is therefore 29.0 ps longer and the slack 27 ps smaller.
+Both differences lie in the top's own cells on one input. They do not come
+from the partition's via pads. The top was laid out again from its
+floorplan, because the partition's views had changed. Its placement, tree
+and hold repair then came out differently on that input. The margin stays
+positive in sign-off and in flat timing, and no repair was made. The fix
+for this would be to hold the top's input buffering of ``m_axis_tready``
+across layouts. That was not tried.
+
+
+7 Timing Views, One Corner a Session
+====================================
+
+The sign-off's notes on closing now say that a block's timing views must
+be written one corner to a session. With several corners loaded, the fast
+view takes the slow clock-to-output and hides hold misses at the top. The
+partition's views stage has written each corner in a session of its own
+since release 1.0 (``flow/wdec_partition/views.tcl``, one stage run per
+``VIEW_CORNER``). It writes them from the final constraints without
+``set_driving_cell``. The views of the clean run of bd818e8 were read to
+check this: ``credit_valid``'s clock-to-output at the smallest load and
+input slew reads as follows (ps).
+
+==========================  ======  ======  ======
+Partition views             SS      TT      FF
+==========================  ======  ======  ======
+release (1.x)               339.3   238.0   180.3
+grade 1200                  362.2   253.7   191.9
+compact                     356.1   245.2   183.4
+==========================  ======  ======  ======
+
+The fast view carries the fast corner's delays, so no view was written
+again. No ``tool:`` row is pending, so there was none to try again.
