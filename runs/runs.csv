@@ -49,7 +49,7 @@ partition-signoff-clean-1.2,2026-12-25,b14035b,wdec_partition,sign-off,28.0,0.0,
 top-signoff-clean-1.2,2026-12-25,b14035b,wdec_top,sign-off,46.6,0.0,9.4,0,0,5409,37788,make signoff from a clean checkout; SIGNOFF PASS 30 passed
 eco-signoff-clean-1.2,2026-12-25,b14035b,wdec_top_eco,sign-off,46.9,0.0,9.4,0,0,5415,37850,make signoff from a clean checkout; SIGNOFF PASS 31 passed
 grade-signoff-clean,2026-12-25,b14035b,wdec_partition_1200,sign-off,18.2,0.0,12.1,0,0,3919,23806,make signoff from a clean checkout; SIGNOFF PASS 29 passed; record 23 of 23
-grade-signoff-clean,2026-12-25,b14035b,wdec_top_1200,sign-off,12.4,0.0,8.5,0,0,5494,38201,make signoff from a clean checkout; SIGNOFF PASS 31 passed; record 24 of 24; own checks pass; make exited 2 on the tally miscount (22 steps, 21 expected); flat +11.0 setup +9.0 hold +6.8 shift hold; skew 23.4/24.6; ir-instances 1.745%
+grade-signoff-clean,2026-12-25,b14035b,wdec_top_1200,sign-off,12.4,0.0,8.5,0,0,5494,38201,make signoff from a clean checkout; SIGNOFF PASS 31 passed; record 24 of 24; own checks pass; make exited 2 on the tally miscount (22 steps; 21 expected); flat +11.0 setup +9.0 hold +6.8 shift hold; skew 23.4/24.6; ir-instances 1.745%
 grade-release,2026-12-25,b14035b,wdec_partition_1200,release,18.2,0.0,12.1,0,0,3919,23806,signoff run --release after make signoff; SIGNOFF PASS 29 passed
 grade-release,2026-12-25,b14035b,wdec_top_1200,release,12.4,0.0,8.5,0,0,5494,38201,signoff run --release after make signoff; SIGNOFF PASS 31 passed
 grade-signoff-rerun,2026-12-25,fc534a7,wdec_partition_1200,sign-off,18.2,0.0,12.1,0,0,3919,23806,make signoff from a clean checkout of the tally fix; SIGNOFF PASS 29 passed; record 23 of 23; stopped before the tops ended
@@ -61,3 +61,5 @@ compact-signoff-1,2026-12-25,124f8f9,wdec_partition_compact,sign-off,28.1,0.0,12
 compact-signoff-1,2026-12-25,124f8f9,wdec_top_compact,sign-off,40.8,0.0,8.7,0,1526,5475,38670,SIGNOFF FAIL on drc M4.W.3 (1526 markers at memory via pads); ir 1.05%/1.09%
 compact-signoff,2026-12-25,7683c48,wdec_partition_compact,sign-off,41.9,0.0,13.8,0,0,3915,23852,SIGNOFF PASS 28 passed; ir 0.320%; power 26.8 mW; record written
 compact-signoff,2026-12-25,7683c48,wdec_top_compact,sign-off,17.8,0.0,10.7,0,0,5416,38063,29 checks passed; levels power ir rerun after the partition's run: pass; ir 1.05%/1.09%; power 135.8 mW; own checks pass; flat +24.0/+11.1/+4.8; skew 34.8/24.3; ir-instances 1.712%
+compact-release,2026-12-25,38f487f,wdec_partition_compact,release,41.9,0.0,13.8,0,0,3915,23852,make signoff from a clean checkout passed 30 of 30 steps; then signoff run --release: SIGNOFF PASS 29 passed
+compact-release,2026-12-25,38f487f,wdec_top_compact,release,17.8,0.0,10.7,0,0,5416,38063,make signoff from a clean checkout passed 30 of 30 steps; then signoff run --release: SIGNOFF PASS 31 passed; ir-instances 1.712%

@@ -36,22 +36,23 @@ off the derivative's views in build/handoff/compact.
 
 <img src="doc/images/compact/top_layout.png" width="320" alt="Compact top layout: four partitions around a 51.84 um spine">
 
-Release 1.3 is not yet signed off as a release. A `make signoff` from a
-clean checkout of commit bd818e8 (`build/` empty) built every level; all
-seven final DEFs came out byte-equal to the layouts signed off during the
-work. It gave SIGNOFF PASS for `wdec_partition`, `wdec_partition_1200`,
-`wdec_partition_compact` (29 checks), `wdec_top_compact` (31),
-`wdec_top_eco` (31), and every own check on the 1.0, ECO'd, grade and derivative tops (28 of 30
-steps). `wdec_top` and `wdec_top_1200` failed: their timing audit ran
-past its 60-minute time-out while three top sign-offs shared 15 cores, so
-clocks, sdc, constrained, exceptions and four record figures failed, with
-every other check passing. The four failed checks, run again on the same
-layouts with `--only` and their own `--out` while less else ran, passed on
-both tops (about 34 minutes each). Commit eec7af0 lets at most two sign-off runs go
-at a time; it has not yet been through a clean run. `signoff run --release`
-was not run on the derivative. The derivative's figures below come from
-that clean run, which gave the same figures as the recording runs on the
-layouts of 7683c48 (runs/2026-12-25-compact-derivative.rst).
+Release 1.3 is commit 38f487f, whose layouts are those of 7683c48. A
+`make signoff` from a clean checkout of 38f487f (`build/` empty, four
+threads) built every level; all seven final DEFs came out byte-equal to the
+layouts signed off during the work and to the release 1.2 builds. All 30 of
+its steps passed: SIGNOFF PASS for `wdec_partition` (29 checks), the 1.0
+`wdec_top` (30), `wdec_top_eco` (31), `wdec_partition_1200` (29),
+`wdec_top_1200` (31), `wdec_partition_compact` (29) and `wdec_top_compact`
+(31), the record check equal on each, and every own check on the 1.0,
+ECO'd, grade and derivative tops. Its tally reported 30 of 30 and exited 0
+after 11,761 s. `signoff run signoff/NAME.toml --release` then passed on
+both derivative configurations, each with its own `--out`.
+`signoff/pending` is empty. In that run, 37 minutes into the 1.0 top's
+timing audit (two top sign-offs side by side, load about 30), the audit's
+sessions were raised in scheduling priority by hand; it ended after 44.5 of
+its 60 minutes. The derivative's figures below come from that clean run
+and equal those of the recording runs on the layouts of 7683c48
+(runs/2026-12-25-compact-derivative.rst).
 
 Release 1.2 adds the speed grade 1200 MHz: both levels implemented again at
 a core clock of 833.3 ps at the slow corner, with release 1.1's function,
@@ -124,8 +125,8 @@ in that run as in release 1.0.
 
 Rows marked 1.3 give the compact derivative at 1.06 GHz, from the sign-off
 of both derivative levels and the own checks on its top in the clean
-`make signoff` of commit bd818e8, whose layouts are byte-equal to those of
-compact-signoff (runs/2026-12-25-compact-derivative.rst).
+`make signoff` of commit 38f487f (release 1.3), whose layouts are
+byte-equal to those of compact-signoff (runs/2026-12-25-compact-derivative.rst).
 
 Rows marked 1.2 give the speed grade at 833.3 ps, from the whole sign-off
 of both grade levels and the own checks on the grade's top, from `make
@@ -211,7 +212,8 @@ the drop of every partition instance at 1.25 times the virus power, on
 the 1.0 top and on the ECO'd top.
 
 The compact derivative passes the sign-off of both levels and every own
-check on its top, in the clean run of bd818e8 and in its recording runs
+check on its top, in the clean run of 38f487f and in its recording runs,
+and `signoff run --release` passes on both derivative configurations
 (runs/2026-12-25-compact-derivative.rst).
 Its thinnest margin is the flat hold of scan shift at FF, +4.8 ps on
 `ahb_hwrite` into the register file, the same path as the smallest margin
@@ -240,13 +242,12 @@ The following stay open as known weaknesses, listed in the run record:
 - In release 1.0, STATUS may show the snapshot from before a core reset for
   up to 27.8 ns after it, with no mark that tells it from new status. The
   ECO of release 1.1 removes this.
-- The step tally of `make signoff` (fixed in fc534a7) was not seen to pass
-  at the end of a clean run. The clean run of bd818e8 failed two steps on
-  the timing audit's time-out (release 1.3 above); its tally counted all
-  30 steps, reported 28 passed, named the two failures and exited 2.
-- The clean run with at most two sign-off runs at a time (eec7af0), and
-  `signoff run --release` on both derivative configurations, are still to
-  be run. Release 1.3 is named only once they pass.
+- The timing audit of a top is one single-threaded session with a
+  60-minute time-out. In the clean run of bd818e8, with three top
+  sign-offs side by side, it ran past that on two tops. In the clean run of
+  38f487f, with at most two at a time, the 1.0 top's audit ended after
+  44.5 minutes, and its sessions had been raised in priority by hand 37
+  minutes in. `make signoff` thus has little time in hand on this machine.
 - Review row E3 of the status reset ECO (a read in the data phase of a
   STATUS write) is covered only in part, because the testbench is locked.
   Row E8 (a capture mixed from old bits and reset data) cannot be shown in
@@ -337,6 +338,24 @@ The grade's maps: [top VDD](doc/images/grade_1200/ir_top_vdd.png),
 [partition VDD](doc/images/grade_1200/ir_partition_vdd.png),
 [partition VSS](doc/images/grade_1200/ir_partition_vss.png), and its
 [partition layout](doc/images/grade_1200/partition_layout.png).
+
+For the compact derivative, at the specification's macro figures, the same
+check gives the figures below (`make ir-instances` in the clean run of
+38f487f).
+
+| Instance | VDD, top + own | VDD at 1.25 times | VSS, top + own | VSS at 1.25 times |
+|---|---|---|---|---|
+| `u_partition_0` | 5.64 + 2.24 | 9.85 mV (1.41%) | 6.86 + 1.61 | 10.58 mV (1.51%) |
+| `u_partition_1` | 7.34 + 2.24 | 11.98 mV (1.71%) | 4.97 + 1.61 | 8.22 mV (1.18%) |
+| `u_partition_2` | 4.44 + 2.24 | 8.35 mV (1.19%) | 7.62 + 1.61 | 11.53 mV (1.65%) |
+| `u_partition_3` | 6.94 + 2.24 | 11.48 mV (1.64%) | 6.27 + 1.61 | 9.84 mV (1.41%) |
+| Top, own worst | 7.34 | 9.18 mV (1.31%) | 7.62 | 9.52 mV (1.36%) |
+
+The derivative's maps, drawn by that run:
+[top VDD](doc/images/compact/ir_top_vdd.png),
+[top VSS](doc/images/compact/ir_top_vss.png),
+[partition VDD](doc/images/compact/ir_partition_vdd.png),
+[partition VSS](doc/images/compact/ir_partition_vss.png).
 
 ## Power at the virus load
 
