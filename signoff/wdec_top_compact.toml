@@ -6,6 +6,11 @@
 include = ["signoff/wdec_top_compact.limits.toml", "signoff/wdec_top_compact_bumps.toml"]
 design  = "designs/wdec_top_compact.json"
 
+# The timing audit of a top is one single-threaded session. With two top
+# sign-offs side by side on this machine it took up to 44.5 of its 60
+# minutes, so every time-out of this run is doubled. No check changes.
+patience = 2
+
 # ---------------------------------------------------------------- views
 # The layout is proved against the synthesis of release 1.1's RTL.
 [files]
