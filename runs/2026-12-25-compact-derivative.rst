@@ -356,3 +356,12 @@ Configuration                    Verdict                                       T
 
 ``signoff/pending`` is empty. Release 1.3 is commit 38f487f, and its
 layouts are those of 7683c48.
+
+After the release, 6f6435c sets ``patience = 2`` in the four top
+configurations. That doubles every time-out of their runs and changes no
+check. ``signoff validate`` passed on all four. On the 1.0 top, with
+nothing else running but a CI dry run, ``--only
+clocks,sdc,constrained,exceptions`` (own ``--out``) passed in 1,442 s. A CI
+dry run of 6f6435c on a fresh clone with an empty ``HOME`` passed 18 of 18
+steps in 788 s. The setting has not been through a whole clean ``make
+signoff``.

@@ -247,7 +247,12 @@ The following stay open as known weaknesses, listed in the run record:
   sign-offs side by side, it ran past that on two tops. In the clean run of
   38f487f, with at most two at a time, the 1.0 top's audit ended after
   44.5 minutes, and its sessions had been raised in priority by hand 37
-  minutes in. `make signoff` thus has little time in hand on this machine.
+  minutes in. Commit 6f6435c therefore sets `patience = 2` in the four top
+  configurations, which doubles every time-out of their runs and changes no
+  check. With it, the 1.0 top's clocks, sdc, constrained and exceptions
+  checks passed (`--only`, own `--out`, 1,442 s), but it has not been
+  through a whole clean `make signoff`. Release 1.3 (38f487f) does not
+  have it.
 - Review row E3 of the status reset ECO (a read in the data phase of a
   STATUS write) is covered only in part, because the testbench is locked.
   Row E8 (a capture mixed from old bits and reset data) cannot be shown in
