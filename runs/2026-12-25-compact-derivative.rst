@@ -227,9 +227,9 @@ Every other check of both runs passed. The same four checks, run again on
 the same layouts with ``--only clocks,sdc,constrained,exceptions`` and
 their own ``--out``, passed on both tops in about 34 minutes, and the ECO'd
 top's audit, started later with less load, passed in its whole run. The
-fix (eec7af0) lets at most two sign-off runs go at a time. It has not been
-through a clean run, and ``signoff run --release`` was not run on the
-derivative's configurations, so release 1.3 is not yet named.
+fix (eec7af0) lets at most two sign-off runs go at a time. Release 1.3 was
+therefore not named from this run. Section 8 gives the clean run of the
+fix and the release runs.
 
 
 6 Top Setup Between the Two Layouts
