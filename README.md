@@ -77,8 +77,8 @@ grade configurations on those layouts. `signoff/pending` is empty. A clean
 `make signoff` of fc534a7 itself was started: its build and both
 partitions' sign-offs passed (SIGNOFF PASS for `wdec_partition` and
 `wdec_partition_1200`, the record check equal), and it was stopped with the
-tops' sign-offs still running, so the tally of fc534a7 has not been seen to
-pass on a clean run.
+tops' sign-offs still running. The same tally passed at the end of the
+clean run of 38f487f (release 1.3).
 
 Release 1.1 adds the status reset ECO to the top: the register file sees the
 core reset through a synchronizer of its own, shows the reset view from the
