@@ -33,6 +33,8 @@ synthesize = THREADS=$(THREADS) $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4)
 # ----------------------------------------------------------------------------
 # $(call layout,SCRIPT,LOG)
 layout = $(PNR_EXE) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+# The same command for a script that takes the script's path last
+layout_command = $(PNR_EXE) -threads $(THREADS) -no_splash -exit
 
 # ----------------------------------------------------------------------------
 # Equivalence
