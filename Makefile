@@ -12,6 +12,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/grade.mk
 include flow/compact.mk
+include flow/spare.mk
 include tests/checks.mk
 include tests/flat/flat.mk
 include tests/ir/ir.mk

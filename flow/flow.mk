@@ -10,7 +10,9 @@ PARTITION       := wdec_partition
 PARTITION_FLOW  := flow/$(PARTITION)
 PARTITION_BUILD := build/$(PARTITION)
 
-FLOW_COMMON     := $(sort $(wildcard flow/common/*.tcl))
+# The spare cell script is read by placement alone.
+FLOW_COMMON     := $(filter-out flow/common/spares.tcl,$(sort $(wildcard flow/common/*.tcl)))
+SPARE_SCRIPTS   := flow/common/spares.tcl
 PARTITION_RTL   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(PARTITION).json'))['files']))")
 PARTITION_FUNC_SDC ?= constraints/$(PARTITION)_func.sdc
 PARTITION_SDC   := $(PARTITION_FUNC_SDC) constraints/$(PARTITION).sdc \
@@ -28,10 +30,12 @@ PARTITION_PIN_DEF ?=
 PARTITION_OUTLINE ?=
 PARTITION_UTILIZATION ?=
 PARTITION_VT_TAGS := $(subst VT,,$(PARTITION_VT))
+# 1 places the spare cell groups of doc/spares.rst; 0 builds without them.
+SPARES ?= 0
 
 # The layout scripts take the build folder, the functional constraints and
 # the flavours from the environment.
-export PARTITION_FUNC_SDC PARTITION_VT PARTITION_PIN_DEF PARTITION_OUTLINE PARTITION_UTILIZATION
+export PARTITION_FUNC_SDC PARTITION_VT PARTITION_PIN_DEF PARTITION_OUTLINE PARTITION_UTILIZATION SPARES
 export PARTITION_BUILD_DIR := $(abspath $(PARTITION_BUILD))
 
 # ----------------------------------------------------------------------------
@@ -87,7 +91,8 @@ partition-io: partition-pdn
 	  $(PARTITION_BUILD)/io.odb)
 
 partition-place: partition-io
-	$(call when_changed,place,$(PARTITION_SETUP) $(PARTITION_FLOW)/place.tcl $(PARTITION_BUILD)/io.odb,\
+	$(call when_changed,place,$(PARTITION_SETUP) $(PARTITION_FLOW)/place.tcl $(SPARE_SCRIPTS) \
+	    $(PARTITION_FLOW)/spares.tcl $(PARTITION_BUILD)/io.odb,\
 	  $(call layout,$(PARTITION_FLOW)/place.tcl,$(PARTITION_BUILD)/place.log),\
 	  $(PARTITION_BUILD)/place.odb $(PARTITION_BUILD)/place.def)
 
@@ -153,13 +158,19 @@ partition-picture: partition-finish
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+# With SPARES=1 the placed partition's spare groups are held to the plan too.
+SPARE_CHECK := tests/spares/check_spares.tcl
+SPARE_PLANS := $(SPARE_SCRIPTS) $(SPARE_CHECK) flow/wdec_partition/spares.tcl flow/wdec_top/spares.tcl
+
 partition-check: partition-place
-	$(call when_changed,check,$(PARTITION_SETUP) flow/common/check_floorplan.tcl \
+	$(call when_changed,check,$(PARTITION_SETUP) flow/common/check_floorplan.tcl $(SPARE_PLANS) \
 	    $(PARTITION_BUILD)/floorplan.def $(PARTITION_BUILD)/place.def,\
 	  CHECK_STAGE=floorplan CHECK_DEF=$(PARTITION_BUILD)/floorplan.def \
 	    $(call layout,flow/common/check_floorplan.tcl,$(PARTITION_BUILD)/check_floorplan.log) && \
 	  CHECK_STAGE=placed CHECK_DEF=$(PARTITION_BUILD)/place.def \
-	    $(call layout,flow/common/check_floorplan.tcl,$(PARTITION_BUILD)/check.log),\
+	    $(call layout,flow/common/check_floorplan.tcl,$(PARTITION_BUILD)/check.log) \
+	  $(if $(filter 1,$(SPARES)),&& CHECK_BLOCK=$(PARTITION) SPARE_CHECK_DEF=$(PARTITION_BUILD)/place.def \
+	    $(call layout,$(SPARE_CHECK),$(PARTITION_BUILD)/check_spares.log)),\
 	  $(PARTITION_BUILD)/check.log)
 
 partition-equiv-synth: partition-synth

@@ -33,7 +33,7 @@ TOP_PIN_DEF ?=
 TOP_PIN_ORDER_DEF ?=
 export TOP_PIN_DEF TOP_PIN_ORDER_DEF
 
-TOP_COMMON  := $(sort $(wildcard flow/common/*.tcl))
+TOP_COMMON  := $(filter-out $(SPARE_SCRIPTS),$(sort $(wildcard flow/common/*.tcl)))
 TOP_RTL     := $(sort $(wildcard $(TOP_RTL_DIR)/*.sv))
 TOP_BOX     := $(TOP_BUILD)/synth/wdec_partition_box.sv
 TOP_SDCS    := $(TOP_SDC) constraints/$(TOP).sdc constraints/wdec_common.sdc
@@ -93,7 +93,8 @@ top-io: top-pdn
 	  $(call layout,$(TOP_FLOW)/io.tcl,$(TOP_BUILD)/io.log))
 
 top-place: top-io
-	$(call top_when_changed,place,$(TOP_SETUP) $(TOP_FLOW)/place.tcl $(TOP_BUILD)/io.odb,\
+	$(call top_when_changed,place,$(TOP_SETUP) $(TOP_FLOW)/place.tcl $(SPARE_SCRIPTS) $(TOP_FLOW)/spares.tcl \
+	    $(TOP_BUILD)/io.odb,\
 	  $(call layout,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/place.log))
 
 top-cts: top-place
@@ -159,8 +160,20 @@ top-ir: top-place top-bumps
 # Checks
 # ----------------------------------------------------------------------------
 top-check: top-place
-	$(call top_when_changed,check,$(TOP_SETUP) $(TOP_FLOW)/check_floorplan.tcl $(TOP_BUILD)/place.def,\
+	$(call top_when_changed,check,$(TOP_SETUP) $(TOP_FLOW)/check_floorplan.tcl $(SPARE_PLANS) $(TOP_BUILD)/place.def,\
 	  CHECK_DB=$(TOP_BUILD)/place.def \
-	    $(call layout,$(TOP_FLOW)/check_floorplan.tcl,$(TOP_BUILD)/check.log))
+	    $(call layout,$(TOP_FLOW)/check_floorplan.tcl,$(TOP_BUILD)/check.log) \
+	  $(if $(filter 1,$(SPARES)),&& CHECK_BLOCK=$(TOP) SPARE_CHECK_DEF=$(TOP_BUILD)/place.def \
+	    $(call layout,$(SPARE_CHECK),$(TOP_BUILD)/check_spares.log)))
+
+# The spare groups of the routed levels against the plan, run every time
+.PHONY: spare-check-routed
+spare-check-routed:
+	CHECK_BLOCK=$(PARTITION) SPARE_CHECK_DEF=$(PARTITION_BUILD)/final.def \
+	  $(call layout,$(SPARE_CHECK),$(PARTITION_BUILD)/check_spares_final.log) && \
+	  grep -E '^(PASS|FAIL|INFO  reach|check_spares)' $(PARTITION_BUILD)/check_spares_final.log
+	CHECK_BLOCK=$(TOP) SPARE_CHECK_DEF=$(TOP_BUILD)/final.def \
+	  $(call layout,$(SPARE_CHECK),$(TOP_BUILD)/check_spares_final.log) && \
+	  grep -E '^(PASS|FAIL|INFO  reach|check_spares)' $(TOP_BUILD)/check_spares_final.log
 
 top-ci: top-check

@@ -20,6 +20,18 @@ global_placement -timing_driven -density [env_or PLACE_DENSITY 0.62]
 # ----------------------------------------------------------------------------
 scan_stitch $scan_chains
 check_constraints
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A base with spares (SPARES=1) sets its groups by the registers' places in
+# this global placement; the legal placement below puts them on rows.
+if {[env_or SPARES 0]} {
+  source $project_dir/flow/common/spares.tcl
+  source $flow_dir/spares.tcl
+  spares_insert $spare_clusters $macro_halo [spare_keep_out_bands]
+  check_constraints
+}
 write_stage global_place
 write_verilog $build_dir/global_place.v
 

@@ -27,6 +27,18 @@ check_constraints
 # buffers, where the repairs after it need about 4,600 for the same slack.
 global_placement -timing_driven -routability_driven -density $place_density \
   -keep_resize_below_overflow 0
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A base with spares (SPARES=1) sets its groups by the registers' places in
+# this global placement; the legal placement below puts them on rows.
+if {[env_or SPARES 0]} {
+  source $project_dir/flow/common/spares.tcl
+  source $flow_dir/spares.tcl
+  spares_insert $spare_clusters $macro_halo [spare_keep_out_bands]
+  check_constraints
+}
 write_stage global_place
 write_verilog $build_dir/global_place.v
 
