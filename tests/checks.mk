@@ -23,12 +23,15 @@ SCAN_CELLS             ?= $(sort $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*.v)) $
 SCAN_MACROS            ?= $(sort $(wildcard rtl/models/fake*.sv))
 SCAN_PARTITION_NETLIST ?= $(call latest_view,wdec_partition,v)
 SCAN_TOP_NETLIST       ?= $(call latest_view,wdec_top,v)
+# Instance name prefix of spare flops, which stand off the chains; empty
+# where a level has none, so that every flop must be on a chain.
+SCAN_SPARES            ?=
 
 # The simulator command takes its arguments from the script as $1 to $4.
 check-scan:
 	@tests/scan/check_scan.sh --python '$(PYTHON)' --out $(CHECK_BUILD)/scan \
 	  --simulate '$(call scan_simulate,"$$1","$$2","$$3","$$4")' \
-	  --models '$(abspath $(SCAN_CELLS) $(SCAN_MACROS))' \
+	  --models '$(abspath $(SCAN_CELLS) $(SCAN_MACROS))' $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)') \
 	  --level 'wdec_partition 4 tests/scan/scan_partition_tb.sv $(SCAN_PARTITION_NETLIST)' \
 	  --level 'wdec_top 19 tests/scan/scan_top_tb.sv $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)'
 

@@ -303,10 +303,12 @@ rule routing_layers [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join [
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+# Spare flops (doc/spares.rst) stand off the chains; the spare check holds
+# their pins.
 proc scan_flops {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+    if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend found $inst
     }
   }

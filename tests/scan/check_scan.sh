@@ -10,6 +10,7 @@ out=build/checks/scan
 simulate=
 models=()
 levels=()
+spares=()
 
 # Options
 # The simulator command is given by make and takes the file list, the top,
@@ -22,6 +23,7 @@ while [ $# -gt 0 ]; do
     --simulate) simulate=$2 ;;
     --models)   read -ra models <<< "$2" ;;
     --level)    levels+=("$2") ;;
+    --spares)   spares=(--spares "$2") ;;
     *)          echo "FAIL check-scan: unknown option $1"; exit 1 ;;
   esac
   shift 2
@@ -62,7 +64,7 @@ check_level() {
 
   # Chain lengths from the netlist
   if ! "$python" "$here/scan_chains.py" --top "$level" --chains "$chains" --cells "${models[@]}" \
-      --lengths "$dir/chains.hex" --netlist-copy "$dir/netlist.v" "${netlists[@]}" > "$dir/trace.log" 2>&1; then
+      --lengths "$dir/chains.hex" --netlist-copy "$dir/netlist.v" "${spares[@]}" "${netlists[@]}" > "$dir/trace.log" 2>&1; then
     reason=$(grep -m1 -v ': [0-9]* flops,' "$dir/trace.log" || echo 'no result')
     echo "FAIL check-scan $level: $reason, netlist ${netlists[*]}, see $dir/trace.log"
     return 1

@@ -362,6 +362,8 @@ def main():
     parser.add_argument("--cells", nargs="+", required=True, help="cell and macro models")
     parser.add_argument("--lengths", required=True, help="chain words for the testbench")
     parser.add_argument("--netlist-copy", help="netlist with every cell on its RVT model")
+    parser.add_argument("--spares", metavar="PREFIX",
+                        help="spare flops, whose instance names start with PREFIX, stand off the chains")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -401,6 +403,15 @@ def main():
 
     # Flops off every chain, judged only once every chain is traced
     missing = [] if failures else [flop for flop in design.all_flops() if flop not in owner]
+    if arguments.spares:
+        spares = [flop for flop in missing if flop.split("/")[-1].startswith(arguments.spares)]
+        chained = [flop for flop in owner if flop.split("/")[-1].startswith(arguments.spares)]
+        for flop in chained[:20]:
+            print(f"spare flop {flop} is on chain {owner[flop]}")
+        if chained:
+            failures += 1
+        missing = [flop for flop in missing if flop not in spares]
+        print(f"{len(spares)} spare flops ({arguments.spares}*) stand off the chains")
     for flop in missing[:20]:
         print(f"flop {flop} is on no chain")
     if missing:
