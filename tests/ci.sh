@@ -52,6 +52,12 @@ partition_flows() {
   step compact_partition_check make compact-partition-check &&
     signoff_step compact_partition_early signoff/wdec_partition_compact.toml \
       --early build/wdec_partition_compact/place.def --out build/ci/compact_partition_early
+  # The spare base takes its pins from the compact partition, so it follows
+  # it here. Its spare check must also fail on two planted faults.
+  step spare_partition_check make spare-partition-check &&
+    step spare_check_selftest make spare-check-selftest &&
+    signoff_step spare_partition_early signoff/wdec_partition_spare.toml \
+      --early build/wdec_partition_spare/place.def --out build/ci/spare_partition_early
 }
 
 # The synthesized tops of the release and of the grade, whose RTL is
@@ -65,6 +71,9 @@ top_flows() {
   step compact_top_synth make compact-top-synth &&
     signoff_step compact_top_early signoff/wdec_top_compact.toml --early build/wdec_top_compact/synth/synth.v \
       --out build/ci/compact_top_early
+  step spare_top_synth make spare-top-synth &&
+    signoff_step spare_top_early signoff/wdec_top_spare.toml --early build/wdec_top_spare/synth/synth.v \
+      --out build/ci/spare_top_early
 }
 
 # Patched testbench on the patched RTL of the ECO
@@ -89,7 +98,8 @@ wait
 steps=(model_selftest top_function partition_mutants partition_flow macro_liberty partition_early
        top_synth top_early eco_source eco_bench grade_partition_place grade_partition_early
        grade_top_synth grade_top_early compact_partition_check compact_partition_early compact_top_synth
-       compact_top_early)
+       compact_top_early spare_partition_check spare_check_selftest spare_partition_early spare_top_synth
+       spare_top_early)
 passed=0
 failures=()
 for name in "${steps[@]}"; do

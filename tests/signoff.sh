@@ -8,8 +8,9 @@ cd "$(dirname "$0")/.."
 mkdir -p build/signoff
 rm -f build/signoff/*.result
 
-# Each step writes its log and a result line. The release, the speed grade
-# and the compact derivative do not depend on each other and run side by side.
+# Each step writes its log and a result line. The release, the speed grade,
+# the compact derivative and the spare base do not depend on each other's
+# sign-off and run side by side.
 run() {
   local name=$1
   shift
@@ -122,11 +123,39 @@ compact() {
   run compact_ir_maps make ir-maps $ir_runs IR_IMAGES=doc/images/compact
 }
 
+spare() {
+  local partition=build/wdec_partition_spare
+  local top=build/wdec_top_spare
+  local source=build/eco/source
+
+  run wdec_partition_spare slot signoff run signoff/wdec_partition_spare.toml
+  run wdec_top_spare slot signoff run signoff/wdec_top_spare.toml
+
+  # The spare base's function is release 1.1's. Its spare flops stand off
+  # the chains, and its spare groups are held to the plan on both levels.
+  run spare_check_scan make check-scan SCAN_PARTITION_NETLIST=$partition/final.v \
+    SCAN_TOP_NETLIST=$top/final.v SCAN_SPARES=spare_ CHECK_BUILD=build/checks_spare
+  run spare_check_xsim make check-xsim CHECK_BUILD=build/checks_spare \
+    XSIM_RTL="$(ls $source/rtl/*.sv $source/rtl/models/*.sv | tr '\n' ' ')" \
+    XSIM_TB=$source/tests/xsim/xsim_tb.sv
+  run spare_check_slvt make check-slvt SLVT_PARTITION_VIEW=$partition/final.def SLVT_TOP_VIEW=$top/final.def
+  run spare_check_flat make check-flat FLAT_TOP_NETLIST=$top/final.v FLAT_TOP_SPEF=$top/final.spef \
+    FLAT_PARTITION_NETLIST=$partition/final.v FLAT_PARTITION_SPEF=$partition/views/wdec_partition_SS.spef \
+    FLAT_BUILD=build/flat_spare
+  run spare_check_groups make spare-check
+
+  # Drop by instance at 1.25 times the virus power, and its maps
+  local ir_runs="IR_TOP_RUN=build/signoff/wdec_top_spare IR_PARTITION_RUN=build/signoff/wdec_partition_spare"
+  run spare_ir_instances make ir-instances $ir_runs
+  run spare_ir_maps make ir-maps $ir_runs IR_IMAGES=doc/images/spare
+}
+
 release > build/signoff/release.out 2>&1 &
 grade > build/signoff/grade.out 2>&1 &
 compact > build/signoff/compact.out 2>&1 &
+spare > build/signoff/spare.out 2>&1 &
 wait
-cat build/signoff/release.out build/signoff/grade.out build/signoff/compact.out
+cat build/signoff/release.out build/signoff/grade.out build/signoff/compact.out build/signoff/spare.out
 
 # Every step of both sequences must leave a passing result
 steps=(wdec_partition wdec_top wdec_top_eco check_scan check_xsim check_slvt check_flat
@@ -134,7 +163,8 @@ steps=(wdec_partition wdec_top wdec_top_eco check_scan check_xsim check_slvt che
        eco_ir_maps wdec_partition_1200 wdec_top_1200 grade_check_scan grade_check_xsim
        grade_check_slvt grade_check_flat grade_ir_instances grade_ir_maps wdec_partition_compact
        wdec_top_compact compact_check_scan compact_check_xsim compact_check_slvt compact_check_flat
-       compact_ir_instances compact_ir_maps)
+       compact_ir_instances compact_ir_maps wdec_partition_spare wdec_top_spare spare_check_scan
+       spare_check_xsim spare_check_slvt spare_check_flat spare_check_groups spare_ir_instances spare_ir_maps)
 failed=()
 for name in "${steps[@]}"; do
   if ! grep -qs '^PASS' build/signoff/$name.result; then
