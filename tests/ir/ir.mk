@@ -19,9 +19,10 @@ IR_PARTITION_SCALE_MV ?= 3.5
 IR_TOP_PIXELS         ?= 2
 IR_PARTITION_PIXELS   ?= 4
 
-# Names the runs on every map. Give the layouts' commit and the run's record
-# when the runs were not made from this checkout.
-IR_RUN_LABEL ?= commit $(shell git describe --always --dirty 2>/dev/null), runs in $(IR_TOP_RUN) and $(IR_PARTITION_RUN)
+# Names the layouts' commit on every map, beside the one run that the map
+# shows. Give the commit and the run's record when the runs were not made
+# from this checkout.
+IR_RUN_LABEL ?= commit $(shell git describe --always --dirty 2>/dev/null)
 
 .PHONY: ir-instances ir-maps power-levels
 
@@ -39,7 +40,7 @@ ir-instances:
 # $(call ir_map,RUN,NET,SCALE_MV,PIXELS,IMAGE,TITLE,FLAGS)
 ir_map = $(PYTHON) tests/ir/draw_ir.py --voltage $(1)/ir/$(2).voltage.csv --supply $(IR_SUPPLY_VOLTS) \
   --load-factor $(IR_LOAD_FACTOR) --scale-mv $(3) --pixels-per-bin $(4) --out $(IR_IMAGES)/$(5) \
-  --title "$(6) $(2) at $(IR_LOAD_FACTOR) x virus power" --label '$(IR_RUN_LABEL)' $(7)
+  --title "$(6) $(2) at $(IR_LOAD_FACTOR) x virus power" --label '$(IR_RUN_LABEL), run in $(1)' $(7)
 
 IR_TOP_NOTE ?= "a partition shows as the one node that joins its supply pins"
 
