@@ -365,3 +365,105 @@ clocks,sdc,constrained,exceptions`` (own ``--out``) passed in 1,442 s. A CI
 dry run of 6f6435c on a fresh clone with an empty ``HOME`` passed 18 of 18
 steps in 788 s. The setting has not been through a whole clean ``make
 signoff``.
+
+
+9 Via Pads over the Memories' Supply Pins
+=========================================
+
+Section 3 left open why the grid generator built the compact partition's
+M4 pads on the memories' three-cut VIA45 arrays 216 x 96 nm, where 1.x has
+162 x 24 nm from the same ``flow/wdec_partition/pdn.tcl``. It was traced in
+the grid stage's files as they stand in ``build/``: ``pdn.log`` and
+``pdn.def`` of ``wdec_partition`` (135.648 x 88.56 um) and
+``wdec_partition_compact`` (126.576 x 79.92 um), whose hashes match the
+logs. It was then checked in scratch laypnr sessions. Each read a build's
+``floorplan.odb``, ran the script's grid commands through ``pdngen`` and
+wrote nothing back. Apart from paths, hashes and run times, the two logs
+differ only in the sites of PDN-0110 and PDN-0195 and in the counts of the
+script's own removal and slimming steps. They do not name vias. The
+``VIAS`` sections of the two DEFs give one name, built two ways::
+
+   wdec_partition/pdn.def:
+   - VIA45_1_3_58_58 + RECT M4 ( -81 -12 ) ( 81 12 ) + RECT M5 ( -96 -23 ) ( 96 23 ) + RECT V4 ...
+   wdec_partition_compact/pdn.def:
+   - VIA45_1_3_58_58 + RECT M4 ( -108 -48 ) ( 108 48 ) + RECT M5 ( -108 -23 ) ( 108 23 ) + RECT V4 ...
+
+The name holds only the rows, columns and pitches of the cuts, and every
+array of that name takes the definition that pdngen built first. In 1.x
+that was not a memory's array. The core grid is inserted first. Its M2
+rails east of the word buffer's halo begin at x = 73.116 um, 24 nm inside
+the 216 nm VDD M5 strap at 73.092 to 73.308 um. The 192 nm left cannot
+take the 216 nm cut of the wide via that the full stacks use
+(``via4_5_216_32_1_1_250_58``, rule ``M5_M4widePWR0p864`` of the tech
+LEF). So these 24 stacks got three VIA45 cuts (``wdec_partition/pdn.def``)::
+
+   NEW M2 18 + SHAPE FOLLOWPIN ( 73116 1350 ) ( 135648 1350 )
+   NEW M4 0 + SHAPE STRIPE ( 73212 1350 ) VIA45_1_3_58_58
+   NEW M3 0 + SHAPE STRIPE ( 73212 1350 ) VIA34_1_3_58_52
+   NEW M2 0 + SHAPE STRIPE ( 73212 1350 ) VIA23_1_5_36_36
+
+In a stack M4 is only the middle layer. The array there has the least M4
+pad around its cuts (162 x 24 nm) and an M5 pad as wide as the 192 nm
+overlap. In ``VIAS`` this definition follows ``VIA23_1_5_36_36`` and
+``VIA34_1_3_58_52``, which only these stacks use, and comes before the
+M5-M6 via. The 3,124 arrays on the memories reuse it. The DEF has 3,175
+uses in all: the 24 stacks above and 27 VSS stacks at x = 111.291 um,
+whose rails begin 6 nm inside a strap and leave 210 nm.
+
+The compact outline moves the word buffer to x = 59.130 um. Its east rails
+begin at 68.580 um, between the straps at 67.980 to 68.196 and 69.042 to
+69.258 um. The only rails that begin inside a strap leave 102 nm at
+x = 41.145 um (VSS, east of lane 1's even table). They take one cut: the
+plain ``VIA45`` under ``VIA34_1_2_58_52`` and ``VIA23_1_3_36_36``. So the
+core grid builds no ``VIA45_1_3_58_58``. The first one is built on a
+memory's pin, as the whole crossing of the 216 nm M5 strap with the 96 nm
+M4 pin. Its definition comes after the M5-M6 via in ``VIAS``.
+
+The full crossings over the memories measure 216 x 96 nm in both outlines.
+The straps at the pin ends overlap differently (straps from the DEFs, pins
+from the memories' LEF): 20, 36, 56 and 90 nm in 1.x, and 20, 74 and
+164 nm in the compact outline. pdngen removed the vias it built on the
+164 nm overlap again, 55 times ("Removing 3 via(s) between M4 and M5 at
+(103.1620 um, ...) for VSS", PDN-0195). These ends do not decide the pad.
+The scratch sessions gave back both definitions and the use counts above,
+and then showed the following:
+
+- With a 162 x 24 nm ``VIA45_1_3_58_58`` put into the compact block before
+  ``pdngen``, all 3,124 arrays on the memories took it, and the 55
+  removals stayed.
+- With a 216 x 96 nm one put into the 1.x block, all 3,124 took that one,
+  and pdngen removed the 51 core stacks that would have used it
+  (PDN-0195).
+- A 1.x session whose core grid lacked its M2-M5 connection built the
+  memories' arrays at 216 x 96 nm, with 1.x's own pin ends.
+
+The two builds side by side, as read from their ``pdn.def`` and
+``pdn.log``:
+
+=============================================  ==========================  ==========================
+Figure                                         1.x (``wdec_partition``)    compact
+=============================================  ==========================  ==========================
+Word buffer placed at                          (63.666, 2.16) um           (59.130, 2.16) um
+Its east rails begin at                        73.116 um, in a VDD strap   68.580 um, between straps
+Strap left where rails begin inside a strap    210 nm VSS, 192 nm VDD      102 nm VSS
+Core stacks using ``VIA45_1_3_58_58``          51                          0
+Where that via is built first                  core stack, x = 73.212 um   a memory's pin
+M4 / M5 of its definition                      162 x 24 / 192 x 46 nm      216 x 96 / 216 x 46 nm
+Arrays on the memories using it                3,124                       3,124
+Given a slim pad by ``pdn.tcl``                0                           3,124 (216 x 24 nm)
+=============================================  ==========================  ==========================
+
+The cause, then, is where the core grid's rails end, not the memories'
+pins. The 1.x pads are thin only because a rail end beside its word buffer
+falls inside a strap with room for three cuts. The fix in ``pdn.tcl``
+slims any array over a memory whose M4 pad is taller than the layer's
+24 nm width, whichever definition comes first. The grade partition's
+``pdn.def`` (the 1.x outline) has the same 162 x 24 nm definition, right
+after ``VIA34_1_3_58_52``.
+
+Not checked: laypnr 0.25.0 ships no source. Its reuse of a via by name,
+and its full crossing on a pin against the least pad in a stack, are read
+from its output and the sessions, not from its code. Why the 1.x rails
+that end 186 nm into a strap from the west (x = 92.1 um) got full stacks
+was not traced. Neither level's GDS or drc was run again. The scratch
+sessions' scripts and logs are not in the repository.
