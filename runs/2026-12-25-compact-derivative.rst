@@ -376,7 +376,7 @@ M4 pads on the memories' three-cut VIA45 arrays 216 x 96 nm, where 1.x has
 the grid stage's files as they stand in ``build/``: ``pdn.log`` and
 ``pdn.def`` of ``wdec_partition`` (135.648 x 88.56 um) and
 ``wdec_partition_compact`` (126.576 x 79.92 um), whose hashes match the
-logs. It was then checked in scratch laypnr sessions. Each read a build's
+logs. It was then checked in scratch layout sessions. Each read a build's
 ``floorplan.odb``, ran the script's grid commands through ``pdngen`` and
 wrote nothing back. Apart from paths, hashes and run times, the two logs
 differ only in the sites of PDN-0110 and PDN-0195 and in the counts of the
@@ -461,7 +461,7 @@ slims any array over a memory whose M4 pad is taller than the layer's
 ``pdn.def`` (the 1.x outline) has the same 162 x 24 nm definition, right
 after ``VIA34_1_3_58_52``.
 
-Not checked: laypnr 0.25.0 ships no source. Its reuse of a via by name,
+Not checked: the router ships no source. Its reuse of a via by name,
 and its full crossing on a pin against the least pad in a stack, are read
 from its output and the sessions, not from its code. Why the 1.x rails
 that end 186 nm into a strap from the west (x = 92.1 um) got full stacks
