@@ -12,8 +12,8 @@
 #   outputs     every spare output unconnected or on a net with no load
 #   places      every group within a small box, clear of the macros'
 #               halos, the pin strips and the activation bus bands
-#   reach       the largest distance from a cluster's registers to the
-#               nearest group within the level's bound
+#   reach       the largest distance from any register, in a cluster or
+#               not, to the nearest group within the level's bound
 # dont_touch is not written to a DEF, so it is not judged here; the flow
 # sets it when it creates the groups.
 # CHECK_BLOCK names the level, SPARE_CHECK_DEF the layout.
@@ -308,8 +308,28 @@ foreach {cluster patterns groups clocks} $spare_clusters {
     lappend reach_faults [format "%s %.1f um" $cluster $far]
   }
 }
+# Registers in no cluster count too: a change may touch any of them.
+set registers [spares::cluster_registers {.}]
+set far 0.0
+set far_name ""
+foreach r $registers {
+  lassign $r x y name
+  set near 1e30
+  foreach c $centres {
+    set near [expr {min($near, hypot($x - [lindex $c 0], $y - [lindex $c 1]))}]
+  }
+  if {$near > $far} {
+    set far $near
+    set far_name $name
+  }
+}
+puts [format "INFO  reach %-10s %5d registers, farthest %.1f um (%s)" every [llength $registers] $far $far_name]
+set worst [expr {max($worst, $far)}]
+if {$far > $spare_reach_um} {
+  lappend reach_faults [format "every register %.1f um" $far]
+}
 rule reach [expr {[llength $reach_faults] == 0 && [llength $centres] > 0}] \
-  [expr {[llength $reach_faults] ? "beyond $spare_reach_um um: [first $reach_faults]" : [format "every cluster register within %.1f um of a group (bound %s um)" $worst $spare_reach_um]}]
+  [expr {[llength $reach_faults] ? "beyond $spare_reach_um um: [first $reach_faults]" : [format "every register within %.1f um of a group (bound %s um)" $worst $spare_reach_um]}]
 
 # ----------------------------------------------------------------------------
 # Verdict
