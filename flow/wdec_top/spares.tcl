@@ -2,9 +2,9 @@
 # spares.tcl -- the top's spare groups (doc/spares.rst)
 # ============================================================================
 # Cluster, register name patterns, groups, clock port of each group flop in
-# turn. The register file runs on the fabric clock, and a change there may
-# need a flop of either domain (the status reset change needed both), so its
-# groups carry one of each.
+# turn. The register file runs on the fabric clock and shares its channel
+# with the core side of both handshakes, so its groups carry one flop of
+# each domain: four fabric flops, as many as the status reset change took.
 set spare_clusters {
   splitter  {{^u_splitter\.}}                    3 {core_clk}
   staging   {{^u_staging\.} {^u_sequencer\.}}    2 {core_clk}
