@@ -62,6 +62,27 @@ wdec_partition_compact,setup_slack_ns,0.04185
 wdec_partition_compact,synth_cells,20676
 wdec_partition_compact,timed_endpoints,21826
 wdec_partition_compact,wire_length_um,162987
+wdec_partition_spare,bench_cycles,5031
+wdec_partition_spare,bench_cycles_per_word,2
+wdec_partition_spare,bench_maxbits_cycles_per_word,2
+wdec_partition_spare,bench_skew_cycles_per_word,2
+wdec_partition_spare,bench_staging_cycles,233
+wdec_partition_spare,bench_table_reads_per_lane_cycle,1
+wdec_partition_spare,bench_tensor_gap_cycles,269
+wdec_partition_spare,bench_virus_end_ns,1773.3
+wdec_partition_spare,bench_virus_start_ns,1322.07
+wdec_partition_spare,cell_area_um2,3955.35
+wdec_partition_spare,core_area_um2,10116
+wdec_partition_spare,die_area_um2,10116
+wdec_partition_spare,excepted_endpoints,0
+wdec_partition_spare,exceptions,1
+wdec_partition_spare,hold_slack_ns,0.008088
+wdec_partition_spare,period_ns,0.9434
+wdec_partition_spare,power_mw,26.9318
+wdec_partition_spare,setup_slack_ns,0.027929
+wdec_partition_spare,synth_cells,20676
+wdec_partition_spare,timed_endpoints,21826
+wdec_partition_spare,wire_length_um,163708
 wdec_top,bench_cycles,5031
 wdec_top,bench_cycles_per_word,2
 wdec_top,bench_maxbits_cycles_per_word,2
