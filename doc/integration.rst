@@ -606,3 +606,93 @@ partitions and 0.5 ps for hold out of them, and 10.9 ps for setup on the
 2.1 ps and 0.9 ps on the same ports at FF. Among these paths flat timing
 gives at least +63.9 ps of setup slack at SS (a ``scan_in`` port) and
 +47.6 ps of hold slack at FF (a ``scan_in`` port).
+
+13 Spare Base
+=============
+
+Release 1.4 is the compact derivative of section 12 with spare cell groups
+in its base layers at both levels (WDEC Spare Base, doc/spares.rst). Its
+outlines, pin shapes, pin order, bands, bumps and clocks are those of
+section 12, and its views sit in ``build/handoff/spare`` with the same
+files as section 2 for each level. The places below are read from the
+spare check on the routed layouts of spare-signoff.
+
+13.1 Spare Groups
+-----------------
+
+Every group holds the same cells, listed below. The gates, tie cells and
+tie nets are dont_touch in the layout database. Every gate input and each
+flop's D, SE and SI sit on the group's tie-low nets, eight inputs to a tie
+cell, and every output is open. The flops' CLK pins are sinks of their
+domain's clock tree.
+
+=============  =====  ===============================================
+Type           Count  Instance names in group G
+=============  =====  ===============================================
+SDFHx1         2      ``G_sdfhx1_0``, ``G_sdfhx1_1``
+AND2x2         4      ``G_and2x2_0`` to ``G_and2x2_3``
+NAND2x1        2      ``G_nand2x1_0``, ``G_nand2x1_1``
+NOR2x1         2      ``G_nor2x1_0``, ``G_nor2x1_1``
+OR2x2          1      ``G_or2x2_0``
+AND3x1         1      ``G_and3x1_0``
+XOR2x1         2      ``G_xor2x1_0``, ``G_xor2x1_1``
+AO21x1         1      ``G_ao21x1_0``
+OAI21x1        1      ``G_oai21x1_0``
+AO22x1         2      ``G_ao22x1_0``, ``G_ao22x1_1``
+INVx1          2      ``G_invx1_0``, ``G_invx1_1``
+BUFx2          1      ``G_bufx2_0``
+TIELOx1        6      ``G_tie_0`` to ``G_tie_5``, nets ``G_tielo_0`` to ``G_tielo_5``
+=============  =====  ===============================================
+
+A group's name gives the cluster whose registers placed it. Because the
+placer mixes the clusters' logic, a change should take the group nearest to
+the registers it touches, which is not always the one of the same name.
+The partition's 18 groups, centres in the partition's own coordinates (R0),
+are listed below. All flops are on ``core_clk``.
+
+=====================  ===============  =====================  ===============
+Group                  Centre (um)      Group                  Centre (um)
+=====================  ===============  =====================  ===============
+``spare_lane0_0``      13.50, 35.77     ``spare_lane2_1``      109.40, 48.73
+``spare_lane0_1``      15.50, 67.09     ``spare_lane2_2``      110.16, 70.06
+``spare_lane0_2``      70.85, 12.82     ``spare_lane3_0``      78.68, 8.23
+``spare_lane1_0``      6.05, 12.82      ``spare_lane3_1``      107.51, 9.59
+``spare_lane1_1``      18.31, 8.77      ``spare_lane3_2``      120.58, 12.82
+``spare_lane1_2``      53.03, 27.13     ``spare_wordfetch_0``  39.42, 12.82
+``spare_lane2_0``      107.08, 28.76    ``spare_wordfetch_1``  46.60, 67.09
+``spare_wordfetch_2``  77.54, 67.09     ``spare_control_0``    43.09, 9.59
+``spare_wordfetch_3``  86.72, 27.13     ``spare_control_1``    104.11, 12.82
+=====================  ===============  =====================  ===============
+
+The top's 12 groups, in die coordinates, are listed below. The register
+file's groups carry one flop of each domain: ``_sdfhx1_0`` on
+``fabric_clk`` and ``_sdfhx1_1`` on ``core_clk``. All other top flops are on
+``core_clk``.
+
+=====================  ===============  =========================================
+Group                  Centre (um)      Beside
+=====================  ===============  =========================================
+``spare_splitter_0``   83.48, 108.41    splitter, west of the spine
+``spare_splitter_1``   117.50, 104.09   splitter, middle of the spine
+``spare_splitter_2``   152.87, 108.67   splitter, east of the spine
+``spare_staging_0``    80.73, 110.03    table staging and sequencer, west
+``spare_staging_1``    150.61, 85.72    table staging and sequencer, east
+``spare_registers_0``  133.54, 6.08     register file, south channel
+``spare_registers_1``  134.03, 12.82    register file, south channel
+``spare_registers_2``  134.19, 27.13    register file, south channel
+``spare_registers_3``  134.08, 38.75    register file, south channel
+``spare_realign_0``    178.52, 111.64   realign FIFOs
+``spare_output_0``     198.40, 91.39    output stage
+``spare_output_1``     215.24, 98.95    output stage
+=====================  ===============  =========================================
+
+13.2 Using a Spare
+------------------
+
+A change cuts the spare's inputs from their tie net, joins them and its
+output to the logic it serves, and routes those nets in metal. The base
+layers stay as they are. A spare flop keeps its clock. Its reset is made
+on D with a spare gate, because the kit's scan flops have no reset pin. It
+can join a scan chain by SE and SI from ``scan_en`` and a neighbouring
+flop's QN. The spare flops are clock tree sinks like any other register,
+so their clock arrival is in the skew figures of the spare base.
