@@ -273,6 +273,31 @@ class Design:
                 found.extend(self.all_flops(master, prefix + name + "/"))
         return found
 
+    def instance(self, path):
+        """Module and pin map of the cell at a flop path such as u_partition_0/name."""
+        module_name = self.top
+        *parents, leaf = path.split("/")
+        for part in parents:
+            module_name = next(master for master, name, _ in self.modules[module_name].instances if name == part)
+        pins = next(pins for _, name, pins in self.modules[module_name].instances if name == leaf)
+        return module_name, pins
+
+    def tied_low(self, path, pin_names):
+        """Whether every named pin of the cell at path is driven by a tie-low cell or a constant 0."""
+        module_name, pins = self.instance(path)
+        connectivity = self.of(module_name)
+        for pin in pin_names:
+            if pin not in pins:
+                return False
+            for net in expand(self.modules[module_name], pins[pin]):
+                net = connectivity.resolve(net)
+                if net == "'0":
+                    continue
+                drivers = connectivity.drivers.get(net, [])
+                if len(drivers) != 1 or not drivers[0][0].startswith("TIELO"):
+                    return False
+        return True
+
     def trace(self, index, in_port="scan_in", out_port="scan_out"):
         """Flops of chain index from scan_in to scan_out, and whether the chain inverts."""
         stack = []
@@ -363,7 +388,7 @@ def main():
     parser.add_argument("--lengths", required=True, help="chain words for the testbench")
     parser.add_argument("--netlist-copy", help="netlist with every cell on its RVT model")
     parser.add_argument("--spares", metavar="PREFIX",
-                        help="spare flops, whose instance names start with PREFIX, stand off the chains")
+                        help="unused spare flops, whose instance names start with PREFIX, stand off the chains")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -403,15 +428,16 @@ def main():
 
     # Flops off every chain, judged only once every chain is traced
     missing = [] if failures else [flop for flop in design.all_flops() if flop not in owner]
+    # A spare flop may stand off the chains only while it is unused, with D,
+    # SE and SI still on tie-low cells. One that a change has put to use
+    # must be on a chain like any other.
     if arguments.spares:
-        spares = [flop for flop in missing if flop.split("/")[-1].startswith(arguments.spares)]
-        chained = [flop for flop in owner if flop.split("/")[-1].startswith(arguments.spares)]
-        for flop in chained[:20]:
-            print(f"spare flop {flop} is on chain {owner[flop]}")
-        if chained:
-            failures += 1
+        spares = [flop for flop in missing if flop.split("/")[-1].startswith(arguments.spares)
+                  and design.tied_low(flop, ("D", "SE", "SI"))]
         missing = [flop for flop in missing if flop not in spares]
-        print(f"{len(spares)} spare flops ({arguments.spares}*) stand off the chains")
+        chained = [flop for flop in owner if flop.split("/")[-1].startswith(arguments.spares)]
+        print(f"{len(spares)} unused spare flops ({arguments.spares}*, D, SE and SI tied low) stand off "
+              f"the chains, {len(chained)} spare flops are on chains")
     for flop in missing[:20]:
         print(f"flop {flop} is on no chain")
     if missing:

@@ -6,6 +6,10 @@
 #   drop_group    removes every cell of the first group of the first cluster
 #   load_output   gives the first spare inverter's output a load: a new
 #                 buffer outside the spare groups
+#   open_input    takes one input of a spare gate off its tie net
+#   tie_clock     puts a spare flop's clock on its group's tie net
+#   into_band     moves the first group into the first activation bus band
+#   swap_vt       puts a spare gate on its LVT twin
 
 set block_name [expr {[info exists ::env(CHECK_BLOCK)] ? $::env(CHECK_BLOCK) : "wdec_partition"}]
 set here [file normalize [file dirname [info script]]]
@@ -41,6 +45,48 @@ switch -- $::env(SPARE_BAD) {
     $load setLocation $x $y
     $load setPlacementStatus PLACED
     puts "bad_base: ${group}_invx1_0/Y drives bad_base_buffer"
+  }
+  open_input {
+    set inst [$block findInst "${group}_nand2x1_0"]
+    [$inst findITerm B] disconnect
+    puts "bad_base: ${group}_nand2x1_0/B open"
+  }
+  tie_clock {
+    set inst [$block findInst "${group}_sdfhx1_0"]
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect [$block findNet "${group}_tielo_0"]
+    puts "bad_base: ${group}_sdfhx1_0/CLK on ${group}_tielo_0"
+  }
+  into_band {
+    lassign [lindex [spare_keep_out_bands] 0] low high
+    set cells {}
+    set bottom ""
+    foreach inst [$block getInsts] {
+      if {[string match "${group}_*" [spares::plain_name [$inst getName]]]} {
+        lappend cells $inst
+        set y [lindex [$inst getLocation] 1]
+        if {$bottom eq "" || $y < $bottom} {
+          set bottom $y
+        }
+      }
+    }
+    # Whole rows up, so that the group lands a few rows inside the band
+    set row [dbu 0.27]
+    set target [expr {(([dbu $low] + 4 * $row) / $row) * $row}]
+    set shift [expr {$target - $bottom}]
+    foreach inst $cells {
+      lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x [expr {$y + $shift}]
+      $inst setPlacementStatus FIRM
+    }
+    puts "bad_base: [llength $cells] cells of $group moved into the band $low to $high"
+  }
+  swap_vt {
+    set inst [$block findInst "${group}_xor2x1_0"]
+    $inst swapMaster [[ord::get_db] findMaster XOR2x1_ASAP7_75t_L]
+    puts "bad_base: ${group}_xor2x1_0 on XOR2x1_ASAP7_75t_L"
   }
   default {
     error "bad_base: unknown fault $::env(SPARE_BAD)"

@@ -81,7 +81,13 @@ foreach inst [$block getInsts] {
     lappend strays $name
     continue
   }
-  dict incr found "$group [spares::kind_of [[$inst getMaster] getName]]"
+  # The plan's threshold flavour is part of the type.
+  set master_name [[$inst getMaster] getName]
+  if {![string match "*_$spares::suffix" $master_name]} {
+    lappend strays "$name as $master_name"
+    continue
+  }
+  dict incr found "$group [spares::kind_of $master_name]"
   dict lappend members $group $inst
 }
 set bad {}
@@ -105,7 +111,7 @@ foreach group $planned {
   }
 }
 foreach name $strays {
-  lappend bad "$name in no planned group"
+  lappend bad "$name not in the plan"
 }
 set total [expr {[llength $planned] * $group_size}]
 rule inventory [expr {[llength $bad] == 0}] \

@@ -16,7 +16,8 @@ here=$(dirname "$0")
 mkdir -p "$out"
 status=0
 
-for case in "drop_group inventory" "load_output outputs"; do
+for case in "drop_group inventory" "load_output outputs" "open_input ties" "tie_clock clocks" \
+    "into_band places" "swap_vt inventory"; do
   read -r fault rule <<< "$case"
   bad=$out/$fault.def
   if ! CHECK_BLOCK=$block SPARE_BAD=$fault SPARE_BAD_IN=$def SPARE_BAD_OUT=$bad \
