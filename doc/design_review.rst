@@ -555,3 +555,250 @@ as in the table of runs in ``runs/``.
        partitions qualifies.
      - Passed: drc of the derivative's top and partition (compact-signoff),
        and the release and grade final DEFs byte-equal.
+
+Spare Base
+==========
+
+The rows below were found by review of the WDEC Spare Base plan (1.4)
+against its layouts (spare-plan-2) and the partition's sign-off
+(spare-signoff), set beside release 1.3 (compact-signoff). Sections are those
+of that plan. A what-if is a timing session on the routed spare base in which
+spare cells were joined to nets in memory, with parasitics estimated from
+placement. The what-ifs were not kept as runs, and the top's sign-off had not
+finished when the rows were written. Layout runs are named as in the table of
+runs in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 28 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A small change at the lane register farthest from any group,
+       ``g_lane[2].u_lane.parity`` at (75.7, 45.6) um, fits in 7 of the 21
+       cells of ``spare_wordfetch_2`` or ``spare_wordfetch_3``, 21.5 um
+       away, but section 6.2 weighs the mix only. With the group's BUFx2
+       joined after the flop in a what-if at SS, the worst slack out of it
+       (into the fetcher windows, a cycle B path) falls from +120.1 ps to
+       +26.4 ps through ``spare_wordfetch_2``, to +10.0 ps through
+       ``spare_wordfetch_3`` and to -13.5 ps through ``spare_lane2_1``, the
+       nearest of lane 2's groups. At SS 599 endpoints of the routed
+       partition have less than 100 ps, 444 of them in the lanes and fetcher
+       windows. The way to ``spare_wordfetch_2`` also runs up lane 2's
+       column through the tightest spot of the global route (113%).
+     - gap
+     - Section 6.2 gives the detour cost from the what-if of this row,
+       about 4 ps for each um of extra wire at SS, and limits a group to
+       changes whose touched paths keep more than about 110 ps.
+     - Open: the what-if of this row only; no trial change was timed
+       (S13).
+   * - S2
+     - The reach bounds of 30 um at the partition and 60 um at the top are
+       not derived from timing. A one-gate detour costs 94 to 134 ps at 21.5
+       to 33.8 um (S1), and 241 ps at the top's farthest register,
+       ``g_spine[2].u_spine.table_data[0]``, 52.8 um from
+       ``spare_staging_0`` (+572.8 ps to +331.8 ps in a what-if). None of
+       the 257 top registers west of x = 60 um, the input buffer and the
+       spine registers of partitions 0 and 2 among them, has a group within
+       28 um, while ``spare_staging_0`` stands 3.2 um from
+       ``spare_splitter_0``.
+     - gap
+     - Section 6.3 states that the 30 and 60 um bounds are placement
+       bounds above the measured reach, not timing limits, gives the
+       detour cost, and lists the west end of the spine as a gap.
+       ``spare_staging_0`` was not moved, because that needs the top laid
+       out and signed off again.
+     - Open for the move. The reach rule of the spare check on the routed
+       top holds every register within 60 um (52.8 um, spare-signoff).
+   * - S3
+     - The register file's four groups hold the only four fabric flops of
+       the design, one a group and 6.8 to 14.3 um apart along the channel.
+       Every fabric register lies within 7.0 um of one, and two of them
+       joined as a synchronizer hold at FF with +23.8 ps in a what-if. The
+       status reset change took four fabric flops, so a change of its size
+       uses them all, and the plan gives no way to a fifth or to a fabric
+       flop outside the register file. The core flop beside each fabric flop
+       could be moved onto the fabric leaf net in metal, at a skew that no
+       run has measured (the fabric tree's skew is 7.0 ps, 3.9 ps in 1.3).
+     - gap
+     - Section 6.3 lists the four fabric flops as a limit, and the metal
+       move of a register group's core flop onto the fabric leaf as
+       unmeasured.
+     - Open: no run has timed a moved flop.
+   * - S4
+     - Five partition groups stand in the lane columns between the tables'
+       pin strips (``spare_lane0_1``, ``spare_wordfetch_1``,
+       ``spare_wordfetch_2``, ``spare_lane2_1``, ``spare_lane2_2``), each
+       taking 3.73 of the 6.97 um there, and three of them were moved there
+       out of the upper bus band. ``spare_wordfetch_1`` stands 6.3 um above
+       the 1.3 tightest spot of the global route (44.5, 58.1 um, 116%) and
+       ``spare_wordfetch_2`` 1.7 um above the spare base's (77.5, 62.7 um,
+       113%). Counted in the routed databases, cells fill 88.9 to 90.4% of
+       these columns in 1.3 and 90.5 to 92.2% with spares, and between 60
+       and 72 um in lanes 1 and 2 they fill 96.0% and 96.4% (1.3 94.0% and
+       95.0%). The route stayed without overflow with 1.0% of the die over
+       100%, and the plan does not weigh density at all.
+     - gap
+     - Section 3.2 gives the density in the lane columns and accepts it,
+       because the tightest spot fell from 116% to 113% and the partition
+       routed without violation. The groups were not moved.
+     - Passed: the partition's global and detailed route (spare-plan-2)
+       and its sign-off (spare-signoff).
+   * - S5
+     - No group stands in the rows beside the staging memories. The
+       nearest, ``spare_staging_0``, is about 17 um east of the second
+       memory. The top's tightest spot moved from over that memory (123%) to
+       (159.6, 109.4) um beside realign FIFO 0, at 124% and about 5 um east
+       of ``spare_splitter_2``, with 2.0% of the die over 100% (1.3 2.1%).
+       Routed setup at SS rose from +14.3 to +34.1 ps in the flow's report.
+     - note
+     - Section 3.2 notes the missing group beside the staging memories
+       and the spot beside realign FIFO 0. The congestion maps were not
+       compared.
+     - Passed: the top's global route without overflow (spare-plan-2) and
+       the top's sign-off (spare-signoff). Open: the map comparison.
+   * - S6
+     - Section 7 gives no figure, and the plan does not say what the spares
+       cost. In the partition's sign-off, setup at SS fell from +41.9 to
+       +27.9 ps (now cycle B of lane 1), hold at FF from +13.8 to +8.1 ps,
+       insertion delay at SS rose from 223.6 to 248.0 ps and clock power
+       from 2.53 to 2.68 mW. The two layouts already differ before any group
+       is inserted, because the spare base copies the partition's pins and
+       skips the io stage's placement (85,096.10 against 85,096.06 um of
+       HPWL at placement iteration 20). At the top the clock stage's hold
+       repair inserted 2,092 buffers against 1,620. None of these changes
+       can therefore be laid on the spares alone.
+     - gap
+     - A control of both levels was laid out on the spare base's path
+       with ``SPARES`` at 0 (spare-control). The partition routed at
+       +16.4 ps setup and +6.5 ps hold against +26.8 and +9.3 ps with
+       spares, so the loss against 1.3 comes from the copied pins and the
+       placement, not from the spares. Section 7 and the run record give
+       the figures.
+     - Passed: spare-control and spare-signoff, in the run record.
+   * - S7
+     - Hold repair left the spares alone. In the routed databases all 108
+       and 72 tie nets are dont_touch and every spare flop is still SDFHx1
+       RVT, and the spare check finds all 864 and 576 spare inputs on spare
+       ties. The resizer named 90 of the partition's spare ties (RSZ-9918)
+       and kept off them because of dont_touch, and the ties' constant pins
+       are not hold endpoints. Hold at FF still fell, from +14.23 to
+       +9.34 ps in the flow and from +13.8 to +8.1 ps in sign-off, on a
+       table write (``u_ports.table_data_q[6]`` into ``wd_in[6]`` of lane
+       3's even table) with no spare on it. Both layouts left the clock
+       stage near +15.0 ps, and the spare base lost more in routing
+       (+10.25 ps after the global route's repair, 1.3 +13.23 ps). Two spare
+       flops joined directly hold at FF with +21.5 to +25.3 ps in a what-if,
+       so a change's new paths are not at risk.
+     - note
+     - Traced with the control of S6: without spares the same path kept
+       +6.5 ps of hold after routing in the flow, less than the spare
+       base's +9.3 ps, so the spares are not the cause. The repair margin
+       was not changed.
+     - Passed: hold at FF in the spare base's sign-off of both levels
+       (spare-signoff).
+   * - S8
+     - Section 4.2 speaks of the four-state run of the netlist, but
+       ``make check-xsim`` simulates the RTL, and the spare base's run of it
+       reads the same sources as the derivative's. No four-state run sees a
+       spare cell.
+     - error
+     - Section 4.2 now says that the four-state run simulates the RTL,
+       which has no spares, and that sign-off's gate-level runs of the
+       final netlist see the spare flops load 0.
+     - Passed: gatesim in the sign-off of both spare levels
+       (spare-signoff).
+   * - S9
+     - Section 4.2 gives the spare flops' D, SE and SI as constrained
+       endpoints. The partition's sign-off timed 21,826 endpoints in 1.3 and
+       in the spare base alike, so the 108 pins on tie cells are constants
+       and not timed. The sign-off sees the spare flops by their clock pins
+       only (5,022 and 5,058 pins in the tree, slew over 5,049 register
+       pins).
+     - error
+     - Section 4.2 now says that timing sees the spare flops by their
+       clock pins only, that D, SE and SI are constants and not timed,
+       and that a pin cut from its tie is first timed in the change's
+       sign-off.
+     - Passed: constrained in the sign-off of both spare levels
+       (spare-signoff).
+   * - S10
+     - The spare base is no longer full scan, because 168 flops stand on no
+       chain and cannot be tested until a change uses them. The scan
+       tracer's ``--spares`` and the floorplan check's scan rule exempt
+       flops by name. After a change, a used spare flop spliced into its
+       chain (section 8, step 3) fails the tracer, which rejects any
+       spare-named flop on a chain, and a used flop left off its chain
+       passes.
+     - gap
+     - The scan tracer now lets a spare flop off the chains only while
+       its D, SE and SI sit on tie-low cells, and a spare flop on a chain
+       is counted like any other. Section 4.2 restates the full-scan
+       claim for the spare base.
+     - Passed: ``make check-scan`` on the spare base (168 unused spare
+       flops off the chains), and a failing run on a netlist copy with
+       one spare flop's D on a functional net (run record, section 4).
+   * - S11
+     - The finish stage deletes the placement blockages before fill, so the
+       routed DEF holds no pin strips. ``spare_lane0_1`` moved 3.7 um west
+       into lane 0's strip in a scratch copy fails the places rule on
+       ``place.def`` (17 faults) and passes on ``final.def``, whose message
+       still names the strips. A spare cell swapped to LVT passes as well,
+       because the inventory drops the threshold suffix. The self-test
+       plants faults for inventory and outputs only, so ties, clocks and
+       places have not been seen to fail.
+     - note
+     - The inventory takes the threshold flavour as part of the type. The
+       self-test plants six faults, one or more for each rule but reach,
+       which failed in spare-first-place. The pin strips are held on the
+       placed DEF, where CI runs the check; the routed check does not see
+       them.
+     - Passed: ``make spare-check-selftest``, six of six faults caught.
+   * - S12
+     - Equivalence proves 5,017 registers in 1.3 and in the spare base alike
+       and passes over the 36 spare flops without a word, and LVS compares
+       the GDS with the same database. Neither can tell a broken spare from
+       a sound one, as planned. After a change, a used flop keeps its spare
+       name (``spare_registers_0_sdfhx1_0``) while the RTL names a new
+       register, and the plan does not say how the change's equivalence
+       pairs the two.
+     - gap
+     - Section 8 says that a used spare flop is renamed to the new
+       register's name in the database, so that equivalence and the rtl
+       check pair them.
+     - Open: no change has been made (S13).
+   * - S13
+     - No change has been made on the spare base. Section 8 rests on cutting
+       ties, joining pins and routing the changed nets in metal with every
+       cell held, and on a sign-off with ``cells_added`` and
+       ``cells_moved`` at 0, and none of these steps has run.
+     - gap
+     - Open: the first change on the spare base is its own job. Section 8
+       says that its steps have not been run.
+     - Open.
+   * - S14
+     - The protection of section 5 is held only in the layout database. A
+       DEF does not carry dont_touch, and ``make spare-handoff`` passes GDS,
+       LEF, Verilog, SDC, Liberty and SPEF but no database, so a flow that
+       starts from the hand-off sees spare gates and tie nets that repair
+       may take.
+     - gap
+     - Section 8 says that a change starting from anything but the routed
+       database sets dont_touch again on every spare gate, tie cell and
+       tie net before any repair.
+     - Open: no change has been made (S13).
+   * - S15
+     - The repairs of placement, the clock stage and routing warn that 90 of
+       the partition's 108 spare ties and 60 of the top's 72 hold too many
+       pins or too much wire (RSZ-9918). The plan puts eight inputs on a tie
+       without a reason or the limit that the warning applies.
+     - note
+     - Section 2.2 gives the reason for eight inputs a tie and records
+       RSZ-9918 as accepted, because the nets are constant and
+       dont_touch.
+     - Passed: electrical in the sign-off of both spare levels
+       (spare-signoff).

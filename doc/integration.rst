@@ -611,7 +611,7 @@ gives at least +63.9 ps of setup slack at SS (a ``scan_in`` port) and
 =============
 
 Release 1.4 is the compact derivative of section 12 with spare cell groups
-in its base layers at both levels (WDEC Spare Base, doc/spares.rst). Its
+in its base layers at both levels (WDEC Spare Base (1.4)). Its
 outlines, pin shapes, pin order, bands, bumps and clocks are those of
 section 12, and its views sit in ``build/handoff/spare`` with the same
 files as section 2 for each level. The places below are read from the

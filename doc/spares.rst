@@ -79,8 +79,12 @@ TIELOx1    6      none      0.162       0.262
 =========  =====  ========  ==========  ==========
 
 The 21 cells have 48 inputs to tie (42 gate inputs, and D, SE and SI of the
-two flops). With one TIELOx1 for eight inputs, a group has 6 tie cells and
-27 cells in all, 10.53 um of row end to end and 2.843 um2. It is laid out
+two flops). One TIELOx1 serves eight inputs, whose wire stays inside the
+group's box of under 4 um, and a change cuts an input from its tie without
+touching the others. The repairs warn that these dont_touch nets carry more
+pins than they would give a tie (RSZ-9918, 90 of 108 partition ties), and
+leave them as they are. The nets are constant, and sign-off's electrical
+check passes on them. A group has 6 tie cells and 27 cells in all, 10.53 um of row end to end and 2.843 um2. It is laid out
 in three rows, a box of 3.726 x 0.81 um with four sites to spare.
 
 2.3 Totals and Utilization
@@ -181,6 +185,18 @@ core control and core reset (1,746 flops) form no cluster. The check holds
 every register of a level to the same bound, clustered or not, and none of
 these lies over 52.8 um from a group.
 
+Five partition groups stand in the lane columns between the tables' pin
+strips (``spare_lane0_1``, ``spare_wordfetch_1``, ``spare_wordfetch_2``,
+``spare_lane2_1`` and ``spare_lane2_2``), three of them moved there out of
+the upper bus band. Counted in the routed databases, cells fill 90.5 to
+92.2% of these columns (1.3: 88.9 to 90.4%), and 96.0% and 96.4% between
+60 and 72 um in lanes 1 and 2 (1.3: 94.0% and 95.0%). This is accepted:
+the global route's tightest spot fell from 116% to 113% with 1.0% of the
+die over 100% in both, and the partition routed without violation. At the
+top no group stands in the rows beside the staging memories, and
+``spare_staging_0`` stands 3.2 um from ``spare_splitter_0``, because the
+staging and sequencer registers lie mid-spine.
+
 
 4 Flops
 =======
@@ -222,13 +238,20 @@ those of the spare base's runs (see section 7).
 The spares do not enter the equivalence of the final netlist with the RTL,
 because unloaded spare cells drive no compared point and the spare flops
 are registers with no RTL counterpart and no fanout. The chains cover every
-functional flop, and the spare flops stand off them. The scan tracer's
-``--spares`` counts them by name and fails if one is on a chain, the
-floorplan check's scan rule leaves them out, and the spare check holds
-their pins. In the four-state run of the netlist a spare flop loads 0 on
-its first clock edge and drives nothing. The spare flops are clocked, so
-their D, SE and SI are constrained endpoints fed by constants, and CI runs
-sign-off's ``--early`` on the placed spare partition. Power counts the
+functional flop. The 168 unused spare flops stand off them, so they are
+not tested until a change uses them. The scan tracer's ``--spares`` lets a
+flop off the chains only if it is named as a spare and its D, SE and SI
+still sit on tie-low cells. A spare flop that a change puts to use must be
+spliced into a chain like any other register, and one left off fails the
+check. The floorplan check's scan rule leaves spare-named flops out, and
+the spare check holds their pins. The project's four-state run simulates the RTL, which has no spares. In
+sign-off's gate-level runs of the final netlist, from random starts and
+from all ones, a spare flop loads 0 on its first clock edge and drives
+nothing. Timing sees the spare flops by their clock pins only: D, SE and SI
+sit on constants, so they are not timed endpoints, and no unconstrained
+endpoint results (the partition's sign-off timed 21,826 endpoints, as in
+1.3). A pin cut from its tie is first timed in the change's own sign-off.
+CI runs sign-off's ``--early`` on the placed spare partition. Power counts the
 spare flops' clock pins and the leakage of the spare cells, and LVS sees
 tie cells and open outputs as ordinary connectivity.
 
@@ -251,10 +274,17 @@ RVT cell of the plan.
 The spare check (``tests/spares/check_spares.tcl``) holds a placed or
 routed DEF to the plan by inventory, ties, clocks (each flop traced through
 the tree to its planned port), outputs, places and reach. The check does
-not judge dont_touch, which a DEF does not carry. Its self-test failed the
-check on inventory with ``spare_lane0_0`` removed and on outputs with a
-buffer on ``spare_lane0_0_invx1_0`` (``build/spare_selftest``). Reach still
-passed at 28.2 um without the group, and only inventory catches a lost one.
+not judge dont_touch, which a DEF does not carry. The inventory takes the
+threshold flavour as part of a cell's type. The finish stage removes the
+placement blockages before fill, so the pin strips are seen only in the
+placed DEF, on which CI runs the check. Its self-test plants six faults in
+copies of the placed partition and sees the check fail on each: a group
+removed (inventory), a spare output given a load (outputs), a gate input
+opened (ties), a flop's clock on a tie net (clocks), a group moved into a
+bus band (places) and a gate swapped to LVT (inventory). Reach failed in
+the first placement with spares (38.9 um against 30 um). With one group
+removed reach still passes (28.2 um), and only inventory catches a lost
+group.
 
 
 6 Paper Test
@@ -304,6 +334,18 @@ of a group's 21 cells. For lane 2's farthest register
 ``spare_wordfetch_3`` and ``spare_wordfetch_2``, 21.5 um away, and either
 serves the whole change.
 
+The detour costs time. In a timing session on the routed partition at SS,
+with a group's BUFx2 joined after that register, the worst slack out of it
+(a fetcher window, cycle B) fell from +120.1 ps to +26.4 ps through
+``spare_wordfetch_2`` and to -13.5 ps through ``spare_lane2_1``, 33.8 um
+away. A one-gate detour thus costs about 4 ps for each um of extra wire at
+SS, and 241 ps at the top's farthest register (52.8 um). A change may use
+a group on paths that keep more than about 110 ps at SS. On a tighter path
+it must take the nearest group and be timed before it is released. The
+change's new paths into a spare flop have a whole period. At the partition
+599 endpoints have less than 100 ps at SS, 444 of them in the lanes and the
+fetcher windows.
+
 6.3 Limits
 ----------
 
@@ -315,6 +357,17 @@ The mix cannot serve the following:
 * new macro pins, ports or partition pins (pins and outlines are frozen)
 * paths as tight as the state loop's cycle B (WDEC Compact Derivative
   (1.3), section 4.1), where a detour of up to 21.5 um may cost the margin
+* more than four fabric flops: the register file's four groups hold the
+  only ones, and the status reset change took four. A fifth would be a
+  core flop of those groups moved onto the fabric leaf net in metal, at a
+  skew that no run has measured
+* a change west of x = 60 um at the top (input buffer, spine ports of
+  partitions 0 and 2) finds no group within 28 um
+
+The reach bounds of the spare check (30 um at the partition, 60 um at the
+top) are placement bounds set above the measured reach, not timing
+limits. What a change may spend in time follows from the detour cost
+above and the slack of the paths it touches.
 
 
 7 Results
@@ -348,3 +401,11 @@ The change's sign-off configuration takes the spare base as its
 ``[frozen]`` start and holds ``cells_moved`` and ``cells_added`` at 0. The
 spare check describes the base. After a change it fails on ties and outputs
 for the cells used, which the change's run record lists.
+
+A used spare flop that stands for a new RTL register is renamed to that
+register's name in the database, so that equivalence and the rtl check
+pair the two. dont_touch lives only in the layout database, not in a DEF
+or the hand-off's views, so a change that starts from anything but the
+routed database sets it again on every ``spare_*`` gate, tie cell and tie
+net before any repair runs. No change has yet been made on the spare
+base, and these steps have not been run.
