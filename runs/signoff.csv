@@ -171,3 +171,25 @@ wdec_top_eco,setup_slack_ns,0.046935
 wdec_top_eco,synth_cells,22658
 wdec_top_eco,timed_endpoints,28030
 wdec_top_eco,wire_length_um,343007
+wdec_top_spare,bench_cycles,5031
+wdec_top_spare,bench_cycles_per_word,2
+wdec_top_spare,bench_maxbits_cycles_per_word,2
+wdec_top_spare,bench_skew_cycles_per_word,2
+wdec_top_spare,bench_staging_cycles,233
+wdec_top_spare,bench_table_reads_per_lane_cycle,1
+wdec_top_spare,bench_tensor_gap_cycles,269
+wdec_top_spare,bench_virus_end_ns,1773.3
+wdec_top_spare,bench_virus_start_ns,1322.07
+wdec_top_spare,cell_area_um2,5524
+wdec_top_spare,core_area_um2,56136.3
+wdec_top_spare,die_area_um2,56136.3
+wdec_top_spare,excepted_endpoints,444
+wdec_top_spare,exceptions,7
+wdec_top_spare,hold_slack_ns,0.010264
+wdec_top_spare,max_delays_ns,10.9434
+wdec_top_spare,period_ns,0.9434
+wdec_top_spare,power_mw,136.546
+wdec_top_spare,setup_slack_ns,0.045235
+wdec_top_spare,synth_cells,22658
+wdec_top_spare,timed_endpoints,28030
+wdec_top_spare,wire_length_um,338271

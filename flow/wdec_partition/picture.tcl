@@ -82,8 +82,19 @@ foreach obstruction [$block getObstructions] {
 # can only be set while it runs. M6 is drawn translucent and dim, so that the
 # straps and the bus bands leave the cells below them visible. The fill cells
 # are left out, which keeps the file small.
+# Spare cells, where a base carries them
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares [$inst getName]
+  }
+}
+
 file mkdir [file dirname $picture]
 gui::show {
+  foreach name $spares {
+    gui::highlight_inst $name 0
+  }
   gui::set_display_controls "Layers/M6" color "#5a6a8a9a"
   foreach {text x y} $lane_labels {
     add_label -position [list $x $y] -anchor "top center" -color yellow $text

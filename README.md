@@ -19,6 +19,46 @@ straps of the supply mesh. The standard cells and signal wires are left out.
 
 ## Release
 
+Release 1.4 is a spare base: the compact derivative of release 1.3 with
+planned spare cells in its base layers at both levels, in the same
+outlines and with the same pins, so that a later functional change can be
+made in metal alone ([spare base plan](doc/spares.rst)). Each partition
+carries 18 spare groups and the top 12. A group holds 21 spare cells, two
+scan flops on their domain's clock tree and 19 gates, and six tie-low
+cells: 2,268 cells and 239 um² in the whole design, 0.43% of the die. The
+groups stand at the centres of the clusters' registers, clear of the
+macros' halos, the pin strips and the bus bands. Every register lies within
+21.5 um of a group in the partition and within 52.8 um at the top. The
+function, RTL, bench, scan (19 chains over every functional flop), clock
+gating and targets are release 1.3's. `make spare` builds both levels
+beside the other builds, which stay byte-equal to release 1.3's, and `make
+handoff` hands off the spare base's views in build/handoff/spare. The
+integration notes, section 13, list the groups with their places and cell
+types. The cells of one group are listed below.
+
+| Cell | Count | Use |
+|---|---|---|
+| SDFHx1 | 2 | flops, D, SE and SI tied low, CLK on the tree (core; in the register file's groups one fabric, one core) |
+| AND2x2 | 4 | gating and enables |
+| NAND2x1, NOR2x1 | 2 each | logic and comparator trees |
+| XOR2x1 | 2 | comparators, parity, counters |
+| AO22x1 | 2 | 2:1 mux with an inverter on the select |
+| AO21x1, OAI21x1 | 1 each | enables and holds |
+| OR2x2, AND3x1, BUFx2 | 1 each | |
+| INVx1 | 2 | |
+| TIELOx1 | 6 | ties, eight inputs each |
+
+<img src="doc/images/spare/partition_layout.png" width="480" alt="Spare base partition: the 18 spare groups in green beside the lanes, the word buffer and the port logic, clear of the bus bands">
+
+The picture shows the spare base's partition with its 18 spare groups
+highlighted in green, beside the bus bands' edges and between the tables.
+
+The spare base passes the whole sign-off of both levels, SIGNOFF PASS for
+`wdec_partition_spare` (29 checks) and `wdec_top_spare` (30), and every
+own check on its top, on the layouts of 8e22642 (spare-signoff,
+runs/2026-12-25-spare-base.rst). The clean `make signoff` that is to name
+release 1.4 has not been run yet, so release 1.4 is not named.
+
 Release 1.3 adds a compact derivative of release 1.1: the same function,
 memories, clocks and targets at 1.06 GHz in a partition of 126.576 x
 79.92 um (10,116 um², 1.x 12,013 um²) and a top of 265.194 x 211.68 um
@@ -123,6 +163,10 @@ checkout of commit d2566af: its sign-off and the own checks on its netlist
 (runs/2026-12-24-status-reset-eco.rst). The partition's rows are the same
 in that run as in release 1.0.
 
+Rows marked 1.4 give the spare base, from the recording sign-off of both
+levels and the own checks on its top on the layouts of 8e22642
+(spare-signoff, runs/2026-12-25-spare-base.rst).
+
 Rows marked 1.3 give the compact derivative at 1.06 GHz, from the sign-off
 of both derivative levels and the own checks on its top in the clean
 `make signoff` of commit 38f487f (release 1.3), whose layouts are
@@ -137,6 +181,20 @@ coverage, cell counts, outline) are listed with the run record
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| 1.4 outlines, pins and pin order of the routed 1.3 levels | no change | kept at both levels | spare sign-off frozen |
+| 1.4 spare cells | plan | 18 groups a partition, 12 at the top: 2,268 cells, 168 flops, 239 um² | spare check |
+| 1.4 utilization after layout | | partition 70.3%, top 86.3% (1.3: 69.9%, 86.1%) | spare sign-off size |
+| 1.4 setup at SS with OCV, functional | not negative | partition +27.9 ps, top +45.2 ps, flat +26.8 ps | spare sign-off slack, `make check-flat` |
+| 1.4 hold at FF, functional | not negative | partition +8.1 ps, top +10.3 ps, flat +10.2 ps | spare sign-off slack, `make check-flat` |
+| 1.4 flat scan shift hold at FF | not negative | +5.3 ps | `make check-flat` on the spare base |
+| 1.4 registers timed flat, both modes | every register | 26,517 of 26,517 | `make check-flat` on the spare base |
+| 1.4 core clock skew across the hierarchy | 100 ps | 30.0 ps (SS), 31.2 ps (FF) | `make check-flat` on the spare base |
+| 1.4 static drop at virus power | 0.4% partition, 2.0% top | 0.31%; 1.09% worst rail | spare sign-off ir |
+| 1.4 drop at 1.25 times, every instance and the top | 3% | worst 1.70% (`u_partition_1`, VDD) | `make ir-instances` on the spare base |
+| 1.4 SLVT share | at most 25% of cells | 0.0% | `make check-slvt` on the spare base |
+| 1.4 scan shift, every chain | no mismatch | 19 chains, 26,307 flops; 168 unused spare flops off the chains | `make check-scan` on the spare base |
+| 1.4 mutants, partition and top draws | 26 of 30 | 26 of 30, 29 of 30 | spare sign-off mutants |
+| 1.4 power at the virus load | estimate | 26.9 mW a partition, 136.5 mW in all | spare sign-off power |
 | 1.3 partition outline | at most 10,400 um² | 126.576 x 79.92 um, 10,116 um² (1.1: 12,013 um²) | derivative sign-off goals |
 | 1.3 partition utilization | 60% or more of the synthesized area | 62.4% synthesized, 69.2% cells and macros after layout (1.1: 52.5%, 58%) | floorplan check, sign-off size |
 | 1.3 top die | at most 56,300 um² | 265.194 x 211.68 um, 56,136 um², aspect 1.253 (1.1: 64,261 um²) | derivative sign-off goals |
@@ -220,6 +278,17 @@ Its thinnest margin is the flat hold of scan shift at FF, +4.8 ps on
 of release 1.1. Its bump array stands between two rows, with no bump on the
 die centre, which the specification's bump rule for 1.x asks for (design
 review row K2).
+
+The spare base passes the sign-off of both levels and every own check on
+its top (runs/2026-12-25-spare-base.rst). Its review (design review rows
+S1 to S15) leaves these open: no metal-only change has yet been made on
+it, so renaming a used spare flop, setting dont_touch again and the frozen
+sign-off of a change are untried (S12 to S14). Its four fabric flops are
+the only ones, all in the register file's groups (S3). No group stands at
+the west end of the spine, where 257 top registers have none within 28 um,
+while `spare_staging_0` stands 3.2 um from `spare_splitter_0` (S2). The
+reach bounds of the spare check are placement bounds, and a detour costs
+about 4 ps for each um at SS (S1).
 
 The following stay open as known weaknesses, listed in the run record:
 
