@@ -63,3 +63,10 @@ compact-signoff,2026-12-25,7683c48,wdec_partition_compact,sign-off,41.9,0.0,13.8
 compact-signoff,2026-12-25,7683c48,wdec_top_compact,sign-off,17.8,0.0,10.7,0,0,5416,38063,29 checks passed; levels power ir rerun after the partition's run: pass; ir 1.05%/1.09%; power 135.8 mW; own checks pass; flat +24.0/+11.1/+4.8; skew 34.8/24.3; ir-instances 1.712%
 compact-release,2026-12-25,38f487f,wdec_partition_compact,release,41.9,0.0,13.8,0,0,3915,23852,make signoff from a clean checkout passed 30 of 30 steps; then signoff run --release: SIGNOFF PASS 29 passed
 compact-release,2026-12-25,38f487f,wdec_top_compact,release,17.8,0.0,10.7,0,0,5416,38063,make signoff from a clean checkout passed 30 of 30 steps; then signoff run --release: SIGNOFF PASS 31 passed; ir-instances 1.712%
+spare-first-place,2026-12-25,working tree,wdec_partition_spare,place,,,,0,,,,16 groups PLACED for legal placement; spare check failed places (cells in a bus band) and reach (38.9 um > 30 um)
+spare-plan-2,2026-12-25,working tree,wdec_partition_spare,route,26.8,0.0,9.3,0,0,7107,,18 groups FIRM on rows; placed +28.95 ps; GR tightest 113%; spare check pass; reach 21.5 um
+spare-plan-2,2026-12-25,working tree,wdec_top_spare,route,34.1,0.0,10.8,0,0,48436,,12 groups; placed +36.33 ps; GR tightest 124%; spare check pass; reach 52.8 um
+spare-control,2026-12-25,c015977,wdec_partition_spare0,route,16.4,0.0,6.5,0,0,7052,,spare base path with SPARES=0; not signed off
+spare-control,2026-12-25,c015977,wdec_top_spare0,route,20.3,0.0,11.0,0,0,48373,,spare base path with SPARES=0; not signed off
+spare-signoff,2026-12-25,8e22642,wdec_partition_spare,sign-off,27.9,0.0,8.1,0,0,3955,24288,SIGNOFF PASS 29 passed; ir 0.31%; power 26.9 mW; record written
+spare-signoff,2026-12-25,8e22642,wdec_top_spare,sign-off,45.2,0.0,10.3,0,0,,39167,SIGNOFF PASS 30 passed; ir 1.09%; power 136.5 mW; own checks pass; flat +26.8/+10.2/+5.3; skew 30.0/31.2; ir-instances 1.701%
