@@ -388,9 +388,9 @@ Partition hold at FF (flow)     +14.2 ps        +6.5 ps         +9.3 ps
 Partition design area           7,066 um2       7,052 um2       7,107 um2
 Top setup at SS (flow)          +14.3 ps        +20.3 ps        +34.1 ps
 Top design area                 48,328 um2      48,373 um2      48,436 um2
-Partition sign-off setup/hold   +41.9 / +13.8                   +27.9 / +8.1 ps
-Top sign-off setup/hold         +17.8 / +10.7                   +45.2 / +10.3 ps
-Flat skew, SS / FF              34.8 / 24.3                     30.0 / 31.2 ps
+Partition sign-off setup/hold   +41.9 / +13.8 ps                +27.9 / +8.1 ps
+Top sign-off setup/hold         +17.8 / +10.7 ps                +45.2 / +10.3 ps
+Flat skew, SS / FF              34.8 / 24.3 ps                  30.0 / 31.2 ps
 Power at the virus load         135.8 mW                        136.5 mW
 Worst drop at 1.25 times        1.71%                           1.70%
 ==============================  ==============  ==============  ==============
