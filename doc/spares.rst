@@ -380,20 +380,20 @@ derivative's pins and so places from another start than release 1.3. The
 figures are listed below, sign-off figures from spare-signoff and the
 control's from the flow's routed reports.
 
-==============================  ==============  ==============  ==============
-Figure                          Release 1.3     Control         Spare base
-==============================  ==============  ==============  ==============
-Partition setup at SS (flow)    +39.8 ps        +16.4 ps        +26.8 ps
-Partition hold at FF (flow)     +14.2 ps        +6.5 ps         +9.3 ps
-Partition design area           7,066 um2       7,052 um2       7,107 um2
-Top setup at SS (flow)          +14.3 ps        +20.3 ps        +34.1 ps
-Top design area                 48,328 um2      48,373 um2      48,436 um2
+==============================  ==================  ==========  ==================
+Figure                          Release 1.3         Control     Spare base
+==============================  ==================  ==========  ==================
+Partition setup at SS (flow)    +39.8 ps            +16.4 ps    +26.8 ps
+Partition hold at FF (flow)     +14.2 ps            +6.5 ps     +9.3 ps
+Partition design area           7,066 um2           7,052 um2   7,107 um2
+Top setup at SS (flow)          +14.3 ps            +20.3 ps    +34.1 ps
+Top design area                 48,328 um2          48,373 um2  48,436 um2
 Partition sign-off setup/hold   +41.9 / +13.8 ps                +27.9 / +8.1 ps
 Top sign-off setup/hold         +17.8 / +10.7 ps                +45.2 / +10.3 ps
 Flat skew, SS / FF              34.8 / 24.3 ps                  30.0 / 31.2 ps
 Power at the virus load         135.8 mW                        136.5 mW
 Worst drop at 1.25 times        1.71%                           1.70%
-==============================  ==============  ==============  ==============
+==============================  ==================  ==========  ==================
 
 The spares cost 55 um2 at the partition and 63 um2 at the top against the
 control, and no measurable timing. The spread of slack between the three
