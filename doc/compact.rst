@@ -106,16 +106,16 @@ each with its even table at the west side turned MY and its odd table at
 the east side at R0. The clusters narrow from 33.9 um to 31.6 um, so each
 table moves 1.13 um towards its lane's centre.
 
-========================================  ===========  ===========
-Quantity                                  1.x          Compact
-========================================  ===========  ===========
-Cluster width                             33.912 um    31.644 um
-Between the tables of a lane              17.07 um     14.81 um
-Of which outside halos and pin strips     8.91 um      6.65 um
-Table bottom edge                         45.36 um     36.72 um
-Gap between word buffer and tables        9.60 um      0.96 um
-Depth below the tables (fetchers, queues) 45.36 um     36.72 um
-========================================  ===========  ===========
+=========================================  ===========  ===========
+Quantity                                   1.x          Compact
+=========================================  ===========  ===========
+Cluster width                              33.912 um    31.644 um
+Between the tables of a lane               17.07 um     14.81 um
+Of which outside halos and pin strips      8.91 um      6.65 um
+Table bottom edge                          45.36 um     36.72 um
+Gap between word buffer and tables         9.60 um      0.96 um
+Depth below the tables (fetchers, queues)  45.36 um     36.72 um
+=========================================  ===========  ===========
 
 The tables stand 8.64 um lower, so the fetchers and symbol queues under
 them have 19% less depth. The halos of the word buffer and of the tables

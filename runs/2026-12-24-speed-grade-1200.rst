@@ -76,7 +76,7 @@ Figure, flow's timing              grade-first-pass  grade-vt-plan
 =================================  ================  ================
 Partition placed setup, SS         +16.2 ps          +21.2 ps
 Partition after clock tree         +21.0 ps          +22.6 ps
-Partition routed setup, SS         +9.6 ps          +15.2 ps
+Partition routed setup, SS         +9.6 ps           +15.2 ps
 Partition routed hold, SS and FF   +11.7 ps          +11.6 ps
 Partition SLVT                     2.9%              1.8%
 SLVT flops, latches, clock gates   121 gates         0
