@@ -254,7 +254,7 @@ coverage, cell counts, outline) are listed with the run record
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 are signed off. The speed grade 1200 MHz of
+Releases 1.0, 1.1, 1.2 and 1.3 are signed off. The speed grade 1200 MHz of
 release 1.2 passes the whole sign-off at both levels (SIGNOFF PASS for
 `wdec_partition_1200` and `wdec_top_1200`) and every own check on its top,
 from a clean checkout of commit b14035b, and the release runs pass on both
