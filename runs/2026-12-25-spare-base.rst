@@ -200,3 +200,30 @@ Core clock skew             30.0 ps     31.2 ps
 The drop of every instance at 1.25 times the virus power passed
 (``make ir-instances``), worst ``u_partition_1`` on VDD at 1.701%, and the
 drop maps in doc/images/spare were drawn from the two sign-off runs.
+
+
+5 Release Checks
+================
+
+On commit a4e9bf8, whose layouts are byte-equal to those of 8e22642,
+``signoff run --release`` ran on both spare configurations in the working
+checkout, each with its own ``--out``. It ran while the clean ``make
+signoff`` of the same commit built its levels and started its first
+sign-offs, so three sign-off runs went side by side for a while.
+
+==============================  ==========================  ========
+Configuration                   Verdict                     Time
+==============================  ==========================  ========
+``wdec_partition_spare.toml``   SIGNOFF PASS, 30 passed     1,250 s
+``wdec_top_spare.toml``         SIGNOFF PASS, 31 passed     2,645 s
+==============================  ==========================  ========
+
+The record check was equal on both (23 and 24 figures). The top's timing
+audit took about 41 minutes with the other runs beside it, within its
+doubled time-out of 120 minutes.
+
+A CI dry run of a4e9bf8 (fresh clone, empty ``HOME``) passed 23 of 23
+steps in about 18 minutes, beside the clean run and the release checks.
+It adds the spare base's placed partition with its spare check, the
+check's planted-fault test, and ``--early`` on the placed spare partition
+and on the synthesized spare top.
