@@ -219,8 +219,9 @@ Configuration                   Verdict                     Time
 ==============================  ==========================  ========
 
 The record check was equal on both (23 and 24 figures). The top's timing
-audit took about 41 minutes with the other runs beside it, within its
-doubled time-out of 120 minutes.
+audit sessions (functional and shift, read from the creation and last
+write of their logs) took 38.0 and 35.6 minutes with the other runs beside
+them, within the doubled time-out of 120 minutes.
 
 A CI dry run of a4e9bf8 (fresh clone, empty ``HOME``) passed 23 of 23
 steps in about 18 minutes, beside the clean run and the release checks.
