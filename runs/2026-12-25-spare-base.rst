@@ -27,6 +27,8 @@ spare-plan-2           working tree  groups legal and FIRM on rows; word buffer 
 spare-control          c015977       the spare base's path with SPARES=0, both levels    partition +16.41 / +6.52,
                                      (review row S6), not signed off                     top +20.32 / +10.97 ps
 spare-signoff          8e22642       whole sign-off of both levels, --record             see section 3
+spare-release          a4e9bf8       clean make signoff, all nine levels; --release on   39 of 39 steps; PASS
+                                     both spare configurations                           (sections 5 and 6)
 =====================  ============  ==================================================  ==========================
 
 
@@ -228,3 +230,56 @@ steps in about 18 minutes, beside the clean run and the release checks.
 It adds the spare base's placed partition with its spare check, the
 check's planted-fault test, and ``--early`` on the placed spare partition
 and on the synthesized spare top.
+
+
+6 Release Run
+=============
+
+``make signoff`` from a clean checkout of a4e9bf8 (``build/`` an empty
+folder, four threads, at most two sign-off runs at a time) built all nine
+levels in about 36 minutes. The seven final DEFs of releases 1.0 to 1.3
+were byte-equal to the clean release 1.3 build, and both spare levels to
+the layouts signed off in section 3. All 39 steps passed, and the tally
+reported 39 of 39 and exited 0 after 13,178 s.
+
+=======================================  ========  ==============================================
+Step                                     Result    Note
+=======================================  ========  ==============================================
+``wdec_partition``                       PASS      29 checks, record 23 of 23, 1,813 s
+``wdec_partition_spare``                 PASS      30 checks, record 23 of 23, 1,897 s
+``wdec_top``                             PASS      30 checks, record 24 of 24, 2,635 s
+``wdec_top_spare``                       PASS      31 checks, record 24 of 24, 2,642 s
+``wdec_top_eco``                         PASS      31 checks, record 24 of 24, 2,769 s
+``wdec_partition_compact``               PASS      29 checks, record 23 of 23, 6,042 s with its wait
+``wdec_top_compact``                     PASS      31 checks, record 24 of 24, 2,711 s
+``wdec_partition_1200``                  PASS      29 checks, record 23 of 23, 8,810 s with its wait
+``wdec_top_1200``                        PASS      31 checks, record 24 of 24, 1,685 s
+own checks of all five tops              PASS      scan, four-state, SLVT, flat, drop, spare check
+=======================================  ========  ==============================================
+
+Every figure of the spare base equals those of section 3 and 4: partition
+setup +27.9 ps, hold +8.1 ps, 26.9 mW; top setup +45.2 ps, hold +10.3 ps,
+136.5 mW; flat SS setup +26.8 ps, FF hold +10.2 ps and +5.3 ps in shift;
+skew 30.0 and 31.2 ps; ``make ir-instances`` worst 1.701%
+(``u_partition_1``, VDD). The spare base's drop maps in
+``doc/images/spare/`` were drawn by this run and name its commit.
+
+This was the first whole clean run with ``patience = 2`` in the top
+configurations. At most two sign-off runs went side by side from this run,
+and for its first hour the release checks of section 5 made a third. The
+load, read at intervals, stayed between 11 and 46 on the 15 cores. The tops' timing audits,
+read from the creation and last write of their functional and shift
+session logs, took the times below, all within the doubled time-out of
+120 minutes. No priority was changed by hand.
+
+====================  ==========  ==========
+Top                   Functional  Shift
+====================  ==========  ==========
+``wdec_top``          37.3 min    36.6 min
+``wdec_top_spare``    36.0 min    35.7 min
+``wdec_top_eco``      39.3 min    38.5 min
+``wdec_top_compact``  22.6 min    21.0 min
+``wdec_top_1200``     22.2 min    20.5 min
+====================  ==========  ==========
+
+``signoff/pending`` is empty. Release 1.4 is commit a4e9bf8.

@@ -70,3 +70,5 @@ spare-control,2026-12-25,c015977,wdec_partition_spare0,route,16.4,0.0,6.5,0,0,70
 spare-control,2026-12-25,c015977,wdec_top_spare0,route,20.3,0.0,11.0,0,0,48373,,spare base path with SPARES=0; not signed off
 spare-signoff,2026-12-25,8e22642,wdec_partition_spare,sign-off,27.9,0.0,8.1,0,0,3955,24288,SIGNOFF PASS 29 passed; ir 0.31%; power 26.9 mW; record written
 spare-signoff,2026-12-25,8e22642,wdec_top_spare,sign-off,45.2,0.0,10.3,0,0,,39167,SIGNOFF PASS 30 passed; ir 1.09%; power 136.5 mW; own checks pass; flat +26.8/+10.2/+5.3; skew 30.0/31.2; ir-instances 1.701%
+spare-release,2026-12-25,a4e9bf8,wdec_partition_spare,release,27.9,0.0,8.1,0,0,3955,24288,make signoff from a clean checkout passed 39 of 39 steps; signoff run --release: SIGNOFF PASS 30 passed
+spare-release,2026-12-25,a4e9bf8,wdec_top_spare,release,45.2,0.0,10.3,0,0,,39167,make signoff from a clean checkout passed 39 of 39 steps; signoff run --release: SIGNOFF PASS 31 passed; ir-instances 1.701%

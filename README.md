@@ -53,11 +53,24 @@ types. The cells of one group are listed below.
 The picture shows the spare base's partition with its 18 spare groups
 highlighted in green, beside the bus bands' edges and between the tables.
 
-The spare base passes the whole sign-off of both levels, SIGNOFF PASS for
-`wdec_partition_spare` (29 checks) and `wdec_top_spare` (30), and every
-own check on its top, on the layouts of 8e22642 (spare-signoff,
-runs/2026-12-25-spare-base.rst). The clean `make signoff` that is to name
-release 1.4 has not been run yet, so release 1.4 is not named.
+Release 1.4 is commit a4e9bf8. A `make signoff` from a clean checkout of
+it (`build/` empty, four threads, at most two sign-off runs at a time)
+built all nine levels. The seven final DEFs of releases 1.0 to 1.3 came out
+byte-equal to the release 1.3 builds, and both spare levels byte-equal to
+the layouts signed off during the work. All 39 of its steps passed: SIGNOFF
+PASS for `wdec_partition`, `wdec_top`, `wdec_top_eco`,
+`wdec_partition_1200`, `wdec_top_1200`, `wdec_partition_compact`,
+`wdec_top_compact`, `wdec_partition_spare` (30 checks) and
+`wdec_top_spare` (31), with the record check equal on each. Every own
+check also passed on the 1.0, ECO'd, grade, derivative and spare tops,
+including the spare check on both spare levels. Its tally reported 39 of 39
+and exited 0 after 13,178 s. It was the first clean run with `patience =
+2` in the top configurations. The tops' timing audits took 20.5 to 39.3
+minutes of their 120, and no priority was changed by hand.
+`signoff run signoff/NAME.toml --release` passed on both spare
+configurations, each with its own `--out`. `signoff/pending` is empty. The
+commits after a4e9bf8 change only documents, run records and the table of
+steps in tools/ (runs/2026-12-25-spare-base.rst).
 
 Release 1.3 adds a compact derivative of release 1.1: the same function,
 memories, clocks and targets at 1.06 GHz in a partition of 126.576 x
@@ -163,9 +176,10 @@ checkout of commit d2566af: its sign-off and the own checks on its netlist
 (runs/2026-12-24-status-reset-eco.rst). The partition's rows are the same
 in that run as in release 1.0.
 
-Rows marked 1.4 give the spare base, from the recording sign-off of both
-levels and the own checks on its top on the layouts of 8e22642
-(spare-signoff, runs/2026-12-25-spare-base.rst).
+Rows marked 1.4 give the spare base, from the sign-off of both levels and
+the own checks on its top in the clean `make signoff` of commit a4e9bf8
+(release 1.4). They equal those of the recording runs on the layouts of
+8e22642 (runs/2026-12-25-spare-base.rst).
 
 Rows marked 1.3 give the compact derivative at 1.06 GHz, from the sign-off
 of both derivative levels and the own checks on its top in the clean
@@ -254,7 +268,7 @@ coverage, cell counts, outline) are listed with the run record
 
 ## Status
 
-Releases 1.0, 1.1, 1.2 and 1.3 are signed off. The speed grade 1200 MHz of
+Releases 1.0 to 1.4 are signed off. The speed grade 1200 MHz of
 release 1.2 passes the whole sign-off at both levels (SIGNOFF PASS for
 `wdec_partition_1200` and `wdec_top_1200`) and every own check on its top,
 from a clean checkout of commit b14035b, and the release runs pass on both
@@ -279,8 +293,10 @@ of release 1.1. Its bump array stands between two rows, with no bump on the
 die centre, which the specification's bump rule for 1.x asks for (design
 review row K2).
 
-The spare base passes the sign-off of both levels and every own check on
-its top (runs/2026-12-25-spare-base.rst). Its review (design review rows
+The spare base of release 1.4 passes the sign-off of both levels and every
+own check on its top in the clean run of a4e9bf8, and `signoff run
+--release` passes on both spare configurations
+(runs/2026-12-25-spare-base.rst). Its review (design review rows
 S1 to S15) leaves these open: no metal-only change has yet been made on
 it, so renaming a used spare flop, setting dont_touch again and the frozen
 sign-off of a change are untried (S12 to S14). Its four fabric flops are
@@ -318,10 +334,9 @@ The following stay open as known weaknesses, listed in the run record:
   44.5 minutes, and its sessions had been raised in priority by hand 37
   minutes in. Commit 6f6435c therefore sets `patience = 2` in the four top
   configurations, which doubles every time-out of their runs and changes no
-  check. With it, the 1.0 top's clocks, sdc, constrained and exceptions
-  checks passed (`--only`, own `--out`, 1,442 s), but it has not been
-  through a whole clean `make signoff`. Release 1.3 (38f487f) does not
-  have it.
+  check. The clean run of release 1.4 (a4e9bf8) had it in all five top
+  configurations, and their audits took 20.5 to 39.3 minutes. Release 1.3
+  (38f487f) does not have it.
 - Review row E3 of the status reset ECO (a read in the data phase of a
   STATUS write) is covered only in part, because the testbench is locked.
   Row E8 (a capture mixed from old bits and reset data) cannot be shown in
