@@ -229,7 +229,8 @@ A CI dry run of a4e9bf8 (fresh clone, empty ``HOME``) passed 23 of 23
 steps in about 18 minutes, beside the clean run and the release checks.
 It adds the spare base's placed partition with its spare check, the
 check's planted-fault test, and ``--early`` on the placed spare partition
-and on the synthesized spare top.
+and on the synthesized spare top. A second dry run, of aff9056 after the
+release run, passed 23 of 23 in about 13 minutes.
 
 
 6 Release Run
