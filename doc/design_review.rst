@@ -402,7 +402,8 @@ named as in the table of runs in ``runs/``.
      - note
      - None while the bench is locked. Its function does not depend on the
        exact period, and 16 cycles are applied as the specification asks.
-     - Not tested at exactly 833.3 ps: listed as a test gap in the README.
+     - Not tested at exactly 833.3 ps: listed as a test gap in the WDEC
+       Release Notes, section 6.
    * - G12
      - The functional budget of the scan pins (half the period) sets the
        top's worst setup paths, and setup repair spends SLVT buffers on

@@ -13,7 +13,7 @@ silent, the WDEC Specification holds unchanged.
 
 Measured figures name their run, as in the table of runs in ``runs/``. The
 first layout of the grade (grade-first-pass) is the one that decided the
-plan below; the closing figures are in the README.
+plan below; the closing figures are in the WDEC Release Notes, section 3.
 
 
 1 What Is Fixed

@@ -18,8 +18,8 @@ Every figure below names the run that made it, as listed in the table of runs
 in ``runs/`` or as the make target that printed it. The figures come from
 the closing sign-off runs top-signoff-clean and partition-signoff-clean and
 the project's own checks that ran with them, all from a clean checkout of
-the release commit (README, section Release). Both levels are signed off,
-and the hand-off views are those of that build.
+the release commit (WDEC Release Notes, section 1.1). Both levels are
+signed off, and the hand-off views are those of that build.
 
 
 2 Hand-off Views

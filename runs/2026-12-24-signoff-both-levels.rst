@@ -65,4 +65,5 @@ so that the windows can go, or pins on M4 that the router enters along the
 track.
 
 The project's own checks were run afterwards by ``make check-scan
-check-xsim check-slvt check-flat``; their results are in the README.
+check-xsim check-slvt check-flat``; their results are in the WDEC Release
+Notes, section 1.2.
