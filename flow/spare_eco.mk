@@ -84,4 +84,81 @@ spare-eco-gds-stage:
 	    $(addprefix --gds ,$(TOP_CELL_GDS) $(PARTITION_MERGE_GDS)) --allow-empty 'fake.*' \
 	    --out $(SPARE_ECO_BUILD)/final.gds > $(SPARE_ECO_BUILD)/gds.log 2>&1)
 
-spare-eco: spare-eco-gds
+spare-eco: spare-eco-gds spare-eco-views
+
+# ----------------------------------------------------------------------------
+# Checks of the change
+# ----------------------------------------------------------------------------
+# The spare check holds every unused spare to the base's plan and each cell
+# of the committed list as joined to the logic. It must fail on a list
+# without one used cell and on a list with an unused one.
+SPARE_ECO_USED := $(SPARE_ECO_FLOW)/used_spares.txt
+
+.PHONY: spare-eco-check spare-eco-check-stage spare-eco-check-selftest spare-eco-check-selftest-stage spare-eco-masks
+
+spare-eco-check:
+	$(call spare_make,spare-eco-check-stage)
+
+spare-eco-check-stage:
+	CHECK_BLOCK=$(TOP) SPARE_CHECK_DEF=$(SPARE_ECO_BUILD)/final.def SPARE_USED=$(SPARE_ECO_USED) \
+	  $(call layout,$(SPARE_CHECK),$(SPARE_ECO_BUILD)/check_spares.log) && \
+	  grep -E '^(PASS|FAIL|INFO  reach|check_spares)' $(SPARE_ECO_BUILD)/check_spares.log
+
+spare-eco-check-selftest:
+	$(call spare_make,spare-eco-check-selftest-stage)
+
+spare-eco-check-selftest-stage:
+	@mkdir -p build/spare_eco/selftest
+	grep -v '^spare_staging_0_or2x2_0$$' $(SPARE_ECO_USED) > build/spare_eco/selftest/short.txt
+	cp $(SPARE_ECO_USED) build/spare_eco/selftest/long.txt
+	echo spare_staging_0_xor2x1_0 >> build/spare_eco/selftest/long.txt
+	@for list in short long; do \
+	  if CHECK_BLOCK=$(TOP) SPARE_CHECK_DEF=$(SPARE_ECO_BUILD)/final.def SPARE_USED=build/spare_eco/selftest/$$list.txt \
+	       $(layout_command) $(SPARE_CHECK) > build/spare_eco/selftest/$$list.log 2>&1; then \
+	    echo "spare check passed on the $$list list: the self-test fails"; exit 1; \
+	  fi; \
+	  grep -E '^FAIL' build/spare_eco/selftest/$$list.log; \
+	done; echo "spare check self-test: failed on both wrong lists, as it must"
+
+# Layer-by-layer difference of the base's and the changed top's GDS. The
+# masks above M5 and the base layers must not differ.
+SPARE_ECO_HELD := V0 M1 V5 M6 V6 M7 V7 M8 V8 M9 Gate Active fin well GCut Nselect Pselect LIG LISD LVT SDT BOUNDARY
+
+spare-eco-masks:
+	$(PYTHON) tests/spares/compare_masks.py --base $(SPARE_TOP_BUILD)/final.gds --changed $(SPARE_ECO_BUILD)/final.gds \
+	  --top $(TOP) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --held "$(SPARE_ECO_HELD)" \
+	  --report $(SPARE_ECO_BUILD)/masks.rpt > $(SPARE_ECO_BUILD)/masks.log 2>&1; \
+	  status=$$?; tail -4 $(SPARE_ECO_BUILD)/masks.rpt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Views and hand-off of the changed top
+# ----------------------------------------------------------------------------
+# Written by the release top's scripts from the changed database, each corner
+# in a session of its own. The partition's views are the spare base's.
+SPARE_ECO_VIEWS      := $(SPARE_ECO_BUILD)/views
+SPARE_ECO_VIEW_FILES  = $(subst $(TOP_VIEWS),$(SPARE_ECO_VIEWS),$(TOP_VIEW_FILES))
+SPARE_ECO_HANDOFF    := build/handoff/$(SPARE_ECO)
+
+.PHONY: spare-eco-views spare-eco-views-stage spare-eco-handoff
+
+spare-eco-views: spare-eco-layout
+	$(call spare_make,spare-eco-views-stage)
+
+spare-eco-views-stage:
+	@ls $(SPARE_ECO_VIEW_FILES) > /dev/null 2>&1 || rm -f $(SPARE_ECO_BUILD)/views.stamp
+	$(call spare_eco_when_changed,views,$(TOP_SETUP) $(TOP_FLOW)/views.tcl $(TOP_FLOW)/top_lef.py \
+	    $(HANDOFF_FLOW)/mode_sdc.tcl constraints/$(TOP)_shift.sdc $(SPARE_ECO_BUILD)/final.odb $(SPARE_ECO_BUILD)/final.sdc,\
+	  $(foreach corner,$(TOP_VIEW_CORNERS),PYTHON=$(PYTHON) VIEW_CORNER=$(corner) TOP_BUILD_DIR=$(abspath $(SPARE_ECO_BUILD)) \
+	    $(call layout,$(TOP_FLOW)/views.tcl,$(SPARE_ECO_BUILD)/views_$(corner).log) &&) \
+	  MODE_LEVEL=$(TOP) TOP_SDC=constraints/$(TOP)_shift.sdc MODE_SDC=$(abspath $(SPARE_ECO_VIEWS))/$(TOP)_shift.sdc \
+	    TOP_BUILD_DIR=$(abspath $(SPARE_ECO_BUILD)) $(call layout,$(HANDOFF_FLOW)/mode_sdc.tcl,$(SPARE_ECO_BUILD)/views_shift.log))
+
+# The spare base's partition and the changed top, beside the others
+spare-eco-handoff:
+	rm -rf $(SPARE_ECO_HANDOFF)
+	mkdir -p $(SPARE_ECO_HANDOFF)/$(PARTITION) $(SPARE_ECO_HANDOFF)/$(TOP)
+	cp -r $(SPARE_HANDOFF)/$(PARTITION)/. $(SPARE_ECO_HANDOFF)/$(PARTITION)/
+	cp $(SPARE_ECO_BUILD)/final.gds $(SPARE_ECO_HANDOFF)/$(TOP)/$(TOP).gds
+	cp $(SPARE_ECO_VIEW_FILES) $(SPARE_ECO_HANDOFF)/$(TOP)/
+	cp $(SPARE_ECO_USED) $(SPARE_ECO_HANDOFF)/$(TOP)/
+	@echo "spare-eco-handoff: $$(find $(SPARE_ECO_HANDOFF) -type f | wc -l) files in $(SPARE_ECO_HANDOFF)"

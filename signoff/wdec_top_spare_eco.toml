@@ -29,8 +29,8 @@ gds   = "build/wdec_top_spare_eco/final.gds"
 [frozen]
 start  = "build/wdec_top_spare/final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "a functional change in metal on the spare base: base layers, pins and outline stay, and the changed nets are routed on M1 to M5 only"
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "a functional change in metal on the spare base: base layers, pins and outline stay, and the changed nets run on M2 to M5 and reach their pins through V1"
 
 [[goal]]
 figure = "cells_added"
@@ -48,9 +48,10 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
+# 21 new nets, 13 cut ties, 24 beat bits, 4 table kinds and the slot errors
 [[goal]]
 figure = "nets_rerouted"
-max    = 80
+max    = 63
 
 # ---------------------------------------------------------------- macros
 # The hardened partition, by the views of its own routed layout

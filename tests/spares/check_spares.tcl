@@ -1,22 +1,6 @@
 # ============================================================================
 # check_spares.tcl -- the spare groups of a level against the plan
 # ============================================================================
-# Reads a placed or routed DEF of one level and holds its spare cells to the
-# plan of doc/spares.rst (flow/common/spares.tcl and the level's spares.tcl):
-#   inventory   every planned group, with the plan's cells by type and its
-#               tie cells, and no spare cell outside a planned group
-#   ties        every spare input but a flop's clock on a spare tie-low net,
-#               and nothing else on those nets
-#   clocks      every spare flop's clock traced through the tree's buffers
-#               and inverters to the clock port that the plan names
-#   outputs     every spare output unconnected or on a net with no load
-#   places      every group within a small box, clear of the macros'
-#               halos, the pin strips and the activation bus bands
-#   reach       the largest distance from any register, in a cluster or
-#               not, to the nearest group within the level's bound
-# dont_touch is not written to a DEF, so it is not judged here; the flow
-# sets it when it creates the groups.
-# CHECK_BLOCK names the level, SPARE_CHECK_DEF the layout.
 
 set block_name [expr {[info exists ::env(CHECK_BLOCK)] ? $::env(CHECK_BLOCK) : "wdec_partition"}]
 set here [file normalize [file dirname [info script]]]
@@ -30,6 +14,27 @@ if {$def_file eq "" || ![file exists $def_file]} {
   exit 1
 }
 read_def $def_file
+
+# Spare cells that a change has taken into use
+set used_file [env_or SPARE_USED ""]
+set used [dict create]
+if {$used_file ne ""} {
+  if {![file exists $used_file]} {
+    puts "check_spares: FAIL (no list of used spare cells: '$used_file')"
+    exit 1
+  }
+  foreach line [split [read [set channel [open $used_file]]] "\n"] {
+    set line [string trim [regsub {#.*} $line ""]]
+    if {$line ne ""} {
+      dict set used $line 0
+    }
+  }
+  close $channel
+  if {[dict size $used] == 0} {
+    puts "check_spares: FAIL (no cell in $used_file)"
+    exit 1
+  }
+}
 
 set block [ord::get_db_block]
 set failures {}
@@ -160,6 +165,8 @@ proc clock_source {net} {
 }
 
 set tie_faults {}
+set use_faults {}
+set joined 0
 set clock_faults {}
 set output_faults {}
 set flops 0
@@ -191,6 +198,10 @@ foreach group $planned {
       }
       continue
     }
+    set in_use [dict exists $used $name]
+    if {$in_use} {
+      dict set used $name 1
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
@@ -198,6 +209,24 @@ foreach group $planned {
       }
       set pin [$mterm getName]
       set net [$iterm getNet]
+      if {$in_use && !([regexp {^SDF} $kind] && $pin eq "CLK")} {
+        if {$net eq "NULL"} {
+          lappend use_faults "$name/$pin open"
+          continue
+        }
+        set driver [driver_of $net]
+        if {[$iterm isOutputSignal]} {
+          set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+          if {$loads == 0} {
+            lappend use_faults "$name/$pin drives nothing"
+          }
+        } elseif {$driver eq "" || [spares::kind_of [[[$driver getInst] getMaster] getName]] eq $spares::tie_kind} {
+          lappend use_faults "$name/$pin on [$net getName], not joined"
+        } else {
+          incr joined
+        }
+        continue
+      }
       if {[$iterm isOutputSignal]} {
         if {$net ne "NULL"} {
           set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
@@ -237,6 +266,17 @@ rule clocks [expr {[llength $clock_faults] == 0 && $flops > 0}] \
   [expr {[llength $clock_faults] ? "[llength $clock_faults] faults: [first $clock_faults]" : "$flops spare flops, each on its planned clock"}]
 rule outputs [expr {[llength $output_faults] == 0}] \
   [expr {[llength $output_faults] ? "[llength $output_faults] faults: [first $output_faults]" : "every spare output unloaded"}]
+
+# Cells in use: each input off its tie and driven, each output loaded
+if {$used_file ne ""} {
+  dict for {name seen} $used {
+    if {!$seen} {
+      lappend use_faults "$name is not a spare cell of a planned group"
+    }
+  }
+  rule used [expr {[llength $use_faults] == 0}] \
+    [expr {[llength $use_faults] ? "[llength $use_faults] faults: [first $use_faults]" : "[dict size $used] listed cells in use, $joined inputs joined, outputs loaded"}]
+}
 
 # ----------------------------------------------------------------------------
 # Places
