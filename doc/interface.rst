@@ -99,12 +99,15 @@ listed below.
 Bits   Field        Meaning
 =====  ===========  ======================================================
 7:0    symbol       decoded byte
-11:8   nbits        bit count n, 0 to 9, with 10 to 15 taken as 9
+11:8   nbits        bit count n, 0 to 9 (10 to 15, see below)
 20:12  base         next-state base
 31:21  reserved     written as 0, ignored
 =====  ===========  ======================================================
 
-A table must satisfy ``base + 2^n - 1 <= 511`` in all entries.
+A table must satisfy ``base + 2^n - 1 <= 511`` in all entries. A bit count
+of 10 to 15 comes only from a corrupt table. Up to release 1.4 the lanes
+take it as 9. From release 1.5 a table word that holds such an entry is a
+framing error (section 2.6, condition d), so the word never reaches a lane.
 
 2.4 Data Word
 -------------
@@ -137,12 +140,15 @@ falls.
 2.6 Framing Errors
 ------------------
 
-Three conditions are framing errors:
+The following conditions are framing errors. Condition (d) holds from
+release 1.5 on.
 
 a. a table word when no table is being loaded, that is after 256 table words
    and before the next header,
 b. a header while the previous table has fewer than 256 words,
-c. a header with W = 0.
+c. a header with W = 0,
+d. a table word, taken as a live table word of a table being loaded, in which
+   either entry has a bit count above 9 (bits 11:8 or 43:40 of the slot).
 
 The splitter refuses the beat that holds the offending slot whole, including
 any slots before it, and processes no later beat. Because ``s_axis_tready``
@@ -153,6 +159,11 @@ a flush. STATUS.FRAMING_ERROR is set and stays set until the flush, and
 ``ahb_irq`` follows it when IRQ_ENABLE bit 0 is set. Decoding of the words
 already taken goes on, and their output words are delivered. Several
 conditions in one beat give one error.
+
+On condition (d) every beat before the offending one has been taken, so
+the table being loaded stays incomplete and its tensor delivers no word.
+The output words of earlier tensors whose data words were all taken are
+delivered. A table word dropped in drop mode (section 2.7) is not checked.
 
 2.7 Drop Mode
 -------------

@@ -53,7 +53,8 @@ holds a symbol (8 bits), a bit count n (0 to 9) and a next-state base
 bits of the substream as a value v and moves to the state
 ``T[x].base + v``. A table is valid when ``base + 2^n - 1 <= 511`` holds for
 all entries, so the new state always fits in 9 bits. A bit count of 10 to 15
-is decoded as 9.
+is decoded as 9. From release 1.5 the splitter refuses a table word that
+holds such a count as a framing error (section 3.5).
 
 A substream's bits are taken from its data words in arrival order, starting
 at bit 0 of each 64-bit word. Reading n bits gives v with the first bit read
@@ -152,7 +153,9 @@ word follows. Outside drop mode the flag has no effect.
 
 The splitter detects three framing errors: a table word while no table is
 being loaded, a header while the previous table has fewer than 256 words,
-and a header with W = 0. On an error it refuses the whole beat, sets the
+and a header with W = 0. Release 1.5 adds a fourth, a live table word with
+an entry's bit count above 9 (WDEC Table Bit Count Change (1.5)). On an
+error it refuses the whole beat, sets the
 sticky error bit and holds ``s_axis_tready`` low until software requests a
 flush. The interrupt follows the error bit when enabled. Because
 ``s_axis_tready`` is a register behind a two-entry input buffer, the port can
