@@ -803,3 +803,123 @@ runs in ``runs/``.
        dont_touch.
      - Passed: electrical in the sign-off of both spare levels
        (spare-signoff).
+
+
+Table Bit Count Change
+======================
+
+The rows below were found by review of the WDEC Table Bit Count Change
+plan (1.5) against the change's layout, its logs and the patched RTL and
+testbench, before its sign-off had finished. Sections are those of that
+plan. The reviewer checked the over-9 logic of section 3 for all 256 pairs
+of bit counts and found it exact, and found the table kind nets, the 63
+rerouted nets, the 13 cut ties and the unchanged component placement as
+the plan states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 28 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The change's route did not keep the clock's double spacing at 33
+       places beside held clock wires (router warnings DRT-9933 and
+       DRT-9801, the first on ``_06939_``, the gated clock of a word queue
+       entry 7 um from ``spare_splitter_1``). The base's own check finds
+       none. The flow extracts no coupling, so neither the timing nor the
+       skew report sees it, and section 7 said that no neighbour moves.
+     - fault
+     - The 35 nets routed anew take the clock's rule for the route and give
+       it back afterwards, which leaves 15 places, all at nets that keep
+       their wire and gain a branch. Giving those 28 nets the rule as well
+       made the route fail with 857 violations, and routing them first left
+       18 places. Section 7 gives the count.
+     - Open: 15 places in the change's layout log (table-bits-layout). The
+       sign-off's timing and skew (table-bits-signoff) do not model the
+       coupling.
+   * - T2
+     - 16 of the 24 beat bit nets are also scan links (the head flop's QN
+       drives the next flop's SI), and each gained a branch of up to
+       40 um. Section 5 gave functional timing only.
+     - gap
+     - Section 5 states that the hold slack through these nets in shift
+       mode equals the functional one (at least +31.7 ps at FF) and that
+       shift setup stays above 9 ns.
+     - Passed: timing sessions in both modes on both layouts
+       (table-bits-layout), the flat check's FF shift hold (+5.3 ps, the
+       base's path) and the scan check.
+   * - T3
+     - The script cleared dont_touch on the 21 cells and set it again only
+       on the tie nets, so a later repair on the changed database could
+       resize or buffer them.
+     - gap
+     - The script sets dont_touch again on the used cells. In the changed
+       database all 300 spare gates and tie cells and all 72 tie nets are
+       dont_touch (section 8).
+     - Passed: a layout session on the changed database
+       (table-bits-layout).
+   * - T4
+     - The plan did not say what the three groups keep, and they are the
+       only ones within 60 um of the input buffer's head register. The
+       spare check's reach figure still counts them whole.
+     - gap
+     - Section 9 lists the cells left and the limit for a later change
+       near the input buffer.
+     - Passed: the spare check on the changed top (527 unused inputs
+       still tied).
+   * - T5
+     - Sections 5 and 9 named a run record that did not exist, and no
+       sign-off figure backed the plan.
+     - gap
+     - The run record gives the first layout, the change of plan and the
+       sign-off with its figures.
+     - Run record ``runs/2026-12-25-table-bits-eco.rst``.
+   * - T6
+     - In drop mode, a beat with a bad table word before and after a
+       restart header is refused, but the drop state has already followed
+       the beat, so STATUS.DROPPING reads 0 and the dropped slot is not
+       counted. The interface said nothing of this, and condition (c)
+       behaves alike.
+     - gap
+     - The WDEC Interface, section 2.7, states it for every refused beat.
+     - Open: the testbench does not read DROPPING or DROPPED_WORDS in
+       those rounds.
+   * - T7
+     - A beat with the header of tensor N + 1 and a bad table word 0 is
+       refused whole while tensor N still decodes, so tensor N delivers all
+       its words and no table was being loaded. The plan's wording did
+       not cover this case.
+     - note
+     - Section 2 and the WDEC Interface, section 2.6, now say that the
+       tensor whose table holds the bad word delivers nothing and earlier
+       tensors are unaffected when the header shares the beat.
+     - Open: the testbench has no round with the header and the bad word
+       in one beat behind a decoding tensor.
+   * - T8
+     - Section 3 counted 630 gates in 30 groups, but a top change can use
+       only the top's 12 groups, with 228 gates and 24 flops.
+     - note
+     - Section 3 says 21 of the top's 228 spare gates in 3 of its 12
+       groups.
+     - Passed: the spare check's inventory (12 groups of 27 cells).
+   * - T9
+     - Section 4 gave straight distances to the base's cells only. The
+       slot results run 59.5 to 80.8 um between groups, and the slot
+       errors' detour is about 99 um routed, not 51 um.
+     - note
+     - Section 4 gives the routed lengths, and section 5 the detour cost
+       from them (1.8 ps/um).
+     - Passed: wire lengths from the changed database
+       (table-bits-layout).
+   * - T10
+     - The plan did not say what release 1.5 hands off, and the release
+       notes had no 1.5 entry.
+     - gap
+     - Section 10 lists the hand-off and the masks changed, and the
+       release notes gain a 1.5 section.
+     - Passed: ``make handoff`` and the mask comparison
+       (table-bits-signoff).

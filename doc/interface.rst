@@ -160,10 +160,12 @@ a flush. STATUS.FRAMING_ERROR is set and stays set until the flush, and
 already taken goes on, and their output words are delivered. Several
 conditions in one beat give one error.
 
-On condition (d) every beat before the offending one has been taken, so
-the table being loaded stays incomplete and its tensor delivers no word.
-The output words of earlier tensors whose data words were all taken are
-delivered. A table word dropped in drop mode (section 2.7) is not checked.
+On condition (d) every beat before the offending one has been taken. The
+tensor whose table holds the bad word delivers no word, because its table
+stays incomplete. The output words of earlier tensors whose data words were
+all taken are delivered, also when the bad word shares its beat with its
+tensor's header. A table word dropped in drop mode (section 2.7) is not
+checked.
 
 2.7 Drop Mode
 -------------
@@ -175,7 +177,9 @@ up to the first header with the restart flag set. That header is taken as a norm
 including the check for W = 0, and the slots after it in the same beat are
 processed normally. Headers without the restart flag, table words and data
 words are dropped without a framing error. Outside drop mode the restart
-flag has no effect.
+flag has no effect. A refused beat (section 2.6) that holds a restart header
+still ends drop mode, and the slots before the header in that beat are not
+counted in DROPPED_WORDS.
 
 
 3 Output Stream

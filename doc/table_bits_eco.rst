@@ -34,9 +34,16 @@ loaded, in which either entry has nbits above 9. It is reported like (a) to
 (c). The beat that holds the offending slot is refused whole, with any
 slots before it, no later beat is processed, and the beats already in the
 input buffer wait there until the flush discards them. Every beat before
-the offending one has been taken, so the table being loaded stays
-incomplete and its tensor delivers no word. The output words of earlier
-tensors whose data words were all taken are delivered.
+the offending one has been taken. The tensor whose table holds the bad
+word delivers no word, because its table stays incomplete. The output words
+of earlier tensors whose data words were all taken are delivered, also when
+the bad word shares its beat with its tensor's header.
+
+A refused beat that holds a restart header in drop mode still ends drop
+mode, because the drop state follows each beat as it enters the decision
+stage, and the slots that it would have dropped are not counted in
+DROPPED_WORDS, because the count is taken with the beat. Condition (c)
+behaves the same way.
 
 A table word dropped in drop mode is not checked. A table word when no
 table is being loaded is already condition (a). Several conditions in one
@@ -90,8 +97,9 @@ spare_splitter_1_invx1_0    error(d)                                  table_bits
 spare_splitter_1_or2x2_0    error(d) | other slot errors              table_bits_slot_errors
 ==========================  ========================================  ==============================
 
-The change uses 21 of the 30 groups' 630 gates, in 49 inputs, and cuts 13
-tie nets. It adds no cell and uses no spare flop. The committed list of
+The change uses 21 of the top's 228 spare gates, in 3 of its 12 groups,
+with 49 inputs, and cuts 13 tie nets. It adds no cell and uses no spare
+flop. The committed list of
 the cells is ``flow/wdec_top_spare_eco/used_spares.txt``.
 
 
@@ -99,8 +107,9 @@ the cells is ``flow/wdec_top_spare_eco/used_spares.txt``.
 ========
 
 Each group's distance from the logic that it joins is given in the table
-below, as the distance from the group's centre to the farthest cell that
-drives one of its inputs or takes one of its outputs.
+below, as the straight distance from the group's centre to the farthest
+cell of the base that drives one of its inputs or takes one of its
+outputs. The routed lengths follow the table.
 
 ================  ================  =====  ==================================================
 Group             Centre (um)       Pins   Farthest joined cell
@@ -116,35 +125,40 @@ y = 84 to 130 um, west of every group, and the two groups nearest to it
 table kinds come from the splitter's decision logic at x = 113 to 117 um,
 next to ``spare_splitter_1``.
 
+The 21 new nets have 344 um of routed wire. The four slot results run from
+the western groups to ``spare_splitter_1`` (59.5 to 80.8 um each), and the
+slot errors run there and back: ``_23066_`` grows from 3.9 um to 52.3 um,
+and ``table_bits_slot_errors`` has 50.5 um.
+
 
 5 Timing
 ========
 
 The change lengthens every path through the nets that it joins. The table
-below gives the worst setup slack at SS and hold slack at FF through each
-group of nets, in functional mode, in a timing session of the routed spare
-base and of the changed top with the layout flow's own parasitics. The
-worst setup path of the whole top does not change (+34.1 ps in both
-sessions). The sign-off figures are in section 9.
+below gives the worst setup slack at SS and the worst hold slack at FF
+through each group of nets, in a timing session of the routed spare base
+and of the changed top with the layout flow's own parasitics. The
+functional mode is given, and the hold slack in shift mode is the same on
+every row. The worst setup path of the whole top does not change (+34.1 ps
+in both sessions). The sign-off figures are in the run record.
 
-==============================  ===============  ===============  ==============
-Nets joined                     Setup SS, base   Setup SS, 1.5    Hold FF, 1.5
-==============================  ===============  ===============  ==============
-other slot errors (``_23066_``)  +211.9 ps       +55.6 ps         +155.7 ps
-table kinds (4 nets)            +141.2 ps        +85.6 ps         +64.9 ps
-beat bits 9 to 11 (12 nets)     +329.4 ps        +111.3 ps        +47.2 ps
-beat bits 41 to 43 (12 nets)    +642.1 ps        +260.4 ps        +31.5 ps
-==============================  ===============  ===============  ==============
+==============================  ===========  ===========  ===========  ===========
+Nets joined                     Setup base   Setup 1.5    Hold base    Hold 1.5
+==============================  ===========  ===========  ===========  ===========
+other slot errors (``_23066_``)  +211.9 ps    +37.1 ps     +86.6 ps     +166.8 ps
+table kinds (4 nets)            +141.2 ps    +70.0 ps     +55.5 ps     +65.3 ps
+beat bits 9 to 11 (12 nets)     +329.4 ps    +94.0 ps     +21.6 ps     +45.6 ps
+beat bits 41 to 43 (12 nets)    +642.1 ps    +237.7 ps    +20.7 ps     +31.7 ps
+==============================  ===========  ===========  ===========  ===========
 
-The decision path into ``decide_error`` falls from +211.9 ps to +55.6 ps.
-Its detour runs from the OR of the slot errors to ``spare_splitter_1`` and
-back, about 51 um of extra wire with one OR2x2, and costs 156 ps, about
-3 ps/um against the estimate of 4 ps/um in the WDEC Spare Base (1.4),
-section 6.2. A first layout that took the table kinds from the
-``decide_table`` D nets, which carry the decision stage's load, missed by
-42.2 ps at SS and was replaced (run record ``runs/2026-12-25-table-bits-eco.rst``).
-Hold at FF stays above +31 ps on every path through the change.
-
+The decision path into ``decide_error`` falls from +211.9 ps to +37.1 ps.
+Its detour takes about 99 um of extra wire and one OR2x2 and costs 175 ps,
+about 1.8 ps/um, where the WDEC Spare Base (1.4), section 6.2, estimates
+4 ps/um for a single gate's detour. A first layout that took the table
+kinds from the ``decide_table`` D nets, which carry the decision stage's
+load, missed by 42.2 ps at SS and was replaced. Shift mode has a period of
+several nanoseconds, so its setup slack through these nets stays above
+9 ns. Every net joined is in the core clock's domain.
 
 6 Flops and Scan
 ================
@@ -160,7 +174,12 @@ change.
 
 The changed nets are routed on M2 to M5 and reach the spare pins through
 V1. The router holds every other net as fixed, so that no neighbour's wire
-moves. The layer-by-layer comparison of the two GDS files
+moves. The 35 nets that are routed anew take the clock's double spacing
+for the route, because the router keeps a clock's spacing only while it
+routes the clock. The 28 nets that keep their wires and gain a branch do
+not, and at 15 places a changed net runs at single spacing beside a held
+clock wire (33 places before the nets routed anew took the clock's
+spacing). The layer-by-layer comparison of the two GDS files
 (``make spare-eco-masks``) finds changes on the eight masks listed below
 and none on any other layer.
 
@@ -182,8 +201,10 @@ V1 pads on M1 as M1 changes, so its held layers are V5 to V9.
 
 The change follows the WDEC Spare Base (1.4), section 8. The script takes
 dont_touch off the 21 cells alone, cuts each used input from its tie net,
-joins the pins and sets dont_touch again on the tie nets, which still tie
-the cells' other neighbours. It deletes the wires of the nets that lost a
+joins the pins and sets dont_touch again on the 21 cells and on the tie
+nets, which still tie the cells' other neighbours. In the changed database
+all 300 spare gates and tie cells of the top and its 72 tie nets are
+dont_touch. It deletes the wires of the nets that lost a
 pin (the 13 tie nets and ``_23066_``), keeps those of the nets that only
 gain one, and routes the 63 changed nets. No cell is added, moved, removed
 or resized, and fill is not touched.
@@ -202,8 +223,32 @@ fail on a list without ``spare_staging_0_or2x2_0`` and on a list with an
 unused XOR2.
 
 
-9 Results
-=========
+9 Cells Left
+============
 
-The sign-off results are given in the run record
-``runs/2026-12-25-table-bits-eco.rst``.
+The three groups keep the cells listed below for a later change. They are
+the only groups within 60 um of the input buffer's head register, whose
+next groups (``spare_splitter_2`` and ``spare_staging_1``) stand more than
+60 um east of it. A later change there has one AND2 in each western group
+and must build OR functions from NAND2 with inverted inputs.
+
+==================  ================================================================
+Group               Cells left
+==================  ================================================================
+spare_splitter_0    2 SDFHx1, AND2x2, 2 NAND2x1, AND3x1, 2 XOR2x1, 2 AO22x1, 2 INVx1, BUFx2
+spare_staging_0     2 SDFHx1, AND2x2, 2 NAND2x1, AND3x1, 2 XOR2x1, 2 AO22x1, 2 INVx1, BUFx2
+spare_splitter_1    2 SDFHx1, 4 AND2x2, 2 NAND2x1, NOR2x1, AND3x1, 2 XOR2x1, AO21x1,
+                    OAI21x1, INVx1, BUFx2
+==================  ================================================================
+
+
+10 Hand-off
+===========
+
+``make handoff`` writes ``build/handoff/spare_eco``. The partition's files
+are those of release 1.4, because the partition does not change. The top
+has its new GDS, its abstract, netlist, constraints, Liberty and parasitics
+from the changed database, and the list of used spare cells. The masks
+V1 to M5 of the top change, and every other mask of the top and every mask
+of the partition is that of release 1.4. Software sees condition (d) like
+conditions (a) to (c) and clears it with a flush.

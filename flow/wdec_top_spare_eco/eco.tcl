@@ -137,6 +137,7 @@ lappend spare_use \
 # Netlist edits
 # ----------------------------------------------------------------------------
 set touched_nets {}
+set new_nets {}
 set lost_pin_nets {}
 set tie_nets {}
 set used_cells {}
@@ -154,6 +155,7 @@ proc net_named {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $::block $name]
+    lappend ::new_nets $net
   }
   return $net
 }
@@ -203,9 +205,10 @@ lappend lost_pin_nets $error_slots
 $gate_pin disconnect
 $gate_pin connect [net_named table_bits_slot_errors]
 
-# Ties keep their other spare inputs and stay protected.
-foreach tie $tie_nets {
-  $tie setDoNotTouch 1
+# The used cells and the ties, which keep their other spare inputs, are
+# protected again, so that no later repair resizes or buffers them.
+foreach object [concat $used_cells $tie_nets] {
+  $object setDoNotTouch 1
 }
 puts "eco: [llength $used_cells] spare cells used, [llength $tie_nets] tie nets cut"
 
@@ -240,9 +243,37 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [expr {[llength $held_nets] / 2}] nets held"
+
 detailed_route -output_drc $eco_dir/eco_route_drc.rpt -verbose 1
+
+# The router keeps a clock's double spacing only while it routes the clock,
+# and the clock wires are held. A second route therefore gives the nets
+# routed anew the clock's rule and holds the nets that only gained a branch
+# as well. The top routing layer keeps it off the held masks.
+set clock_rule [$block findNonDefaultRule CTS_NDR_0]
+if {$clock_rule eq "NULL"} {
+  stage_failed "eco: no clock routing rule CTS_NDR_0"
+}
+set spaced_nets [concat $new_nets $lost_pin_nets]
+foreach net $touched_nets {
+  if {[lsearch -exact $spaced_nets $net] < 0} {
+    lappend held_nets $net [$net getWireType]
+    $net setWireType FIXED
+  }
+}
+foreach net $spaced_nets {
+  odb::dbWire_destroy [$net getWire]
+  $net setNonDefaultRule $clock_rule
+}
+puts "eco: [llength $spaced_nets] nets routed again with the clock's spacing"
+lassign [split $eco_layers -] bottom_layer top_layer
+detailed_route -output_drc $eco_dir/eco_spacing_drc.rpt -verbose 1 -top_routing_layer $top_layer
+
 foreach {net type} $held_nets {
   $net setWireType $type
+}
+foreach net $spaced_nets {
+  $net setNonDefaultRule NULL
 }
 
 # ----------------------------------------------------------------------------
@@ -268,6 +299,23 @@ close $channel
 puts "router DRC markers: $drc_markers"
 if {$drc_markers > 0} {
   stage_failed "$drc_markers router DRC markers, see $eco_dir/final_drc.rpt"
+}
+
+# Every spare gate, tie cell and tie net of the top stays protected.
+set unprotected {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match SDF* [[$inst getMaster] getName]] &&
+      ![$inst isDoNotTouch]} {
+    lappend unprotected [$inst getName]
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_tielo_* [$net getName]] && ![$net isDoNotTouch]} {
+    lappend unprotected [$net getName]
+  }
+}
+if {[llength $unprotected] > 0} {
+  stage_failed "eco: [llength $unprotected] spare cells or tie nets without dont_touch: [lrange $unprotected 0 3]"
 }
 
 # ----------------------------------------------------------------------------
