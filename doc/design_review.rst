@@ -833,12 +833,13 @@ the plan states.
        none. The flow extracts no coupling, so neither the timing nor the
        skew report sees it, and section 7 said that no neighbour moves.
      - fault
-     - The 35 nets routed anew take the clock's rule for the route and give
-       it back afterwards, which leaves 15 places, all at nets that keep
-       their wire and gain a branch. Giving those 28 nets the rule as well
-       made the route fail with 857 violations, and routing them first left
-       18 places. Section 7 gives the count.
-     - Open: 15 places in the change's layout log (table-bits-layout). The
+     - The 35 nets routed anew are routed a second time from scratch with
+       the clock's rule and M5 as the top layer, with every other net held,
+       which leaves 14 places. Giving the 28 branch nets the rule as well
+       made the route fail with 857 violations, routing them first left 18
+       places, and a route with the rule in one pass used M6 and M7.
+       Section 7 gives the count.
+     - Open: 14 places in the change's layout log (table-bits-layout). The
        sign-off's timing and skew (table-bits-signoff) do not model the
        coupling.
    * - T2
@@ -847,7 +848,7 @@ the plan states.
        40 um. Section 5 gave functional timing only.
      - gap
      - Section 5 states that the hold slack through these nets in shift
-       mode equals the functional one (at least +31.7 ps at FF) and that
+       mode equals the functional one (at least +31.5 ps at FF) and that
        shift setup stays above 9 ns.
      - Passed: timing sessions in both modes on both layouts
        (table-bits-layout), the flat check's FF shift hold (+5.3 ps, the
@@ -908,11 +909,11 @@ the plan states.
      - Passed: the spare check's inventory (12 groups of 27 cells).
    * - T9
      - Section 4 gave straight distances to the base's cells only. The
-       slot results run 59.5 to 80.8 um between groups, and the slot
-       errors' detour is about 99 um routed, not 51 um.
+       slot results run 58.2 to 68.4 um between groups, and the slot
+       errors' detour is about 93 um routed, not 51 um.
      - note
      - Section 4 gives the routed lengths, and section 5 the detour cost
-       from them (1.8 ps/um).
+       from them (1.9 ps/um).
      - Passed: wire lengths from the changed database
        (table-bits-layout).
    * - T10

@@ -125,10 +125,10 @@ y = 84 to 130 um, west of every group, and the two groups nearest to it
 table kinds come from the splitter's decision logic at x = 113 to 117 um,
 next to ``spare_splitter_1``.
 
-The 21 new nets have 344 um of routed wire. The four slot results run from
-the western groups to ``spare_splitter_1`` (59.5 to 80.8 um each), and the
-slot errors run there and back: ``_23066_`` grows from 3.9 um to 52.3 um,
-and ``table_bits_slot_errors`` has 50.5 um.
+The 21 new nets have 339 um of routed wire. The four slot results run from
+the western groups to ``spare_splitter_1`` (58.2 to 68.4 um each), and the
+slot errors run there and back: ``_23066_`` grows from 3.9 um to 44.6 um,
+and ``table_bits_slot_errors`` has 52.5 um.
 
 
 5 Timing
@@ -145,15 +145,15 @@ in both sessions). The sign-off figures are in the run record.
 ==============================  ===========  ===========  ===========  ===========
 Nets joined                     Setup base   Setup 1.5    Hold base    Hold 1.5
 ==============================  ===========  ===========  ===========  ===========
-other slot errors (``_23066_``)  +211.9 ps    +37.1 ps     +86.6 ps     +166.8 ps
-table kinds (4 nets)            +141.2 ps    +70.0 ps     +55.5 ps     +65.3 ps
-beat bits 9 to 11 (12 nets)     +329.4 ps    +94.0 ps     +21.6 ps     +45.6 ps
-beat bits 41 to 43 (12 nets)    +642.1 ps    +237.7 ps    +20.7 ps     +31.7 ps
+other slot errors (``_23066_``)  +211.9 ps    +38.9 ps     +86.6 ps     +165.7 ps
+table kinds (4 nets)            +141.2 ps    +71.0 ps     +55.5 ps     +65.0 ps
+beat bits 9 to 11 (12 nets)     +329.4 ps    +96.0 ps     +21.6 ps     +47.2 ps
+beat bits 41 to 43 (12 nets)    +642.1 ps    +249.1 ps    +20.7 ps     +31.5 ps
 ==============================  ===========  ===========  ===========  ===========
 
-The decision path into ``decide_error`` falls from +211.9 ps to +37.1 ps.
-Its detour takes about 99 um of extra wire and one OR2x2 and costs 175 ps,
-about 1.8 ps/um, where the WDEC Spare Base (1.4), section 6.2, estimates
+The decision path into ``decide_error`` falls from +211.9 ps to +38.9 ps.
+Its detour takes about 93 um of extra wire and one OR2x2 and costs 173 ps,
+about 1.9 ps/um, where the WDEC Spare Base (1.4), section 6.2, estimates
 4 ps/um for a single gate's detour. A first layout that took the table
 kinds from the ``decide_table`` D nets, which carry the decision stage's
 load, missed by 42.2 ps at SS and was replaced. Shift mode has a period of
@@ -174,12 +174,13 @@ change.
 
 The changed nets are routed on M2 to M5 and reach the spare pins through
 V1. The router holds every other net as fixed, so that no neighbour's wire
-moves. The 35 nets that are routed anew take the clock's double spacing
-for the route, because the router keeps a clock's spacing only while it
-routes the clock. The 28 nets that keep their wires and gain a branch do
-not, and at 15 places a changed net runs at single spacing beside a held
-clock wire (33 places before the nets routed anew took the clock's
-spacing). The layer-by-layer comparison of the two GDS files
+moves. The router keeps a clock's double spacing only while it routes the
+clock, so the 35 nets that are routed anew (the new nets, the ties and
+``_23066_``) are routed a second time from scratch with the clock's rule,
+with M5 as the top layer and the branch nets held too. The 28 nets that
+keep their wires and gain a branch do not take it, and at 14 places a
+changed net runs at single spacing beside a held clock wire (33 places
+after the first route). The layer-by-layer comparison of the two GDS files
 (``make spare-eco-masks``) finds changes on the eight masks listed below
 and none on any other layer.
 

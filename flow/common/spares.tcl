@@ -1,16 +1,6 @@
 # ============================================================================
 # spares.tcl -- spare cell groups in the base layers
 # ============================================================================
-# doc/spares.rst derives the plan. Each level names its clusters in its own
-# spares.tcl: a name, the register name patterns that make the cluster, the
-# number of groups and the clock port of each spare flop. The groups of a
-# cluster stand at the centres of its registers, found by k-means on the
-# places of a global placement, and step out of the macros' halos, the pin
-# strips and the activation bus bands. Every group has the same cells. All
-# spare inputs are on tie-low cells, outputs are left open, and the gates,
-# the tie cells and their nets are dont_touch, so that repair and buffering
-# leave them alone. The flops are not: the tree builder stops on a
-# dont_touch flop, and they take their clock from the tree like any other.
 
 namespace eval spares {
   # Instance names of every spare cell, tie cell and tie net start with this.
@@ -385,6 +375,8 @@ proc spares_insert {clusters halo bands} {
             set pins [lsearch -all -inline -not -exact $pins $clk_term]
             $clk_term connect $clock_net
           } else {
+            # Flops stay free of dont_touch, because the tree builder stops
+            # on a dont_touch flop.
             lappend protect $inst
           }
           incr cells
