@@ -920,7 +920,7 @@ the plan states.
      - The plan did not say what release 1.5 hands off, and the release
        notes had no 1.5 entry.
      - gap
-     - Section 10 lists the hand-off and the masks changed, and the
-       release notes gain a 1.5 section.
-     - Passed: ``make handoff`` and the mask comparison
-       (table-bits-signoff).
+     - Section 10 lists the hand-off and the masks changed. The README
+       gives the state of release 1.5 until it is released.
+     - Passed: the mask comparison (table-bits-signoff). Open: the hand-off
+       and the release notes' 1.5 section, with the release run.

@@ -249,7 +249,8 @@ spare_splitter_1    2 SDFHx1, 4 AND2x2, 2 NAND2x1, NOR2x1, AND3x1, 2 XOR2x1, AO2
 ``make handoff`` writes ``build/handoff/spare_eco``. The partition's files
 are those of release 1.4, because the partition does not change. The top
 has its new GDS, its abstract, netlist, constraints, Liberty and parasitics
-from the changed database, and the list of used spare cells. The masks
+from the changed database, its drop maps and the list of used spare
+cells. The masks
 V1 to M5 of the top change, and every other mask of the top and every mask
 of the partition is that of release 1.4. Software sees condition (d) like
 conditions (a) to (c) and clears it with a flush.

@@ -94,7 +94,8 @@ spare-eco: spare-eco-gds spare-eco-views
 # without one used cell and on a list with an unused one.
 SPARE_ECO_USED := $(SPARE_ECO_FLOW)/used_spares.txt
 
-.PHONY: spare-eco-check spare-eco-check-stage spare-eco-check-selftest spare-eco-check-selftest-stage spare-eco-masks
+.PHONY: spare-eco-check spare-eco-check-stage spare-eco-check-selftest spare-eco-check-selftest-stage spare-eco-masks \
+        spare-eco-masks-selftest
 
 spare-eco-check:
 	$(call spare_make,spare-eco-check-stage)
@@ -161,4 +162,18 @@ spare-eco-handoff:
 	cp $(SPARE_ECO_BUILD)/final.gds $(SPARE_ECO_HANDOFF)/$(TOP)/$(TOP).gds
 	cp $(SPARE_ECO_VIEW_FILES) $(SPARE_ECO_HANDOFF)/$(TOP)/
 	cp $(SPARE_ECO_USED) $(SPARE_ECO_HANDOFF)/$(TOP)/
+	cp doc/images/$(SPARE_ECO)/ir_top_vdd.png doc/images/$(SPARE_ECO)/ir_top_vss.png $(SPARE_ECO_HANDOFF)/$(TOP)/
 	@echo "spare-eco-handoff: $$(find $(SPARE_ECO_HANDOFF) -type f | wc -l) files in $(SPARE_ECO_HANDOFF)"
+
+# The comparison must fail where a held layer differs or is missing.
+spare-eco-masks-selftest:
+	tests/spares/masks_selftest.sh '$(PYTHON)' $(PLATFORM_DIR)/KLayout/asap7.lyp build/spare_eco/masks_selftest
+
+# Highlighting needs the viewer's window, which runs without a display and
+# closes at the script's end.
+.PHONY: spare-eco-picture
+
+spare-eco-picture: spare-eco-layout
+	@mkdir -p doc/images/$(SPARE_ECO)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash $(SPARE_ECO_FLOW)/picture.tcl \
+	  > $(SPARE_ECO_BUILD)/picture.log 2>&1

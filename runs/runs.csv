@@ -72,3 +72,7 @@ spare-signoff,2026-12-25,8e22642,wdec_partition_spare,sign-off,27.9,0.0,8.1,0,0,
 spare-signoff,2026-12-25,8e22642,wdec_top_spare,sign-off,45.2,0.0,10.3,0,0,,39167,SIGNOFF PASS 30 passed; ir 1.09%; power 136.5 mW; own checks pass; flat +26.8/+10.2/+5.3; skew 30.0/31.2; ir-instances 1.701%
 spare-release,2026-12-25,a4e9bf8,wdec_partition_spare,release,27.9,0.0,8.1,0,0,3955,24288,make signoff from a clean checkout passed 39 of 39 steps; signoff run --release: SIGNOFF PASS 30 passed
 spare-release,2026-12-25,a4e9bf8,wdec_top_spare,release,45.2,0.0,10.3,0,0,,39167,make signoff from a clean checkout passed 39 of 39 steps; signoff run --release: SIGNOFF PASS 31 passed; ir-instances 1.701%
+table-bits-first,2026-12-25,working tree,wdec_top_spare_eco,ECO route,-42.2,,10.75,0,0,,,table kinds from decide_table D nets; changed nets on M2-M7; decide_error path misses
+table-bits-layers,2026-12-25,d3f6fd0,wdec_top_spare_eco,ECO route,34.1,0.0,10.75,0,0,,,table kinds from AO32 A terms; M2-M5 with every other net FIXED; decision path +55.6 ps; frozen 63 nets
+table-bits-layout,2026-12-25,8b99799,wdec_top_spare_eco,ECO route,34.1,0.0,10.75,0,0,,,second route of 35 nets with the clock rule; 14 places at single clock spacing; decision path +38.9 ps
+table-bits-signoff,2026-12-25,8b99799,wdec_top_spare_eco,sign-off,45.6,0.0,10.3,0,0,,39167,all 30 checks pass but record (no row yet); ir 1.09%; power 136.6 mW; masks V1-M5; own checks pass

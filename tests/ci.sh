@@ -81,8 +81,10 @@ eco_function() {
   signoff_step eco_bench signoff/wdec_top_eco.toml --only lock,design,bench --out build/ci/eco_bench
 }
 
-# Patched testbench on the RTL of the table bit count change
+# The mask comparison's self-test, and the patched testbench on the RTL
+# of the table bit count change
 spare_eco_function() {
+  step spare_eco_masks_selftest make spare-eco-masks-selftest
   step spare_eco_source make spare-eco-source &&
     signoff_step spare_eco_bench signoff/wdec_top_spare_eco.toml --only lock,design,bench \
       --out build/ci/spare_eco_bench
@@ -107,7 +109,7 @@ steps=(model_selftest top_function partition_mutants partition_flow macro_libert
        top_synth top_early eco_source eco_bench grade_partition_place grade_partition_early
        grade_top_synth grade_top_early compact_partition_check compact_partition_early compact_top_synth
        compact_top_early spare_partition_check spare_check_selftest spare_partition_early spare_top_synth
-       spare_top_early spare_eco_source spare_eco_bench)
+       spare_top_early spare_eco_masks_selftest spare_eco_source spare_eco_bench)
 passed=0
 failures=()
 for name in "${steps[@]}"; do

@@ -176,6 +176,7 @@ spare_eco() {
   run spare_eco_check_groups make spare-eco-check
   run spare_eco_check_selftest make spare-eco-check-selftest
   run spare_eco_masks make spare-eco-masks
+  run spare_eco_masks_selftest make spare-eco-masks-selftest
 
   local ir_runs="IR_TOP_RUN=build/signoff/wdec_top_spare_eco IR_PARTITION_RUN=build/signoff/wdec_partition_spare"
   run spare_eco_ir_instances make ir-instances $ir_runs
@@ -200,7 +201,8 @@ steps=(wdec_partition wdec_top wdec_top_eco check_scan check_xsim check_slvt che
        compact_ir_instances compact_ir_maps wdec_partition_spare wdec_top_spare spare_check_scan
        spare_check_xsim spare_check_slvt spare_check_flat spare_check_groups spare_ir_instances spare_ir_maps
        wdec_top_spare_eco spare_eco_check_scan spare_eco_check_xsim spare_eco_check_slvt spare_eco_check_flat
-       spare_eco_check_groups spare_eco_check_selftest spare_eco_masks spare_eco_ir_instances spare_eco_ir_maps)
+       spare_eco_check_groups spare_eco_check_selftest spare_eco_masks spare_eco_masks_selftest spare_eco_ir_instances
+       spare_eco_ir_maps)
 failed=()
 for name in "${steps[@]}"; do
   if ! grep -qs '^PASS' build/signoff/$name.result; then

@@ -40,6 +40,22 @@ including the spare check on both spare levels.
 configurations, and `signoff/pending` is empty
 (runs/2026-12-25-spare-base.rst).
 
+Release 1.5, the table bit count change, is in preparation and is not yet
+released or signed off. It makes a table word with an entry's bit count
+above 9 a framing error, in metal on the spare base top: 21 spare cells of
+three groups are joined and 63 nets are routed again on M2 to M5, with no
+cell added, moved, removed or resized ([change plan](doc/table_bits_eco.rst)).
+The masks V1, M2, V2, M3, V3, M4, V4 and M5 of the top change, and every
+other mask of the top and of the partition is that of release 1.4. On the
+layout of commit 8b99799 every check of the change's sign-off passed but
+the record, which has no row yet, with setup +45.6 ps at SS and hold
++10.3 ps at FF, and every own check passed
+(runs/2026-12-25-table-bits-eco.rst). Still to run are a sign-off with
+`--record`, the clean `make signoff` and `signoff run --release` on
+`signoff/wdec_top_spare_eco.toml`. At 14 places a changed net runs beside a
+clock wire at single spacing, which no timing check sees (design review
+row T1).
+
 Releases 1.0 to 1.3 are signed off as well, and the RTL is frozen at commit
 e2b06c1. Their commits, figures and runs are given in the
 [release notes](doc/release_notes.rst).
@@ -116,6 +132,8 @@ their versions in [tools/README.rst](tools/README.rst).
 | `make bench` | every testbench run on the RTL |
 | `make` (`make handoff`) | every level of the release, the grade and the derivative to GDS, and the hand-off views in build/handoff |
 | `make spare` | both levels of the spare base, beside the other builds |
+| `make spare-eco` | the table bit count change on the routed spare base top, in build/wdec_top_spare_eco |
+| `make spare-eco-check spare-eco-masks` | the spare check with the used cells, and the layer-by-layer mask comparison |
 | `make grade` | both levels of the 1200 MHz grade in build/wdec_partition_1200 and build/wdec_top_1200 |
 | `make grade-model-against-flat` | the grade's partition models against flat timing |
 | `make compact` | both levels of the compact derivative in build/wdec_partition_compact and build/wdec_top_compact |
@@ -135,7 +153,8 @@ The [release notes](doc/release_notes.rst) give every release from 1.0 to
 1.4 with its commit, targets, results and runs. The flow's tools and the
 step each one runs are listed in [tools/README.rst](tools/README.rst).
 Further documents: [specification](doc/specification.rst),
-[spare base plan](doc/spares.rst), [derivative plan](doc/compact.rst),
+[spare base plan](doc/spares.rst), [table bit count change](doc/table_bits_eco.rst),
+[derivative plan](doc/compact.rst),
 [grade plan](doc/grade_1200.rst), [ECO document](doc/eco.rst),
 [interface](doc/interface.rst), [integration notes](doc/integration.rst),
 [design review](doc/design_review.rst), [reference model](model/README.rst),
