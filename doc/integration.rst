@@ -696,3 +696,24 @@ on D with a spare gate, because the kit's scan flops have no reset pin. It
 can join a scan chain by SE and SI from ``scan_en`` and a neighbouring
 flop's QN. The spare flops are clock tree sinks like any other register,
 so their clock arrival is in the skew figures of the spare base.
+
+
+14 Table Bit Count Change
+=========================
+
+Release 1.5 is in preparation and not yet released. It is the spare base
+of section 13 with one functional change in the top's metal: a table word
+with an entry's bit count above 9 is a framing error, condition (d) of the
+WDEC Interface, section 2.6 (WDEC Table Bit Count Change (1.5)). Its views
+sit in ``build/handoff/spare_eco``. The partition's files are those of
+section 13, and the top has its own GDS, abstract, netlist, constraints,
+Liberty, parasitics and drop maps, with ``used_spares.txt``, the 21 spare
+cells that the change takes from ``spare_splitter_0``,
+``spare_staging_0`` and ``spare_splitter_1``.
+
+Outline, pins, pin order, bands, bumps, clocks and every cell place are
+those of section 13. Only the top's masks V1 to M5 differ. The used cells
+stay dont_touch in the layout database, and the cells that the three
+groups keep for a later change are listed in section 9 of the change's
+plan. Software sees condition (d) like the other framing errors and clears
+it with a flush.

@@ -125,6 +125,14 @@ y = 84 to 130 um, west of every group, and the two groups nearest to it
 table kinds come from the splitter's decision logic at x = 113 to 117 um,
 next to ``spare_splitter_1``.
 
+The picture below shows the new nets over the input buffer and the
+splitter, with the second staging memory at the left (``make
+spare-eco-picture``).
+
+.. image:: images/spare_eco/change.png
+   :width: 600
+   :alt: New nets of the change between the three spare groups and the error flop's gate
+
 The 21 new nets have 339 um of routed wire. The four slot results run from
 the western groups to ``spare_splitter_1`` (58.2 to 68.4 um each), and the
 slot errors run there and back: ``_23066_`` grows from 3.9 um to 44.6 um,
