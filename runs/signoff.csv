@@ -193,3 +193,25 @@ wdec_top_spare,setup_slack_ns,0.045235
 wdec_top_spare,synth_cells,22658
 wdec_top_spare,timed_endpoints,28030
 wdec_top_spare,wire_length_um,338271
+wdec_top_spare_eco,bench_cycles,5031
+wdec_top_spare_eco,bench_cycles_per_word,2
+wdec_top_spare_eco,bench_maxbits_cycles_per_word,2
+wdec_top_spare_eco,bench_skew_cycles_per_word,2
+wdec_top_spare_eco,bench_staging_cycles,233
+wdec_top_spare_eco,bench_table_reads_per_lane_cycle,1
+wdec_top_spare_eco,bench_tensor_gap_cycles,269
+wdec_top_spare_eco,bench_virus_end_ns,1773.3
+wdec_top_spare_eco,bench_virus_start_ns,1322.07
+wdec_top_spare_eco,cell_area_um2,5524
+wdec_top_spare_eco,core_area_um2,56136.3
+wdec_top_spare_eco,die_area_um2,56136.3
+wdec_top_spare_eco,excepted_endpoints,444
+wdec_top_spare_eco,exceptions,7
+wdec_top_spare_eco,hold_slack_ns,0.010258
+wdec_top_spare_eco,max_delays_ns,10.9434
+wdec_top_spare_eco,period_ns,0.9434
+wdec_top_spare_eco,power_mw,136.57
+wdec_top_spare_eco,setup_slack_ns,0.045583
+wdec_top_spare_eco,synth_cells,22403
+wdec_top_spare_eco,timed_endpoints,28030
+wdec_top_spare_eco,wire_length_um,339361
