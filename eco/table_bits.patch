@@ -54,7 +54,7 @@
              error_beat = beat;
            table_words++;
            if (table_words == 256)
-@@ -1640,6 +1645,299 @@
+@@ -1640,6 +1645,344 @@
      test_flush_in_stall();
    endtask
  
@@ -66,7 +66,7 @@
 +  // into a chosen slot. The clean tensor's words are the last ones of
 +  // framing_a.out.hex.
 +  localparam int          BitsSweep  = 24;
-+  localparam int          BitsRounds = BitsSweep + 4;
++  localparam int          BitsRounds = BitsSweep + 6;
 +
 +  // Empty slots carry bit counts above 9 and the reserved tag bit, which
 +  // the check must ignore
@@ -123,16 +123,19 @@
 +    return target_beat;
 +  endfunction
 +
-+  // Rounds 0 and 27 send the clean tensor behind bad table words in drop
++  // Rounds 0 and 29 send the clean tensor behind bad table words in drop
 +  // mode, with every reserved entry bit set. Rounds 1 and 26 send it with a
 +  // second header and table behind it, and the offending beat waits until
-+  // half of the tensor is out. Rounds 2 to 25 raise one entry's bit count in
-+  // one slot, of the first table word, the last, and the first again after
-+  // a core reset. With the bad word in slots 1 to 3 the restart header shares
-+  // its beat, so the offending beat is the first one after the flush or
-+  // reset. The stream of these rounds is offered while the error of the
-+  // round before is still set, so that its first beat waits through the
-+  // flush or reset.
++  // half of the tensor is out. Rounds 27 and 28 do the same with the second
++  // header in the offending beat (slot 0 and slot 2, the slots before it
++  // empty), so that header is refused with the beat. Rounds 2 to 25 raise one
++  // entry's bit count in one slot, of the first table word, the last, and the
++  // first again after a core reset. With the bad word in slots 1 to 3 the
++  // restart header shares its beat, so the offending beat is the first one
++  // after the flush or reset. The stream of these rounds is offered while the
++  // error of the round before is still set, so that its first beat waits
++  // through the flush or reset. Rounds 7 to 9 and 23 to 25 also hold ENABLE
++  // at 0 over it, so that STATUS.DROPPING can be read before that beat goes in.
 +  task automatic test_table_bits();
 +    string       path;
 +    string       what;
@@ -140,6 +143,8 @@
 +    int          sweep;
 +    logic        clean;
 +    logic        middle;
++    logic        shared;
++    logic        hold_input;
 +    int          slot;
 +    int          entry;
 +    int          word;
@@ -176,7 +181,8 @@
 +    for (int round = 0; round < BitsRounds; round++) begin
 +      sweep  = round - 2;
 +      clean  = round == 0 || round == BitsRounds - 1;
-+      middle = round == 1 || round == BitsRounds - 2;
++      shared = round == BitsSweep + 3 || round == BitsSweep + 4;
++      middle = round == 1 || round == BitsSweep + 2 || shared;
 +      if (clean) begin
 +        lead  = 5;
 +        word  = -1;
@@ -184,6 +190,14 @@
 +        entry = 0;
 +        nbits = 4'd0;
 +        what  = round == 0 ? "bad table words in drop mode" : "recovery after a flush";
++      end else if (shared) begin
++        lead  = 0;
++        word  = 0;
++        slot  = round == BitsSweep + 3 ? 1 : 3;
++        entry = slot == 1 ? 1 : 0;
++        nbits = slot == 1 ? 4'd12 : 4'd11;
++        what  = {$sformatf("bits %0d:%0d of table word 0 at %0d in slot %0d", 11 + 32 * entry, 8 + 32 * entry,
++                           nbits, slot), " behind its header while a tensor decodes"};
 +      end else if (middle) begin
 +        lead  = 0;
 +        word  = round == 1 ? 0 : 255;
@@ -203,8 +217,9 @@
 +        if (sweep >= 16)
 +          what = {what, " after a core reset"};
 +      end
-+      irq_on = round % 2 == 1;
-+      words  = clean || middle ? bits_tensor_words : 0;
++      irq_on     = round % 2 == 1;
++      words      = clean || middle ? bits_tensor_words : 0;
++      hold_input = !clean && !middle && word == 0 && slot > 0 && entry == 1;
 +
 +      // stream
 +      pieces.delete();
@@ -213,6 +228,12 @@
 +      add_pieces("framing_a_after");
 +      target = lead + 1 + word;
 +      if (middle) begin
++        if (shared) begin
++          while (pieces.size() % 4 != 0)
++            pieces.push_back(BadEmpty);
++          repeat (slot - 1)
++            pieces.push_back(BadEmpty);
++        end
 +        target = pieces.size() + 1 + word;
 +        add_pieces("framing_c_after");
 +      end
@@ -246,6 +267,8 @@
 +      if (sweep > 0 && sweep < BitsSweep) begin
 +        seen = 1'b0;
 +        u_source.start(0, beat_count);
++        if (hold_input && sweep >= 16)
++          reg_write(RegControl, 32'h0);
 +        if (sweep >= 16)
 +          fork
 +            core_reset(ResetMinimum, 1'b0);
@@ -254,10 +277,22 @@
 +              seen = ahb_irq === 1'b0;
 +            end
 +          join
-+        else
++        else if (hold_input) begin
++          reg_write(RegControl, ControlFlush);
++          poll_reg(RegControl, '1, 32'h0, {what, ", flush request taken"});
++        end else
 +          flush(what);
 +        if (sweep >= 16 && !seen)
 +          fail($sformatf("%s: ahb_irq not cleared by the core reset", what));
++
++        // drop mode before the restart header
++        if (hold_input) begin
++          poll_reg(RegStatus, StatusFraming | StatusDropping, StatusDropping,
++                   {what, ", STATUS before the stream"});
++          if (u_source.taken != taken_start)
++            fail($sformatf("%s: %0d beats taken with ENABLE 0", what, u_source.taken - taken_start));
++          reg_write(RegControl, ControlEnable);
++        end
 +      end else begin
 +        fabric_cycles(2);
 +        if (ahb_irq !== 1'b0)
@@ -287,6 +322,12 @@
 +      poll_reg(RegStatus, StatusFraming | (clean ? StatusDropping : 32'h0), clean ? 32'h0 : StatusFraming,
 +               {what, ", STATUS"});
 +      high_cycles = tready_high_cycles;
++
++      // A refused beat that holds the restart header still ends drop mode, so
++      // DROPPING must read 0 while the error holds.
++      if (!clean)
++        expect_reg(RegStatus, StatusFraming | StatusDropping, StatusFraming,
++                   {what, ", STATUS.DROPPING with the error"});
 +
 +      // ahb_irq follows the error only with IRQ_ENABLE bit 0 set
 +      if (clean && ahb_irq !== 1'b0)
@@ -325,6 +366,10 @@
 +      if (u_sink.accepted != first + words || m_axis_tvalid !== 1'b0)
 +        fail($sformatf("%s: %0d words delivered, %0d expected, m_axis_tvalid %b", what, u_sink.accepted - first,
 +                       words, m_axis_tvalid));
++
++      // a header refused with its beat reaches no staging macro
++      if (middle)
++        expect_reg(RegStatus, StatusBusy | StatusStaged, shared ? 32'h0 : StatusBusy, {what, ", STATUS.BUSY"});
 +      dropped_expected += dropped;
 +      check_counters(what);
 +
@@ -354,7 +399,7 @@
    // ---------------------------------------------------------------- core reset
    // STATUS and the counters from the first fabric cycle after a core reset
    // alone must show the reset data (LINK and CORE_RESET, every other field
-@@ -2270,7 +2568,11 @@
+@@ -2270,7 +2613,11 @@
        "random":       test_random();
        "edge":         test_edge();
        "skew":         test_skew();
