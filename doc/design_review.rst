@@ -887,8 +887,13 @@ the plan states.
        behaves alike.
      - gap
      - The WDEC Interface, section 2.7, states it for every refused beat.
-     - Open: the testbench does not read DROPPING or DROPPED_WORDS in
-       those rounds.
+       The testbench reads STATUS.DROPPING at 0 with the error in every
+       error round, and at 1 before the stream in six rounds that hold
+       ENABLE at 0 through the flush or reset, beside DROPPED_WORDS.
+     - Passed: the framing run of the patched testbench
+       (table-bits-function). Each new check was seen to fail on a planted
+       expectation and on a splitter whose drop state does not follow a
+       refused beat.
    * - T7
      - A beat with the header of tensor N + 1 and a bad table word 0 is
        refused whole while tensor N still decodes, so tensor N delivers all
@@ -898,8 +903,13 @@ the plan states.
      - Section 2 and the WDEC Interface, section 2.6, now say that the
        tensor whose table holds the bad word delivers nothing and earlier
        tensors are unaffected when the header shares the beat.
-     - Open: the testbench has no round with the header and the bad word
-       in one beat behind a decoding tensor.
+       Two testbench rounds put tensor N + 1's header and a bad table
+       word 0 in one beat while tensor N decodes (slots 0 and 1, slots 2
+       and 3), and check all 20 words of N, none of N + 1 and STATUS.BUSY
+       at 0.
+     - Passed: the framing run of the patched testbench
+       (table-bits-function), seen to fail when tensor N is expected to
+       lose a word.
    * - T8
      - Section 3 counted 630 gates in 30 groups, but a top change can use
        only the top's 12 groups, with 228 gates and 24 flops.
