@@ -891,7 +891,7 @@ the plan states.
        error round, and at 1 before the stream in six rounds that hold
        ENABLE at 0 through the flush or reset, beside DROPPED_WORDS.
      - Passed: the framing run of the patched testbench
-       (table-bits-function). Each new check was seen to fail on a planted
+       (table-bits-bench). Each new check was seen to fail on a planted
        expectation and on a splitter whose drop state does not follow a
        refused beat.
    * - T7
@@ -908,7 +908,7 @@ the plan states.
        and 3), and check all 20 words of N, none of N + 1 and STATUS.BUSY
        at 0.
      - Passed: the framing run of the patched testbench
-       (table-bits-function), seen to fail when tensor N is expected to
+       (table-bits-bench), seen to fail when tensor N is expected to
        lose a word.
    * - T8
      - Section 3 counted 630 gates in 30 groups, but a top change can use

@@ -150,14 +150,14 @@ functional mode is given, and the hold slack in shift mode is the same on
 every row. The worst setup path of the whole top does not change (+34.1 ps
 in both sessions). The sign-off figures are in the run record.
 
-==============================  ===========  ===========  ===========  ===========
-Nets joined                     Setup base   Setup 1.5    Hold base    Hold 1.5
-==============================  ===========  ===========  ===========  ===========
-other slot errors (``_23066_``)  +211.9 ps    +38.9 ps     +86.6 ps     +165.7 ps
-table kinds (4 nets)            +141.2 ps    +71.0 ps     +55.5 ps     +65.0 ps
-beat bits 9 to 11 (12 nets)     +329.4 ps    +96.0 ps     +21.6 ps     +47.2 ps
-beat bits 41 to 43 (12 nets)    +642.1 ps    +249.1 ps    +20.7 ps     +31.5 ps
-==============================  ===========  ===========  ===========  ===========
+===============================  ==========  =========  =========  =========
+Nets joined                      Setup base  Setup 1.5  Hold base  Hold 1.5
+===============================  ==========  =========  =========  =========
+other slot errors (``_23066_``)  +211.9 ps   +38.9 ps   +86.6 ps   +165.7 ps
+table kinds (4 nets)             +141.2 ps   +71.0 ps   +55.5 ps   +65.0 ps
+beat bits 9 to 11 (12 nets)      +329.4 ps   +96.0 ps   +21.6 ps   +47.2 ps
+beat bits 41 to 43 (12 nets)     +642.1 ps   +249.1 ps  +20.7 ps   +31.5 ps
+===============================  ==========  =========  =========  =========
 
 The decision path into ``decide_error`` falls from +211.9 ps to +38.9 ps.
 Its detour takes about 93 um of extra wire and one OR2x2 and costs 173 ps,

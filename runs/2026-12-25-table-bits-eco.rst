@@ -12,17 +12,19 @@ for hold, and the sign-off rows are the sign-off's.
 
 The runs that decided something are listed below.
 
-==================  ============  ==================================================  ============================
-Run                 Commit        What changed                                        Result
-==================  ============  ==================================================  ============================
-table-bits-first    working tree  table kinds taken from the ``decide_table`` D      setup -42.2 ps at SS into
-                                  nets; changed nets routed on M2 to M7               ``decide_error``
-table-bits-layers   d3f6fd0       table kinds from the AO32s' A term; changed nets   +34.1 ps top, +55.6 ps
-                                  on M2 to M5 with every other net held              decision path; frozen passes
-table-bits-layout   8b99799       nets routed anew routed again with the clock's     +34.1 ps top, +38.9 ps
-                                  spacing; used cells protected again                 decision path; 14 places
-table-bits-signoff  8b99799       whole sign-off of the changed top, --record         see section 4
-==================  ============  ==================================================  ============================
+==================  ============  ================================================  ============================
+Run                 Commit        What changed                                      Result
+==================  ============  ================================================  ============================
+table-bits-first    working tree  table kinds taken from the ``decide_table`` D     setup -42.2 ps at SS into
+                                  nets; changed nets routed on M2 to M7             ``decide_error``
+table-bits-layers   d3f6fd0       table kinds from the AO32s' A term; changed nets  +34.1 ps top, +55.6 ps
+                                  on M2 to M5 with every other net held             decision path; frozen passes
+table-bits-layout   8b99799       nets routed anew routed again with the clock's    +34.1 ps top, +38.9 ps
+                                  spacing; used cells protected again               decision path; 14 places
+table-bits-signoff  8b99799       whole sign-off of the changed top, then --record  see section 4
+table-bits-bench    4b8a028       bench rounds of review rows T6 and T7; function   PASS, record equal
+                                  checks again with --record
+==================  ============  ================================================  ============================
 
 
 1 First Layout
@@ -158,6 +160,16 @@ masks                     V1, M2, V2, M3, V3, M4, V4, M5 changed; every other la
 mask self-test            fails with a changed layer held and with a held layer missing
 drop by instance          worst 1.701% at 1.25 times (``u_partition_1``, VDD), as in the base
 ========================  ===================================================================
+
+A second whole run with ``--record`` on the same layout gave SIGNOFF PASS
+with 30 checks and wrote the figures to ``runs/signoff.csv``.
+
+The testbench later gained the rounds of review rows T6 and T7
+(4b8a028). Its function checks were run again with ``--only
+lock,design,bench,coverage,mutants,gatesim,record``: all passed, and the
+record stayed equal. The bench's runs took 48 s on a loaded machine, over
+the 40 s that the sign-off notes as slow for gatesim and mutants, and
+gatesim and mutants still passed (790 s and 1,164 s).
 
 The testbench of the patched RTL passed 12 runs at 2.000 cycles a word.
 Its mutants were 29 of 30, and no drawn mutant fell in the new check, so
