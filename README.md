@@ -47,12 +47,14 @@ three groups are joined and 63 nets are routed again on M2 to M5, with no
 cell added, moved, removed or resized ([change plan](doc/table_bits_eco.rst)).
 The masks V1, M2, V2, M3, V3, M4, V4 and M5 of the top change, and every
 other mask of the top and of the partition is that of release 1.4. On the
-layout of commit 8b99799 every check of the change's sign-off passed but
-the record, which has no row yet, with setup +45.6 ps at SS and hold
-+10.3 ps at FF, and every own check passed
-(runs/2026-12-25-table-bits-eco.rst). Still to run are a sign-off with
-`--record`, the clean `make signoff` and `signoff run --release` on
-`signoff/wdec_top_spare_eco.toml`. At 14 places a changed net runs beside a
+layout of commit 8b99799, `signoff run signoff/wdec_top_spare_eco.toml
+--record` gave SIGNOFF PASS with 30 checks, with setup +45.6 ps at SS, hold
++10.3 ps at FF, 63 nets rerouted and the base layers, pins, outline and V5
+to V9 unchanged, and every own check passed on that layout. The function
+checks passed again on the final testbench of commit 4b8a028
+(runs/2026-12-25-table-bits-eco.rst). Still to run are the clean
+`make signoff` (ten configurations) and `signoff run --release` on
+`signoff/wdec_top_spare_eco.toml`, so release 1.5 is not named. At 14 places a changed net runs beside a
 clock wire at single spacing, which no timing check sees (design review
 row T1).
 
