@@ -771,16 +771,21 @@ runs in ``runs/``.
      - Section 8 says that a used spare flop is renamed to the new
        register's name in the database, so that equivalence and the rtl
        check pair them.
-     - Open: no change has been made (S13).
+     - Open: the first change, of release 1.5, uses no spare flop
+       (table-bits-signoff).
    * - S13
      - No change has been made on the spare base. Section 8 rests on cutting
        ties, joining pins and routing the changed nets in metal with every
        cell held, and on a sign-off with ``cells_added`` and
        ``cells_moved`` at 0, and none of these steps has run.
      - gap
-     - Open: the first change on the spare base is its own job. Section 8
-       says that its steps have not been run.
-     - Open.
+     - The table bit count change of release 1.5 ran the steps of section
+       8 on the routed spare base top: 21 cells joined, 13 ties cut, 63
+       nets routed again in metal, every cell held.
+     - Passed: its sign-off with ``cells_added``, ``cells_moved``,
+       ``cells_removed`` and ``cells_resized`` at 0, ``base_layers`` kept
+       and V5 to V9 held (table-bits-signoff). The clean release run of
+       release 1.5 is still to come.
    * - S14
      - The protection of section 5 is held only in the layout database. A
        DEF does not carry dont_touch, and ``make spare-handoff`` passes GDS,
@@ -791,7 +796,8 @@ runs in ``runs/``.
      - Section 8 says that a change starting from anything but the routed
        database sets dont_touch again on every spare gate, tie cell and
        tie net before any repair.
-     - Open: no change has been made (S13).
+     - Open: the first change started from the routed database, where the
+       protection holds, so this case has not run (table-bits-layout).
    * - S15
      - The repairs of placement, the clock stage and routing warn that 90 of
        the partition's 108 spare ties and 60 of the top's 72 hold too many

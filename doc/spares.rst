@@ -429,5 +429,8 @@ register's name in the database, so that equivalence and the rtl check
 pair the two. dont_touch lives only in the layout database, not in a DEF
 or the hand-off's views, so a change that starts from anything but the
 routed database sets it again on every ``spare_*`` gate, tie cell and tie
-net before any repair runs. No change has yet been made on the spare
-base, and these steps have not been run.
+net before any repair runs. The first change made in these steps is the
+table bit count change of release 1.5 (WDEC Table Bit Count Change (1.5)).
+It uses no spare flop and starts from the routed database, so the renaming
+of a used flop and a start from anything but the routed database have not
+been run.

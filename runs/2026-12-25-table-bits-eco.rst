@@ -187,3 +187,7 @@ The clean ``make signoff`` and ``signoff run --release`` of the change's
 configuration have not run, so release 1.5 is not named. The DRC ran on
 119 of 594 windows. The 14 places of review row T1 are not seen by any
 timing check.
+
+A CI dry run of bcb400f (a fresh clone, with an empty HOME) passed 26 of
+26 steps in about 17 minutes, with the mask comparison's self-test and the
+patched testbench among them. The commits after it change only documents.

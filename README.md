@@ -64,9 +64,11 @@ e2b06c1. Their commits, figures and runs are given in the
 
 The following items are open on release 1.4:
 
-- No metal-only change has yet been made on the spare base, so renaming a
-  used spare flop, setting dont_touch again and the frozen sign-off of a
-  change are untried (design review rows S12 to S14).
+- The table bit count change of release 1.5 is the first change made on
+  the spare base. It uses no spare flop, so renaming a used flop is untried
+  (design review row S12), and it started from the routed database, so
+  setting dont_touch again on a change that starts from the hand-off is
+  untried too (S14).
 - The four fabric spare flops all stand in the register file's groups (S3).
   No group stands at the west end of the spine, where 257 top registers have
   none within 28 um, while `spare_staging_0` stands 3.2 um from
