@@ -191,3 +191,9 @@ timing check.
 A CI dry run of bcb400f (a fresh clone, with an empty HOME) passed 26 of
 26 steps in about 17 minutes, with the mask comparison's self-test and the
 patched testbench among them. The commits after it change only documents.
+
+A clean ``make`` of c45e819 (a fresh clone, ``build/`` empty, four
+threads) built all ten levels and the hand-off in about 31 minutes. The
+nine final DEFs of releases 1.0 to 1.4 are byte-equal to the release 1.4
+build, and the changed top's DEF is byte-equal to the one signed off here.
+The sign-off of that build has not run.
