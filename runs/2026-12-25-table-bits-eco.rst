@@ -24,6 +24,8 @@ table-bits-layout   8b99799       nets routed anew routed again with the clock's
 table-bits-signoff  8b99799       whole sign-off of the changed top, then --record  see section 4
 table-bits-bench    4b8a028       bench rounds of review rows T6 and T7; function   PASS, record equal
                                   checks again with --record
+table-bits-release  068b49d       clean make signoff, ten configurations; then      50 of 50 steps; PASS
+                                  --release on the changed top                      (section 6)
 ==================  ============  ================================================  ============================
 
 
@@ -152,7 +154,7 @@ scan                      19 chains, 26,307 flops, as in the base
 four-state run            patched RTL, 144 of 144 words, 3 tensors
 SLVT                      0.0%
 flat timing               SS setup +26.8 ps, FF hold +10.2 ps, FF shift hold +5.3 ps,
-                          26,517 of 26,517 registers; skew 30.4 ps (SS), 31.0 ps (FF)
+                          26,517 of 26,517 registers; skew 30.2 ps (SS), 31.0 ps (FF)
 spare check               inventory, ties, clocks, outputs, places and reach as in the base;
                           21 listed cells in use with 49 inputs joined
 spare check self-test     fails on a list short of one used cell and on one with an unused XOR2
@@ -183,10 +185,8 @@ and the second tensor's words delivered.
 5 Not Run
 =========
 
-The clean ``make signoff`` and ``signoff run --release`` of the change's
-configuration have not run, so release 1.5 is not named. The DRC ran on
-119 of 594 windows. The 14 places of review row T1 are not seen by any
-timing check.
+The DRC ran on 119 of 594 windows. The 14 places of review row T1 are not
+seen by any timing check.
 
 A CI dry run of bcb400f (a fresh clone, with an empty HOME) passed 26 of
 26 steps in about 17 minutes, with the mask comparison's self-test and the
@@ -196,4 +196,83 @@ A clean ``make`` of c45e819 (a fresh clone, ``build/`` empty, four
 threads) built all ten levels and the hand-off in about 31 minutes. The
 nine final DEFs of releases 1.0 to 1.4 are byte-equal to the release 1.4
 build, and the changed top's DEF is byte-equal to the one signed off here.
-The sign-off of that build has not run.
+Its sign-off was not run; section 6 gives the release run.
+
+An earlier version of section 4 gave the flat skew at SS as 30.4 ps. The
+flat check's logs of this layout, in the working build and in the release
+run, read 30.2 ps, and section 4 now says so.
+
+
+6 Release Run
+=============
+
+``make signoff`` ran from a clean checkout of 068b49d (``build/`` an empty
+folder, four threads, at most two sign-off runs at a time). It built all
+ten levels in about 26 minutes. The nine final DEFs of releases 1.0 to 1.4
+were byte-equal to the release 1.4 build, and the changed top's was
+byte-equal to the layout signed off in section 4. All 50 steps passed, and
+the tally reported 50 of 50 and exited 0. The whole make took 14,418 s,
+its sign-off script 12,842 s.
+
+=======================================  ========  ==============================================
+Step                                     Result    Note
+=======================================  ========  ==============================================
+``wdec_partition``                       PASS      29 checks, record 23 of 23, 1,210 s
+``wdec_partition_compact``               PASS      29 checks, record 23 of 23, 1,360 s
+``wdec_top``                             PASS      30 checks, record 24 of 24, 2,796 s
+``wdec_top_compact``                     PASS      31 checks, record 24 of 24, 2,588 s
+``wdec_top_eco``                         PASS      31 checks, record 24 of 24, 2,752 s
+``wdec_partition_1200``                  PASS      29 checks, record 23 of 23, 5,518 s with its wait
+``wdec_partition_spare``                 PASS      30 checks, record 23 of 23, 8,405 s with its wait
+``wdec_top_1200``                        PASS      31 checks, record 24 of 24, 3,166 s with its wait
+``wdec_top_spare``                       PASS      31 checks, record 24 of 24, 3,319 s with its wait
+``wdec_top_spare_eco``                   PASS      31 checks, record 24 of 24, 3,546 s with its wait
+own checks of all six tops               PASS      scan, four-state, SLVT, flat, drop, spare check
+spare check self-test, masks             PASS      list faults caught; V1 to M5 changed, self-test
+=======================================  ========  ==============================================
+
+Every figure of the changed top equals those of section 4: setup +45.6 ps
+at SS and hold +10.3 ps at FF, 136.6 mW, static drop 1.09% on the worst
+rail, 0 cells added, moved, removed and resized, 63 nets rerouted, frozen
+13 of 13, mutants 29 of 30 (survivor 17, with 91 set aside as control).
+The own checks gave scan over 19 chains and 26,307 flops, flat SS setup
++26.8 ps, FF hold +10.2 ps and +5.3 ps in shift, skew 30.2 and 31.0 ps,
+the spare check with 21 used cells and reach 52.8 um, the masks V1, M2,
+V2, M3, V3, M4, V4 and M5 changed, and ``make ir-instances`` worst 1.701%
+(``u_partition_1``, VDD). The spare base partition gave setup +27.9 ps,
+hold +8.1 ps and 26.9 mW, as in release 1.4. The bench's runs took 44 s,
+over the 40 s that the sign-off notes as slow.
+
+The tops' timing audits, read from the creation and last write of their
+functional and shift session logs, took the times below, all within the
+doubled time-out of 120 minutes. No priority was changed by hand.
+
+========================  ==========  ==========
+Top                       Functional  Shift
+========================  ==========  ==========
+``wdec_top``              38.9 min    38.2 min
+``wdec_top_eco``          37.5 min    35.0 min
+``wdec_top_compact``      23.0 min    21.9 min
+``wdec_top_1200``         40.8 min    39.0 min
+``wdec_top_spare``        48.5 min    46.1 min
+``wdec_top_spare_eco``    43.3 min    41.2 min
+========================  ==========  ==========
+
+``signoff run signoff/wdec_top_spare_eco.toml --release`` ran in the same
+checkout with its own ``--out``. Its first attempt, started as a third run
+beside the two slots when the spare base partition had passed, was killed
+by the kernel's out-of-memory killer after 677 s, while the grade's flat
+check also ran; no step of ``make signoff`` failed. It was started again
+once the spare base's own checks had ended and 38 GB were free, and gave
+SIGNOFF PASS with 31 checks in 1,692 s, its timing audits taking 21.1 and
+19.5 minutes.
+
+The map steps of the run redraw every level's drop maps in the checkout,
+and each map names its commit, so the maps drawn after the first were
+labelled ``068b49d-dirty``. The changed top's four maps in
+``doc/images/spare_eco/`` were drawn again from the same run folders
+(``make ir-maps`` with ``IR_TOP_RUN=build/signoff/wdec_top_spare_eco``) in
+the checkout restored to 068b49d, and are the ones committed. The maps of
+the other levels were left as their own release runs drew them.
+
+``signoff/pending`` is empty. Release 1.5 is commit 068b49d.

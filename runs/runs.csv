@@ -77,3 +77,4 @@ table-bits-layers,2026-12-25,d3f6fd0,wdec_top_spare_eco,ECO route,34.1,0.0,10.75
 table-bits-layout,2026-12-25,8b99799,wdec_top_spare_eco,ECO route,34.1,0.0,10.75,0,0,,,second route of 35 nets with the clock rule; 14 places at single clock spacing; decision path +38.9 ps
 table-bits-signoff,2026-12-25,8b99799,wdec_top_spare_eco,sign-off,45.6,0.0,10.3,0,0,,39167,all 30 checks pass but record (no row yet); ir 1.09%; power 136.6 mW; masks V1-M5; own checks pass
 table-bits-bench,2026-12-25,4b8a028,wdec_top_spare_eco,sign-off,,,,,,,,bench rounds for review rows T6 and T7; --only function checks with --record: PASS; record equal; mutants 29/30; bench runs 48 s under load
+table-bits-release,2026-12-26,068b49d,wdec_top_spare_eco,release,45.6,0.0,10.3,0,0,,39167,make signoff from a clean checkout passed 50 of 50 steps; then signoff run --release: SIGNOFF PASS 31 passed; ir-instances 1.701%; masks V1-M5
