@@ -403,7 +403,7 @@ named as in the table of runs in ``runs/``.
      - None while the bench is locked. Its function does not depend on the
        exact period, and 16 cycles are applied as the specification asks.
      - Not tested at exactly 833.3 ps: listed as a test gap in the WDEC
-       Release Notes, section 6.
+       Release Notes, section 7.
    * - G12
      - The functional budget of the scan pins (half the period) sets the
        top's worst setup paths, and setup repair spends SLVT buffers on
@@ -784,8 +784,8 @@ runs in ``runs/``.
        nets routed again in metal, every cell held.
      - Passed: its sign-off with ``cells_added``, ``cells_moved``,
        ``cells_removed`` and ``cells_resized`` at 0, ``base_layers`` kept
-       and V5 to V9 held (table-bits-signoff). The clean release run of
-       release 1.5 is still to come.
+       and V5 to V9 held (table-bits-signoff), and again in the clean
+       release run of 068b49d with ``--release`` (table-bits-release).
    * - S14
      - The protection of section 5 is held only in the layout database. A
        DEF does not carry dont_touch, and ``make spare-handoff`` passes GDS,
@@ -884,7 +884,8 @@ the plan states.
      - gap
      - The run record gives the first layout, the change of plan and the
        sign-off with its figures.
-     - Run record ``runs/2026-12-25-table-bits-eco.rst``.
+     - Run record ``runs/2026-12-25-table-bits-eco.rst``, with the
+       release run in its section 6 (table-bits-release).
    * - T6
      - In drop mode, a beat with a bad table word before and after a
        restart header is refused, but the drop state has already followed
@@ -938,5 +939,7 @@ the plan states.
      - gap
      - Section 10 lists the hand-off and the masks changed. The README
        gives the state of release 1.5 until it is released.
-     - Passed: the mask comparison (table-bits-signoff). Open: the hand-off
-       and the release notes' 1.5 section, with the release run.
+     - Passed: the mask comparison (table-bits-signoff) and the clean
+       release run of 068b49d, which built build/handoff/spare_eco
+       (table-bits-release). The WDEC Release Notes, section 6, give
+       release 1.5.

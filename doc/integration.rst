@@ -701,7 +701,7 @@ so their clock arrival is in the skew figures of the spare base.
 14 Table Bit Count Change
 =========================
 
-Release 1.5 is in preparation and not yet released. It is the spare base
+Release 1.5 is commit 068b49d. It is the spare base
 of section 13 with one functional change in the top's metal: a table word
 with an entry's bit count above 9 is a framing error, condition (d) of the
 WDEC Interface, section 2.6 (WDEC Table Bit Count Change (1.5)). Its views

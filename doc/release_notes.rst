@@ -4,10 +4,11 @@ WDEC Release Notes
 
 WDEC, the NPU's compressed weight-stream decoder, is released as a commit
 whose whole sign-off passes from a clean checkout. Release 1.0 is the
-partition and the top at the 1.06 GHz core clock. Releases 1.1 to 1.4 add
-the status reset ECO, the 1200 MHz speed grade, the compact derivative and
-the spare base, each built beside the earlier releases, which stay as
-released. Releases 1.0 to 1.4 are signed off.
+partition and the top at the 1.06 GHz core clock. Releases 1.1 to 1.5 add
+the status reset ECO, the 1200 MHz speed grade, the compact derivative, the
+spare base and the table bit count change on it, each built beside the
+earlier releases, which stay as released. Releases 1.0 to 1.5 are signed
+off.
 
 The releases are listed below with their commits and run records.
 
@@ -19,6 +20,7 @@ Release  Content                             Commit               Run record
 1.2      speed grade 1200 MHz                fc534a7 (b14035b)    runs/2026-12-24-speed-grade-1200.rst
 1.3      compact derivative                  38f487f (7683c48)    runs/2026-12-25-compact-derivative.rst
 1.4      spare base                          a4e9bf8              runs/2026-12-25-spare-base.rst
+1.5      table bit count change              068b49d              runs/2026-12-25-table-bits-eco.rst
 =======  ==================================  ===================  ==========================================
 
 A commit in parentheses is the one whose layouts the release carries
@@ -548,7 +550,103 @@ Power at the virus load                                estimate                 
 =====================================================  ========================  =====================================================================  =========================================
 
 
-6 Known Weaknesses
+6 Release 1.5, Table Bit Count Change
+=====================================
+
+6.1 Release
+-----------
+
+Release 1.5 is the spare base of release 1.4 with one functional change
+made in the top's metal (`WDEC Table Bit Count Change (1.5)
+<table_bits_eco.rst>`__). A table word that holds an entry with a bit count
+above 9 is a framing error, condition (d) of the WDEC Interface, section
+2.6. Up to release 1.4 the lanes took such a count as 9 and decoded wrong
+symbols without any sign. The splitter refuses the beat that holds the
+offending slot whole, as for conditions (a) to (c), since its decision path
+closes with the check at SS. Table words in drop mode are dropped without a
+check, and the lanes keep their clamp.
+
+The RTL, model and testbench change is ``eco/table_bits.patch``, applied
+after ``eco/status_reset.patch`` to a copy of the sources. ``make
+spare-eco`` makes the change as a scripted stage on the routed database of
+the spare base top. It joins 21 spare cells of ``spare_splitter_0``,
+``spare_staging_0`` and ``spare_splitter_1`` with 49 inputs, cuts 13 tie
+nets and routes the 63 changed nets on M2 to M5, with every other wire
+held. No cell is added, moved, removed or resized, no spare flop is used
+and fill is untouched. The top's masks V1, M2, V2, M3, V3, M4, V4 and M5
+change; every other mask of the top and every mask of the partition is that
+of release 1.4. ``make handoff`` hands off its views in
+build/handoff/spare_eco, and the integration notes, section 14, describe
+them.
+
+.. image:: images/spare_eco/change.png
+   :width: 480px
+   :alt: The changed nets of the table bit count change in yellow, beside a table staging memory
+
+The picture shows the 63 changed nets in yellow on the spine, beside the
+west table staging memory.
+
+6.2 Sign-off
+------------
+
+Release 1.5 is commit 068b49d. A ``make signoff`` from a clean checkout of
+it (``build/`` empty, four threads, at most two sign-off runs at a time)
+built all ten levels. The nine final DEFs of releases 1.0 to 1.4 came out
+byte-equal to the release 1.4 build, and the changed top's byte-equal to
+the layout signed off during the work. All 50 of its steps passed. It
+gave SIGNOFF PASS for the nine configurations of release 1.4 and for
+``wdec_top_spare_eco`` (31 checks), with the record check equal on each.
+Every own check also passed on the 1.0, ECO'd, grade, derivative, spare and
+changed tops, including the spare check with the list of used cells, its
+self-test, and the layer-by-layer mask comparison with its self-test. Its
+tally reported 50 of 50, and the whole make took 14,418 s. The tops'
+timing audits took 21.9 to 48.5 minutes of their 120.
+``signoff run signoff/wdec_top_spare_eco.toml --release`` passed with
+31 checks in 1,692 s and its own ``--out``. ``signoff/pending`` is empty.
+The commits after 068b49d change only documents and run records
+(runs/2026-12-25-table-bits-eco.rst).
+
+Its review (design review rows T1 to T10) leaves T1 open: at 14 places a
+changed net runs beside a held clock wire at single spacing, which no
+timing check models. Rows S12 (renaming a used spare flop) and S14 (a
+change started from the hand-off) stay open, since this change needs
+neither.
+
+6.3 Targets and Results
+-----------------------
+
+The table gives the changed top, from its sign-off and the own checks on it
+in the clean ``make signoff`` of commit 068b49d (release 1.5), with the
+spare base partition's sign-off of the same run. The figures equal those of
+the recording run on the layout of 8b99799
+(runs/2026-12-25-table-bits-eco.rst). Paths through the SRAMs, power and
+IR rest on typical-only SRAM views and the stated macro power, and are
+estimates.
+
+=================================================================  ========================  =====================================================  =========================================
+Target                                                             Limit                     Measured                                               Run
+=================================================================  ========================  =====================================================  =========================================
+Condition (d), every slot and entry, bit counts 10 and 15          framing error             patched testbench passes, 2.000 cycles a word          sign-off bench
+Cells added, moved, removed, resized                               0                         0, 0, 0, 0                                             sign-off goals
+Nets rerouted                                                      at most 63                63                                                     sign-off goals
+Base layers, pins, pin order, outline, V5 to V9 of the spare base  no change                 kept                                                   sign-off frozen, ``make spare-eco-masks``
+Masks changed                                                      metal only                V1, M2, V2, M3, V3, M4, V4, M5                         ``make spare-eco-masks``
+Setup at SS with OCV, functional                                   not negative              partition +27.9 ps, top +45.6 ps, flat +26.8 ps        sign-off slack, ``make check-flat``
+Hold at FF, functional                                             not negative              partition +8.1 ps, top +10.3 ps, flat +10.2 ps         sign-off slack, ``make check-flat``
+Flat scan shift hold at FF                                         not negative              +5.3 ps                                                ``make check-flat`` on the changed top
+Registers timed flat, both modes                                   every register            26,517 of 26,517                                       ``make check-flat`` on the changed top
+Core clock skew across the hierarchy                               100 ps                    30.2 ps (SS), 31.0 ps (FF)                             ``make check-flat`` on the changed top
+Static drop at virus power                                         0.4% partition, 2.0% top  0.31%; 1.09% worst rail                                sign-off ir
+Drop at 1.25 times, every instance and the top                     3%                        worst 1.70% (``u_partition_1``, VDD)                   ``make ir-instances`` on the changed top
+SLVT share                                                         at most 25% of cells      0.0%                                                   ``make check-slvt`` on the changed top
+Scan shift, every chain                                            no mismatch               19 chains, 26,307 flops                                ``make check-scan`` on the changed top
+Spare cells used                                                   committed list            21 cells, 49 inputs; every other spare as in the base  ``make spare-eco-check``
+Mutants, partition and top draws                                   26 of 30                  26 of 30, 29 of 30                                     sign-off mutants
+Power at the virus load                                            estimate                  26.9 mW a partition, 136.6 mW in all                   sign-off power
+=================================================================  ========================  =====================================================  =========================================
+
+
+7 Known Weaknesses
 ==================
 
 The following stay open as known weaknesses, listed in the run record:
@@ -600,3 +698,12 @@ The following stay open as known weaknesses, listed in the run record:
   now kill top survivors 19 and 21 (29 of 30 caught in the mutant check of
   the new bench). The four partition survivors change nothing the
   specification states at the ports.
+- In release 1.5, 14 places remain where a changed net runs beside a held
+  clock wire at single spacing, which no timing check models (design review
+  row T1). No drawn mutant falls in the new check; 42 mutants of it made by
+  hand in a scratch copy were all caught, and they are not kept as a test.
+  The lanes' clamp of bit counts 10 to 15 can no longer be reached, so no
+  mutant there can be caught.
+- The testbench's runs took 44 to 48 s on a loaded machine, over the 40 s
+  that the sign-off notes as slow for its gate-level and mutant checks,
+  which still passed.
