@@ -275,4 +275,7 @@ labelled ``068b49d-dirty``. The changed top's four maps in
 the checkout restored to 068b49d, and are the ones committed. The maps of
 the other levels were left as their own release runs drew them.
 
+A CI dry run of 6a49840, the commit that names the release (a fresh
+clone, with an empty HOME), passed 26 of 26 steps in 676 s.
+
 ``signoff/pending`` is empty. Release 1.5 is commit 068b49d.
