@@ -13,7 +13,7 @@ include flow/eco.mk
 include flow/grade.mk
 include flow/compact.mk
 include flow/spare.mk
-include flow/spare_eco.mk
+include flow/repair.mk
 include tests/checks.mk
 include tests/flat/flat.mk
 include tests/ir/ir.mk

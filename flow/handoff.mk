@@ -49,7 +49,7 @@ HANDOFF           := build/handoff
 HANDOFF_PARTITION := $(HANDOFF)/$(PARTITION)
 HANDOFF_TOP       := $(HANDOFF)/$(TOP)
 
-handoff: partition-layout partition-shift-sdc top-layout top-views eco-gds eco-views grade compact spare spare-eco
+handoff: partition-layout partition-shift-sdc top-layout top-views eco-gds eco-views grade compact spare repair
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_PARTITION) $(HANDOFF_TOP) $(HANDOFF)/stimulus
 	cp $(PARTITION_BUILD)/final.gds $(HANDOFF_PARTITION)/$(PARTITION).gds
@@ -67,7 +67,7 @@ handoff: partition-layout partition-shift-sdc top-layout top-views eco-gds eco-v
 	$(MAKE) --no-print-directory grade-handoff
 	$(MAKE) --no-print-directory compact-handoff
 	$(MAKE) --no-print-directory spare-handoff
-	$(MAKE) --no-print-directory spare-eco-handoff
+	$(MAKE) --no-print-directory repair-handoff
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(grep -c . $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
 

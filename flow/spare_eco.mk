@@ -4,6 +4,8 @@
 # A decode table entry with a bit count above 9 is a framing error. The
 # change is made in the routed spare base top's metal with its spare cells
 # (doc/table_bits_eco.rst); the spare base partition is used as it is.
+# Release 1.6 lays the top out again with this change in its RTL, so the
+# Makefile no longer includes this file. It runs at commit 068b49d.
 
 SPARE_ECO         := spare_eco
 SPARE_ECO_TOP     := wdec_top_$(SPARE_ECO)

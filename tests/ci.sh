@@ -74,6 +74,9 @@ top_flows() {
   step spare_top_synth make spare-top-synth &&
     signoff_step spare_top_early signoff/wdec_top_spare.toml --early build/wdec_top_spare/synth/synth.v \
       --out build/ci/spare_top_early
+  step repair_top_synth make repair-synth &&
+    signoff_step repair_top_early signoff/wdec_top_repair.toml --early build/wdec_top_repair/synth/synth.v \
+      --out build/ci/repair_top_early
 }
 
 # Patched testbench on the patched RTL of the ECO
@@ -81,35 +84,32 @@ eco_function() {
   signoff_step eco_bench signoff/wdec_top_eco.toml --only lock,design,bench --out build/ci/eco_bench
 }
 
-# The mask comparison's self-test, and the patched testbench on the RTL
-# of the table bit count change
-spare_eco_function() {
-  step spare_eco_masks_selftest make spare-eco-masks-selftest
-  step spare_eco_source make spare-eco-source &&
-    signoff_step spare_eco_bench signoff/wdec_top_spare_eco.toml --only lock,design,bench \
-      --out build/ci/spare_eco_bench
+# The patched testbench on the repaired RTL of release 1.6
+repair_function() {
+  signoff_step repair_bench signoff/wdec_top_repair.toml --only lock,design,bench --out build/ci/repair_bench
 }
 
 rm -f build/ci/*.result
 
 # Shared inputs of the sequences: the macro views without internal power,
 # which both partitions' early checks read, and the patched sources, which
-# the ECO's bench and the grade's top read
+# the ECO's bench and the grade's top read, and the repaired sources
 step macro_liberty make partition-macro-liberty
 step eco_source make eco-source
+step repair_source make repair-source
 release_function &
 partition_function &
 partition_flows &
 top_flows &
 eco_function &
-spare_eco_function &
+repair_function &
 wait
 
 steps=(model_selftest top_function partition_mutants partition_flow macro_liberty partition_early
        top_synth top_early eco_source eco_bench grade_partition_place grade_partition_early
        grade_top_synth grade_top_early compact_partition_check compact_partition_early compact_top_synth
        compact_top_early spare_partition_check spare_check_selftest spare_partition_early spare_top_synth
-       spare_top_early spare_eco_masks_selftest spare_eco_source spare_eco_bench)
+       spare_top_early repair_source repair_top_synth repair_top_early repair_bench)
 passed=0
 failures=()
 for name in "${steps[@]}"; do

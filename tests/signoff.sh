@@ -150,47 +150,45 @@ spare() {
   run spare_ir_maps make ir-maps $ir_runs IR_IMAGES=doc/images/spare
 }
 
-# The table bit count change on the spare base top. Its levels check reads
-# the spare base partition's run, so it waits for that run's result.
-spare_eco() {
+# The repaired top of release 1.6 on the spare base partition. Its levels
+# check reads the spare base partition's run, so it waits for that run's
+# result.
+repair() {
   local partition=build/wdec_partition_spare
-  local top=build/wdec_top_spare_eco
-  local source=build/spare_eco/source
+  local top=build/wdec_top_repair
+  local source=build/repair/source
 
   while [ ! -f build/signoff/wdec_partition_spare.result ]; do
     sleep 30
   done
-  run wdec_top_spare_eco slot signoff run signoff/wdec_top_spare_eco.toml
+  run wdec_top_repair slot signoff run signoff/wdec_top_repair.toml
 
-  # No spare flop is used, so the chains are the base's. The four-state run
-  # takes the twice-patched RTL.
-  run spare_eco_check_scan make check-scan SCAN_PARTITION_NETLIST=$partition/final.v \
-    SCAN_TOP_NETLIST=$top/final.v SCAN_SPARES=spare_ CHECK_BUILD=build/checks_spare_eco
-  run spare_eco_check_xsim make check-xsim CHECK_BUILD=build/checks_spare_eco \
+  # The top places its own spare groups, whose flops stand off the chains.
+  # The four-state run takes the thrice-patched RTL.
+  run repair_check_scan make check-scan SCAN_PARTITION_NETLIST=$partition/final.v \
+    SCAN_TOP_NETLIST=$top/final.v SCAN_SPARES=spare_ CHECK_BUILD=build/checks_repair
+  run repair_check_xsim make check-xsim CHECK_BUILD=build/checks_repair \
     XSIM_RTL="$(ls $source/rtl/*.sv $source/rtl/models/*.sv | tr '\n' ' ')" \
     XSIM_TB=$source/tests/xsim/xsim_tb.sv
-  run spare_eco_check_slvt make check-slvt SLVT_PARTITION_VIEW=$partition/final.def SLVT_TOP_VIEW=$top/final.def
-  run spare_eco_check_flat make check-flat FLAT_TOP_NETLIST=$top/final.v FLAT_TOP_SPEF=$top/final.spef \
+  run repair_check_slvt make check-slvt SLVT_PARTITION_VIEW=$partition/final.def SLVT_TOP_VIEW=$top/final.def
+  run repair_check_flat make check-flat FLAT_TOP_NETLIST=$top/final.v FLAT_TOP_SPEF=$top/final.spef \
     FLAT_PARTITION_NETLIST=$partition/final.v FLAT_PARTITION_SPEF=$partition/views/wdec_partition_SS.spef \
-    FLAT_BUILD=build/flat_spare_eco
-  run spare_eco_check_groups make spare-eco-check
-  run spare_eco_check_selftest make spare-eco-check-selftest
-  run spare_eco_masks make spare-eco-masks
-  run spare_eco_masks_selftest make spare-eco-masks-selftest
+    FLAT_BUILD=build/flat_repair
+  run repair_check_groups make repair-spare-check
 
-  local ir_runs="IR_TOP_RUN=build/signoff/wdec_top_spare_eco IR_PARTITION_RUN=build/signoff/wdec_partition_spare"
-  run spare_eco_ir_instances make ir-instances $ir_runs
-  run spare_eco_ir_maps make ir-maps $ir_runs IR_IMAGES=doc/images/spare_eco
+  local ir_runs="IR_TOP_RUN=build/signoff/wdec_top_repair IR_PARTITION_RUN=build/signoff/wdec_partition_spare"
+  run repair_ir_instances make ir-instances $ir_runs
+  run repair_ir_maps make ir-maps $ir_runs IR_IMAGES=doc/images/repair
 }
 
 release > build/signoff/release.out 2>&1 &
 grade > build/signoff/grade.out 2>&1 &
 compact > build/signoff/compact.out 2>&1 &
 spare > build/signoff/spare.out 2>&1 &
-spare_eco > build/signoff/spare_eco.out 2>&1 &
+repair > build/signoff/repair.out 2>&1 &
 wait
 cat build/signoff/release.out build/signoff/grade.out build/signoff/compact.out build/signoff/spare.out \
-  build/signoff/spare_eco.out
+  build/signoff/repair.out
 
 # Every step of both sequences must leave a passing result
 steps=(wdec_partition wdec_top wdec_top_eco check_scan check_xsim check_slvt check_flat
@@ -200,9 +198,8 @@ steps=(wdec_partition wdec_top wdec_top_eco check_scan check_xsim check_slvt che
        wdec_top_compact compact_check_scan compact_check_xsim compact_check_slvt compact_check_flat
        compact_ir_instances compact_ir_maps wdec_partition_spare wdec_top_spare spare_check_scan
        spare_check_xsim spare_check_slvt spare_check_flat spare_check_groups spare_ir_instances spare_ir_maps
-       wdec_top_spare_eco spare_eco_check_scan spare_eco_check_xsim spare_eco_check_slvt spare_eco_check_flat
-       spare_eco_check_groups spare_eco_check_selftest spare_eco_masks spare_eco_masks_selftest spare_eco_ir_instances
-       spare_eco_ir_maps)
+       wdec_top_repair repair_check_scan repair_check_xsim repair_check_slvt repair_check_flat
+       repair_check_groups repair_ir_instances repair_ir_maps)
 failed=()
 for name in "${steps[@]}"; do
   if ! grep -qs '^PASS' build/signoff/$name.result; then
