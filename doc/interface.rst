@@ -126,10 +126,13 @@ free, CONTROL.ENABLE as held by the core is 1 and no framing error is set.
 It is also low during a flush and during the core reset.
 
 The splitter takes the beat at the head of the buffer in one cycle when all
-of its words fit. A data word needs a credit of its substream and room in
-its partition's queue, a table word needs room in the table-word queue and a
-header needs a free staging macro. Otherwise the beat waits whole and no slot
-of it is taken, the buffer fills and ``s_axis_tready`` falls. ENABLE = 0
+of its words fit. A beat that holds a header behind data or table words is
+taken in two parts, first the words ahead of the header and then the header
+with the words after it, each in one cycle when all of its words fit. A data
+word needs a credit of its substream and room in its partition's queue, a
+table word needs room in the table-word queue and a header needs a free
+staging macro. Otherwise the beat, or its second part, waits whole and no
+slot of it is taken, the buffer fills and ``s_axis_tready`` falls. ENABLE = 0
 holds only ``s_axis_tready`` low, and the beats already in the buffer are
 processed.
 
@@ -345,11 +348,16 @@ request rises, so a CONTROL write made during a transfer goes with the next
 one. The core applies a written CONTROL value at most 25 ns after the write,
 which covers a transfer that has just started (16.9 ns), the start of the
 next one (1876 ps) and its passage through the core synchronizer and
-register (3 x 943.4 ps), 21.6 ns in all. A status register shows the state
-of the core at most 25 ns old, which covers one round trip and the passage
-through the fabric synchronizer and register (3 x 1876 ps), 22.5 ns in
-all. The fields of one register come from one snapshot. Two registers read
-one after the other may come from different snapshots.
+register (3 x 943.4 ps), 21.6 ns in all. ENABLE = 1 written together with
+FLUSH = 1 while the core-side ENABLE is 0 is applied three core cycles after
+the transfer, once the flush holds the input buffer in reset, 24.4 ns in
+all. A status register shows the state of the core at most 25 ns old, which
+covers one round trip and the passage through the fabric synchronizer and
+register (3 x 1876 ps), 22.5 ns in all. Both bounds hold after a reset of
+either side too, because a transfer that waited through the receiving
+side's reset is taken as stale (section 5). The fields of one register come
+from one snapshot. Two registers read one after the other may come from
+different snapshots.
 
 4.8 CORE_RESET
 --------------
@@ -397,7 +405,15 @@ flight when a reset starts may be lost.
        edge for the synchronizer to capture the fall. The core-side ENABLE
        is 0 after the reset, so ``s_axis_tready`` rises only after a
        configuration transfer has delivered ENABLE = 1, and the splitter is
-       then in drop mode. The register file keeps its values and serves
+       then in drop mode. A transfer that waited through the reset carries
+       its data from before or during the reset. The core takes only its
+       flush request, and ENABLE comes with the next transfer. The core
+       reset register leaves the reset on the third core edge after the pin
+       rises, the refill ends three edges later, and the stale transfer's
+       acknowledge and the next transfer take one round trip (section 4.7),
+       so ENABLE is applied at most 7 x 943.4 ps + 16.9 ns = 23.5 ns after
+       the pin rises, or three core cycles later with a flush (26.3 ns).
+       The register file keeps its values and serves
        AHB-Lite transfers with zero wait states. From the fifth
        ``fabric_clk`` edge after the pin falls until the first status
        transfer after the reset arrives, within 27.8 ns of the pin rising,
@@ -412,8 +428,14 @@ flight when a reset starts may be lost.
        STATUS and the counters read 0 with LINK 0 until the first status
        transfer arrives. The status side ignores its synchronizer for the
        three fabric cycles after the register file leaves the reset, one
-       cycle before ``ahb_hreadyout`` rises, so STATUS reads taken on the
-       first three edges with ``ahb_hreadyout`` at 1 return 0. The core keeps decoding with its last ENABLE until
+       cycle before ``ahb_hreadyout`` rises. It then acknowledges and drops
+       a status transfer that waited through the reset, and takes the next
+       one, which the core requests after it has seen that acknowledge go
+       low. That transfer arrives, and LINK is set, on the edge that ends the
+       fourth pass through a synchronizer after the refill. This is at most
+       3 x 1876 ps + 16.9 ns = 22.5 ns after ``ahb_hreadyout`` rises, with
+       the round trip of section 4.7, and STATUS reads until then return 0
+       with LINK 0. The core keeps decoding with its last ENABLE until
        the next configuration transfer, which carries ENABLE = 1. A transfer
        in flight at the reset is taken with either its old data or CONTROL's
        reset value, so a flush request in it gives at most one flush. A
@@ -508,6 +530,10 @@ below.
        write.
    * - A table write from the stream and a broadcast read of staging
      - They use the two different staging macros.
+   * - A header behind data or table words of its beat, while no staging
+       macro is free
+     - The words ahead of the header are taken first, and the header with
+       the words after it waits for a free staging macro (section 2.5).
    * - A header arriving while the host writes CONTROL
      - The header is taken with whichever ENABLE the core holds. The new
        value reaches the core only through the configuration crossing.
@@ -521,6 +547,17 @@ below.
    * - A fabric reset while a configuration transfer is in flight
      - The core takes either the transfer's data or CONTROL's reset value
        (ENABLE 1, no flush), so the transfer gives at most one flush.
+   * - A fabric reset while a status transfer waits
+     - The transfer is acknowledged and dropped. The first snapshot after
+       the reset comes from the next transfer (section 5).
+   * - A CONTROL write during a core reset
+     - A configuration transfer that waited through the reset delivers only
+       its flush request. The written value goes with the next transfer
+       (section 5).
+   * - A transfer with ENABLE = 1 and a flush request while the core-side
+       ENABLE is 0
+     - The flush starts first, and ENABLE is applied once the flush holds
+       the input buffer in reset, so no beat is taken ahead of the flush.
    * - A read of a status register in the cycle its snapshot changes
      - The read returns the snapshot held in the address phase.
    * - A read in the data phase of a write to the same register

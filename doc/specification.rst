@@ -133,7 +133,13 @@ macro is free. While tensor n is in the lanes, the two staging macros may
 hold the tables of tensors n + 1 and n + 2. A staging macro becomes free when the table of tensor n + 1
 has been broadcast, which happens after the lanes have finished tensor n.
 Rule 5 keeps the data words of tensor n ahead of a header that would wait
-for that event.
+for that event, but header n + 3 may share a beat with the last of them.
+The splitter therefore takes a beat that holds a header behind other words
+in two parts, first the words ahead of the header and then the header with
+the words after it, each part in one cycle when all of its words fit. The
+words ahead never wait for a staging macro. No other resource of a word
+depends on an earlier word of its beat: the credits return by the argument
+above, and the partition queues and the table-word queue drain on their own.
 
 3.4 Restart and Drop
 --------------------
@@ -281,12 +287,14 @@ that partition, so each boundary path is one register-to-register hop.
 
 The splitter classifies the beat at the head of the input buffer into its
 decision register, and takes it from there in one cycle when all of its words
-fit. A data word
+fit, or in two parts when a header stands behind other words (section 3.3).
+A data word
 needs a credit of its substream and a place in its partition queue, with
 several words of a beat for one partition counted together. A table word
 needs a place in the table-word queue, and a header needs a free staging
-macro. When a word does not fit, the whole beat waits and no slot of it is
-taken. A credit returned in a cycle can be used from the next cycle.
+macro. When a word does not fit, its whole part of the beat waits and no slot
+of that part is taken. A credit returned in a cycle can be used from the next
+cycle.
 
 A data word passes from its partition queue through the spine register and
 the partition's port register into the word buffer. The read arbiter moves
@@ -522,9 +530,10 @@ The effect of each reset is listed below.
        afterwards. The register file keeps its values and sets CORE_RESET.
        From the fifth fabric edge after the pin falls until the first status
        transfer after the reset arrives, the status registers show the reset
-       view (section 7.5). The core-side ENABLE is 0 until the
-       first configuration transfer after the reset delivers CONTROL again,
-       so no beat is taken before the core has its configuration.
+       view (section 7.5). The core-side ENABLE is 0 until a
+       configuration transfer raised after the reset delivers CONTROL
+       again, so no beat is taken before the core has its configuration
+       (section 7.3).
    * - ``fabric_rst_n`` alone
      - The register file is reset (CONTROL = 0x1, IRQ_ENABLE = 0, status
        snapshots and LINK 0) and ``ahb_hreadyout`` is low during the reset.
@@ -533,8 +542,12 @@ The effect of each reset is listed below.
        in flight at the reset is taken by the core with either its old data
        or CONTROL's reset value (section 7.3), so it gives at most one
        flush. A flush request that had not yet started a transfer is lost.
+       A status transfer that waited through the reset is dropped, and the
+       first one requested after it sets LINK.
    * - Both resets
-     - Both domains are reset and both crossings start idle.
+     - Both domains are reset and both crossings start idle. A request
+       raised before the other side's refill has ended is taken as stale
+       (section 7.3).
    * - Flush
      - The core data path is reset as by ``core_rst_n``, except the output
        skid buffer, the crossings, the core-side configuration and the
@@ -554,13 +567,24 @@ After its own reset, each side ignores its synchronized input for 3 cycles
 while the synchronizer refills. A requesting side then waits until it reads
 the acknowledge low before it raises a new request. This keeps a stale high
 acknowledge from completing a new transfer before its data has been taken.
-An acknowledging side does not wait, and acknowledges a request that is high
-after the refill. The requester holds that request's data stable until it
-sees the acknowledge, so the data is valid. A configuration transfer may then
-be applied twice, once before and once after the core reset. This is
-harmless, because ENABLE is a level, and a repeated flush follows a reset
-that has already cleared the data path, with no beat taken in between since
-the core-side ENABLE is 0 after the reset.
+
+An acknowledging side acknowledges a request that is high after the refill,
+because the requester waits for that acknowledge, but takes the transfer as
+stale. Its request was raised before or during the reset, so its data can be
+as old as the reset. Once the side has read the request low, it takes
+transfers normally again. The status side drops a stale transfer. The core
+side takes only the flush request of a stale configuration transfer and
+leaves ENABLE at 0, because a flush request stays pending until the core
+takes it, while ENABLE may have been written during the reset. ENABLE comes
+with the next transfer. A stale flush request may be applied twice, once
+before and once after the core reset. This is harmless, because the repeated
+flush follows a reset that has already cleared the data path, with no beat
+taken in between since the core-side ENABLE is 0 after the reset.
+
+A transfer that brings ENABLE = 1 and a flush request while the core-side
+ENABLE is 0 starts the flush in the next cycle, as any flush request does,
+and applies ENABLE three cycles after the capture. The flush then holds the
+input buffer in reset, so no beat is taken ahead of it.
 
 A reset of the requesting side drops its request, while the other side's
 synchronizer can still show it high for two cycles and take the data. The
