@@ -259,7 +259,7 @@ with the request, and FLUSH reads 0 once that transfer is acknowledged.
 Several writes of 1 before a transfer with the request starts give one
 flush. A write of 1 after that transfer has started keeps FLUSH at 1 and
 gives a second flush with a later transfer. A read in the data phase of a
-CONTROL write returns the written value.
+CONTROL write returns the value that the write leaves.
 
 A flush resets the core data path for 16 core cycles: the input buffer, the
 splitter, the table staging, the sequencer, the partitions, the realign
@@ -460,7 +460,8 @@ first cycle after the core reset is not taken.
 the partition number. All ports are on ``core_clk``, and each data and
 control port is registered inside the partition, so each adds one cycle.
 ``core_rst_n`` passes two registers inside the partition, so its outputs are
-0 from the third edge after the port falls. The top holds it low for at
+0 from the third edge after the port falls. Its inputs are taken from the
+third core_clk edge after core_rst_n rises. The top holds it low for at
 least 16 cycles. The ports are listed below.
 
 ================  ===  =====  ==================================================================
@@ -492,8 +493,10 @@ The top keeps these rules at the partition ports:
 * ``word_valid`` is sent only with a credit, and each substream has 16
   credits after the reset.
 * ``table_write`` is never sent between ``tensor_start`` and
-  ``tensor_done``.
-* ``tensor_start`` follows the 256 table writes of its table.
+  ``tensor_done``. The first table write may come in the cycle in which
+  ``tensor_done`` is 1.
+* ``tensor_start`` follows the 256 table writes of its table, in any order,
+  one for each ``table_addr``.
 
 The partition keeps these rules:
 
@@ -561,8 +564,8 @@ below.
    * - A read of a status register in the cycle its snapshot changes
      - The read returns the snapshot held in the address phase.
    * - A read in the data phase of a write to the same register
-     - The read returns the written value, and for STATUS the value of
-       CORE_RESET that the write leaves.
+     - The read returns the value that the write leaves, and for STATUS the
+       value of CORE_RESET that the write leaves.
    * - A write of 1 to CORE_RESET while the core reset is seen
      - CORE_RESET stays 1 (section 4.8).
    * - An AHB-Lite transfer during the core reset

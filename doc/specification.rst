@@ -352,7 +352,8 @@ the symbol queues and realign FIFOs hold about one entry in steady state and
 do not hide a table load. At each tensor boundary the output therefore pauses
 for the 256 cycles of the broadcast plus the pipeline latency from the last
 table read of a tensor to the first word of the next. The workload run
-(``test=workload``) measures this gap at 269 cycles. The rate of one word
+(``test=workload``) measures this gap at 269 cycles from the last word of
+one tensor to the first word of the next. The rate of one word
 every two cycles holds within a tensor, and ``cycles_per_word`` is measured
 inside one tensor with a limit of 2.0. The workload run measures 2.000 on the
 power virus, and the skew run (``test=skew``) measures 2.000 on the skew case
@@ -942,7 +943,9 @@ Partition side (943.4 - 566 - 28)           349 ps
 The partition is therefore constrained with an input delay and an output
 delay of 566 ps (60% of the period) on all data and control ports, and 0 ps
 minimum. In shift mode the same share of the 10 ns period gives 6.0 ns.
-``scan_en`` is held constant in the functional mode and timed in shift only.
+``scan_en`` is static within each mode, so the constraints hold it by case
+analysis in both modes, and no sign-off mode times its net. The flat timing
+check times the clock gates' SE pins in shift.
 
 11.3 State Loop
 ---------------
