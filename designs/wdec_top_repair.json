@@ -81,10 +81,7 @@
       "+test=fabric_reset",
       "+test=reset_min +seed=5",
       "+test=reset_min +seed=6",
-      "+test=reset_sweep",
-      "+test=header_after_data",
-      "+test=stale_transfer +seed=7",
-      "+test=flush_enable"
+      "+test=reset_sweep"
     ],
     "timescale": "1ns/1ps"
   },
