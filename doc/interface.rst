@@ -128,7 +128,9 @@ It is also low during a flush and during the core reset.
 The splitter takes the beat at the head of the buffer in one cycle when all
 of its words fit. A beat that holds a header behind data or table words is
 taken in two parts, first the words ahead of the header and then the header
-with the words after it, each in one cycle when all of its words fit. A data
+with the words after it, each in one cycle when all of its words fit. Words
+that drop mode discards do not count, so a beat in drop mode is taken in one
+cycle (section 2.7). A data
 word needs a credit of its substream and room in its partition's queue, a
 table word needs room in the table-word queue and a header needs a free
 staging macro. Otherwise the beat, or its second part, waits whole and no
@@ -259,7 +261,10 @@ with the request, and FLUSH reads 0 once that transfer is acknowledged.
 Several writes of 1 before a transfer with the request starts give one
 flush. A write of 1 after that transfer has started keeps FLUSH at 1 and
 gives a second flush with a later transfer. A read in the data phase of a
-CONTROL write returns the value that the write leaves.
+CONTROL write returns the value that the write leaves. Beats that the port
+takes before the flush reaches the input buffer are discarded with it, so
+software offers the stream that follows a flush only after FLUSH reads 0.
+By then the flush holds the input buffer in reset.
 
 A flush resets the core data path for 16 core cycles: the input buffer, the
 splitter, the table staging, the sequencer, the partitions, the realign
@@ -341,23 +346,31 @@ snapshots.
 
 Configuration reaches the core only through the configuration crossing, and
 status reaches the registers only through the status crossing. Each side
-repeats its transfers without pause, and a round trip takes two passes
-through each pair of synchronizers, between 4 x 1876 + 4 x 943.4 = 11.3 ns
-and 6 x 1876 + 6 x 943.4 = 16.9 ns. The data of a transfer is fixed when its
-request rises, so a CONTROL write made during a transfer goes with the next
-one. The core applies a written CONTROL value at most 25 ns after the write,
-which covers a transfer that has just started (16.9 ns), the start of the
-next one (1876 ps) and its passage through the core synchronizer and
-register (3 x 943.4 ps), 21.6 ns in all. ENABLE = 1 written together with
-FLUSH = 1 while the core-side ENABLE is 0 is applied three core cycles after
-the transfer, once the flush holds the input buffer in reset, 24.4 ns in
-all. A status register shows the state of the core at most 25 ns old, which
-covers one round trip and the passage through the fabric synchronizer and
-register (3 x 1876 ps), 22.5 ns in all. Both bounds hold after a reset of
-either side too, because a transfer that waited through the receiving
-side's reset is taken as stale (section 5). The fields of one register come
-from one snapshot. Two registers read one after the other may come from
-different snapshots.
+repeats its transfers without pause. A pass through a synchronizer takes 2
+to 3 cycles of the receiving clock, from the edge that changes a request or
+an acknowledge to the edge on which the receiving side's register reacts to
+it. A requester raises its next request on the edge that ends the pass of
+the falling acknowledge. A round trip is two passes each way, between
+4 x 1876 + 4 x 943.4 = 11.27 ns and 6 x 1876 + 6 x 943.4 = 16.92 ns. The data
+of a transfer is fixed when its request rises, so a CONTROL write made
+during a transfer goes with the next one.
+
+The core applies a written CONTROL value at most 25 ns after the write. A
+write on the edge on which a request rises waits for that transfer's round
+trip, which ends with the next request (16.92 ns), and for that request's
+pass into the core (3 x 943.4 ps), 19.75 ns in all. ENABLE = 1 written
+together with FLUSH = 1 while the core-side ENABLE is 0 is applied three
+core cycles after the capture, 22.58 ns in all. A write made during a core
+reset is applied by the later of these bounds and the one after the reset
+(section 5).
+
+A status register shows the state of the core at most 25 ns old. The core
+takes the snapshot when its request rises, the register file captures it
+within one pass (3 x 1876 ps), and the next snapshot replaces it at most one
+round trip after that request, 22.55 ns in all. This holds for reads with
+LINK at 1 outside the reset view (sections 4.4 and 5). The fields of one
+register come from one snapshot. Two registers read one after the other may
+come from different snapshots.
 
 4.8 CORE_RESET
 --------------
@@ -405,15 +418,19 @@ flight when a reset starts may be lost.
        edge for the synchronizer to capture the fall. The core-side ENABLE
        is 0 after the reset, so ``s_axis_tready`` rises only after a
        configuration transfer has delivered ENABLE = 1, and the splitter is
-       then in drop mode. A transfer that waited through the reset carries
-       its data from before or during the reset. The core takes only its
-       flush request, and ENABLE comes with the next transfer. The core
-       reset register leaves the reset on the third core edge after the pin
-       rises, the refill ends three edges later, and the stale transfer's
-       acknowledge and the next transfer take one round trip (section 4.7),
-       so ENABLE is applied at most 7 x 943.4 ps + 16.9 ns = 23.5 ns after
-       the pin rises, or three core cycles later with a flush (26.3 ns).
-       The register file keeps its values and serves
+       then in drop mode. A configuration request that is high when the
+       core's refill ends was raised before or during the reset, and its
+       data can be older than a CONTROL write made during the reset. The
+       core acknowledges it, takes only its flush request, and takes
+       ENABLE from the next transfer. The core reset register leaves the
+       reset on the third core edge after the pin rises, the refill ends
+       three edges later, and the stale transfer's acknowledge and the next
+       transfer take one round trip (section 4.7). ENABLE is therefore
+       applied at most 7 x 943.4 ps + 16.92 ns = 23.53 ns after the pin
+       rises, or three core cycles later when that transfer brings a flush
+       (26.36 ns). ``s_axis_tready`` rises one core cycle after ENABLE is
+       applied, or after the flush when one runs. The register file keeps
+       its values and serves
        AHB-Lite transfers with zero wait states. From the fifth
        ``fabric_clk`` edge after the pin falls until the first status
        transfer after the reset arrives, within 27.8 ns of the pin rising,
@@ -429,19 +446,27 @@ flight when a reset starts may be lost.
        transfer arrives. The status side ignores its synchronizer for the
        three fabric cycles after the register file leaves the reset, one
        cycle before ``ahb_hreadyout`` rises. It then acknowledges and drops
-       a status transfer that waited through the reset, and takes the next
-       one, which the core requests after it has seen that acknowledge go
-       low. That transfer arrives, and LINK is set, on the edge that ends the
-       fourth pass through a synchronizer after the refill. This is at most
-       3 x 1876 ps + 16.9 ns = 22.5 ns after ``ahb_hreadyout`` rises, with
-       the round trip of section 4.7, and STATUS reads until then return 0
-       with LINK 0. The core keeps decoding with its last ENABLE until
+       a status request that is high when the refill ends, and takes the
+       next one, which the core raises after it has seen that acknowledge
+       go low. That transfer arrives, and LINK is set, on the edge that ends
+       the fourth pass through a synchronizer after the refill, at most
+       3 x 1876 ps + 16.92 ns = 22.55 ns after ``ahb_hreadyout`` rises
+       (section 4.7). STATUS reads until then return 0 with LINK 0. The
+       core keeps decoding with its last ENABLE until
        the next configuration transfer, which carries ENABLE = 1. A transfer
-       in flight at the reset is taken with either its old data or CONTROL's
-       reset value, so a flush request in it gives at most one flush. A
-       flush request that had not started a transfer is lost.
+       in flight at the reset is taken with each bit either as it was or at
+       CONTROL's reset value (ENABLE 1, no flush), so a flush request in it
+       gives at most one flush. A flush request that had not started a
+       transfer is lost.
    * - Both
-     - Both of the above. The first status transfer sets LINK. With d the
+     - Both of the above. The side that leaves its reset later can take a
+       request of the other side as stale, so each bound counts from the
+       later reset. ENABLE is applied by the later of 23.53 ns
+       after ``core_rst_n`` rises and 3 x 1876 + 3 x 943.4 = 8.46 ns after
+       ``ahb_hreadyout`` rises. LINK is set by the later of 22.55 ns after
+       ``ahb_hreadyout`` rises and 7 x 943.4 + 3 x 1876 = 12.24 ns after
+       ``core_rst_n`` rises, by the first status transfer that is not
+       stale. With d the
        time from the rise of ``fabric_rst_n`` to the rise of
        ``core_rst_n``, the first STATUS read after both resets returns
        0x0000_0000 for d of at most 0, 0x0000_0200 (CORE_RESET 1, LINK 0)
@@ -548,8 +573,9 @@ below.
      - The new request is kept, FLUSH stays 1, and a second flush follows
        with a later transfer.
    * - A fabric reset while a configuration transfer is in flight
-     - The core takes either the transfer's data or CONTROL's reset value
-       (ENABLE 1, no flush), so the transfer gives at most one flush.
+     - The core takes each bit of the transfer either as it was or at
+       CONTROL's reset value (ENABLE 1, no flush), so the transfer gives at
+       most one flush.
    * - A fabric reset while a status transfer waits
      - The transfer is acknowledged and dropped. The first snapshot after
        the reset comes from the next transfer (section 5).
@@ -557,8 +583,8 @@ below.
      - A configuration transfer that waited through the reset delivers only
        its flush request. The written value goes with the next transfer
        (section 5).
-   * - A transfer with ENABLE = 1 and a flush request while the core-side
-       ENABLE is 0
+   * - A transfer with ENABLE = 1 and a flush request, taken while the
+       core-side ENABLE is 0 and not stale
      - The flush starts first, and ENABLE is applied once the flush holds
        the input buffer in reset, so no beat is taken ahead of the flush.
    * - A read of a status register in the cycle its snapshot changes

@@ -134,8 +134,8 @@ hold the tables of tensors n + 1 and n + 2. A staging macro becomes free when th
 has been broadcast, which happens after the lanes have finished tensor n.
 Rule 5 keeps the data words of tensor n ahead of a header that would wait
 for that event, but header n + 3 may share a beat with the last of them.
-The splitter therefore takes a beat that holds a header behind other words
-in two parts, first the words ahead of the header and then the header with
+The splitter therefore takes a beat that holds a header behind data or
+table words in two parts, first the words ahead of the header and then the header with
 the words after it, each part in one cycle when all of its words fit. The
 words ahead never wait for a staging macro. No other resource of a word
 depends on an earlier word of its beat: the credits return by the argument
@@ -532,9 +532,9 @@ The effect of each reset is listed below.
        From the fifth fabric edge after the pin falls until the first status
        transfer after the reset arrives, the status registers show the reset
        view (section 7.5). The core-side ENABLE is 0 until a
-       configuration transfer raised after the reset delivers CONTROL
-       again, so no beat is taken before the core has its configuration
-       (section 7.3).
+       configuration transfer that is not stale delivers CONTROL again, so
+       no beat is taken before the core has its configuration (section
+       7.3).
    * - ``fabric_rst_n`` alone
      - The register file is reset (CONTROL = 0x1, IRQ_ENABLE = 0, status
        snapshots and LINK 0) and ``ahb_hreadyout`` is low during the reset.
@@ -546,9 +546,9 @@ The effect of each reset is listed below.
        A status transfer that waited through the reset is dropped, and the
        first one requested after it sets LINK.
    * - Both resets
-     - Both domains are reset and both crossings start idle. A request
-       raised before the other side's refill has ended is taken as stale
-       (section 7.3).
+     - Both domains are reset. A side that leaves its reset first may raise
+       a request that the other side sees high when its refill ends, and
+       that side takes it as stale (section 7.3).
    * - Flush
      - The core data path is reset as by ``core_rst_n``, except the output
        skid buffer, the crossings, the core-side configuration and the
@@ -569,32 +569,39 @@ while the synchronizer refills. A requesting side then waits until it reads
 the acknowledge low before it raises a new request. This keeps a stale high
 acknowledge from completing a new transfer before its data has been taken.
 
-An acknowledging side acknowledges a request that is high after the refill,
-because the requester waits for that acknowledge, but takes the transfer as
-stale. Its request was raised before or during the reset, so its data can be
-as old as the reset. Once the side has read the request low, it takes
-transfers normally again. The status side drops a stale transfer. The core
-side takes only the flush request of a stale configuration transfer and
-leaves ENABLE at 0, because a flush request stays pending until the core
-takes it, while ENABLE may have been written during the reset. ENABLE comes
+An acknowledging side acknowledges a request that its synchronizer shows
+high when the refill ends, because the requester waits for that
+acknowledge, but takes the transfer as stale. Its request was raised before
+or during the reset, so its data can be as old as the reset. Once the side
+has read the request low, it takes transfers normally again. The status
+side drops a stale transfer. The core side takes only the flush request of a
+stale configuration transfer and leaves ENABLE at 0, because a flush request
+stays pending until the core takes it, while ENABLE may have been written
+during the reset. ENABLE comes
 with the next transfer. A stale flush request may be applied twice, once
 before and once after the core reset. This is harmless, because the repeated
 flush follows a reset that has already cleared the data path, with no beat
 taken in between since the core-side ENABLE is 0 after the reset.
 
-A transfer that brings ENABLE = 1 and a flush request while the core-side
-ENABLE is 0 starts the flush in the next cycle, as any flush request does,
-and applies ENABLE three cycles after the capture. The flush then holds the
-input buffer in reset, so no beat is taken ahead of it.
+A transfer that is not stale and brings ENABLE = 1 and a flush request
+while the core-side ENABLE is 0 starts the flush as any flush request does,
+and applies ENABLE three cycles after the capture. Counted in core edges
+from the capture on edge c, the flush counter is loaded on edge c + 1, the
+data path reset register falls on c + 2 and the input buffer's copy on
+c + 3, so the buffer is in reset on edge c + 4. ``s_axis_tready`` is
+computed on c + 3 from ENABLE still at 0, so it stays low, and no beat is
+taken ahead of the flush.
 
 A reset of the requesting side drops its request, while the other side's
 synchronizer can still show it high for two cycles and take the data. The
 sender's data register therefore resets to the source's own reset value. For
 the configuration crossing that is CONTROL's reset value (ENABLE 1, no
-flush), so a capture after a fabric reset sees either the old or the reset
-configuration. With a data reset of 0, a fabric reset 15 fabric cycles after
-a flush request let the core take ENABLE = 0 and hold ``s_axis_tready`` low
-as if a second flush ran (design review, row B1).
+flush), so a capture after a fabric reset sees each bit either as it was or
+at its reset value. The bits can differ, because the request falls on the
+edge on which the data changes and the core's synchronizer still shows it
+high for up to three core cycles. With a data reset of 0, a fabric reset 15
+fabric cycles after a flush request let the core take ENABLE = 0 and hold
+``s_axis_tready`` low as if a second flush ran (design review, row B1).
 
 7.4 Minimum Reset Length
 ------------------------
