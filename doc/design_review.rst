@@ -943,3 +943,156 @@ the plan states.
        release run of 068b49d, which built build/handoff/spare_eco
        (table-bits-release). The WDEC Release Notes, section 6, give
        release 1.5.
+
+
+Top Repairs
+===========
+
+Rows D1 to D3 are the function defects of release 1.5 that release 1.6
+repairs, found at the top's ports. Rows V1 to V12 were found by review of
+the repaired plan (WDEC Specification 3.3, 4.3, 7.2 and 7.3, WDEC Interface
+2.5, 4.7, 5 and 7), working cases through the plan alone. Sections are
+those of the WDEC Interface unless the Specification is named. The bench
+runs are those of the patched testbench on the repaired RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 28 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Header n + 3 in slot 1, 2 or 3 of the beat that holds the last data
+       words of tensor n, with both staging macros full: the beat waits
+       whole for a macro that frees only once tensor n ends, which needs
+       those words. No output word comes, and only a flush recovers.
+     - fault
+     - A beat with a header behind data or table words is taken in two
+       parts, the words ahead first (Specification 3.3, section 2.5). The
+       decision register keeps the second part's counts beside the first.
+     - Passed: ``test=framing`` (header 3 in slots 1, 2 and 3, every word
+       compared), which fails on the release 1.5 RTL.
+   * - D2
+     - After a fabric reset, the status transfer that waited through it was
+       taken, up to the reset's length old. After a core reset, the
+       configuration transfer that waited through it was taken with
+       CONTROL from before a write made during the reset, so beats were
+       taken with ENABLE 0 written, or ahead of a flush written.
+     - fault
+     - A request that is high when the receiving side's refill ends is
+       acknowledged and taken as stale. The status side drops it; the core
+       side takes only its flush request and keeps ENABLE at 0
+       (Specification 7.3).
+     - Passed: ``test=fabric_reset`` (status age after resets of 200 and
+       16 cycles, CONTROL written 0 or 3 during core resets, 3 written
+       1.5 ns before them), which fails on the release 1.5 RTL.
+   * - D3
+     - One transfer brings ENABLE 1 and a flush while the core-side ENABLE
+       is 0: ENABLE opened ``s_axis_tready`` for three cycles before the
+       flush reached the input buffer, and the flush discarded the restart
+       header taken then.
+     - fault
+     - ENABLE is applied three core edges after the capture, when the
+       flush holds the input buffer in reset (Specification 7.3).
+     - Passed: ``test=core_reset`` (CONTROL written 3 about 4 ns before
+       minimum core resets, and 3 after 0), which fails on the release 1.5
+       RTL.
+   * - V1
+     - Both resets, one pin rising well after the other: the bounds on
+       ENABLE and LINK counted from one pin were false.
+     - fault
+     - Each bound counts from the later reset, with the terms for the other
+       pin given (section 5).
+     - Partly: ``test=reset_min`` (both resets at minimum length, seeds 5
+       and 6) and ``test=fabric_reset`` (both resets at each offset). No run
+       measures the bounds themselves.
+   * - V2
+     - Section 4.7 claimed its 25 ns bounds after a reset of either side. A
+       write of ENABLE 1 made during a long core reset is applied only after
+       the reset ends.
+     - fault
+     - A write during a core reset is applied by the later of the 4.7 bound
+       and the bound after the reset. The status age holds for reads with
+       LINK 1 outside the reset view.
+     - Passed: ``test=fabric_reset`` (writes during core resets, status age
+       after fabric resets, 25.0 ns allowed).
+   * - V3
+     - Every new bound was rounded down, by up to 53 ps.
+     - error
+     - The bounds are given to two decimals and rounded up.
+     - Reasoning only: sections 4.7 and 5.
+   * - V4
+     - Section 4.7 added a fabric cycle for the next request after the
+       round trip, while the new bounds did not, so one set was wrong.
+     - error
+     - A pass is defined once, ending on the edge on which the receiving
+       register reacts. The write latency is 19.75 ns (22.58 ns with ENABLE
+       and a flush) and the status age 22.55 ns.
+     - Reasoning only: section 4.7. The 25 ns limits are unchanged.
+   * - V5
+     - A fabric reset during a configuration transfer drops the request and
+       changes the data on one edge, while the core's synchronizer still
+       shows the request. The core can take the two bits from different
+       values, and its data register can capture during the change. This
+       stands since release 1.1 (row B1).
+     - gap
+     - The documents state that each bit is taken as it was or at its reset
+       value, so a transfer still gives at most one flush. The capture
+       while the data changes is not repaired, because the repair is
+       limited to the three defects.
+     - Open: a hold of the data for three core cycles after the request
+       falls is not made. ``test=reset_sweep`` resets the fabric in each
+       cycle of a transfer and passes, which a two-state simulation cannot
+       show wrong.
+   * - V6
+     - ENABLE 1 and the input idle: software writes CONTROL 3 and restarts
+       the DMA at once. The port takes the restart header before the flush
+       reaches the input buffer, and the flush discards it.
+     - gap
+     - Section 4.3 states that the stream after a flush is offered only
+       once FLUSH reads 0, when the flush holds the input buffer in reset.
+     - Passed: every flush of the bench waits for FLUSH to read 0 before
+       its stream (``test=framing``, ``test=reset_sweep``).
+   * - V7
+     - Drop mode said a beat is taken in one cycle, while the split rule
+       split any beat with a header behind other words.
+     - error
+     - Words that drop mode discards do not start a split (section 2.5).
+     - Passed: ``test=framing`` and ``test=core_reset``, in which restart
+       headers stand in slots 1 to 3 behind dropped words (counted by a
+       probe in a scratch copy, not kept).
+   * - V8
+     - The row of section 7 for ENABLE with a flush also matched a stale
+       transfer, which applies no ENABLE.
+     - note
+     - The row names a transfer that is not stale.
+     - Passed: ``test=fabric_reset`` (CONTROL 3 written during core resets).
+   * - V9
+     - The stale rule was worded as a request raised before the other
+       side's refill, which is not what the side can see.
+     - note
+     - The rule is stated on the request that the synchronizer shows high
+       when the refill ends (Specification 7.2 and 7.3, section 5).
+     - Reasoning only.
+   * - V10
+     - The ENABLE bounds cannot be seen at the ports.
+     - note
+     - Section 5 gives when ``s_axis_tready`` rises after ENABLE.
+     - Passed: ``test=fabric_reset`` and ``test=core_reset`` record the
+       first edge of ``s_axis_tready`` after each reset.
+   * - V11
+     - Whether an empty slot ahead of a header starts a split.
+     - note
+     - Only data and table words do (Specification 3.3, section 2.5).
+     - Passed: ``test=random +case=random_short +seed=3`` and
+       ``test=framing``, in which headers stand in slots 1 to 3 behind
+       empty slots only (counted by the same probe).
+   * - V12
+     - The chain from the capture to the input buffer's reset was not
+       written down, and the three-cycle delay has no cycle to spare.
+     - note
+     - Specification 7.3 gives the chain, edge by edge.
+     - Passed: ``test=core_reset`` (no beat taken ahead of the flush).
