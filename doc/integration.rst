@@ -717,3 +717,40 @@ stay dont_touch in the layout database, and the cells that the three
 groups keep for a later change are listed in section 9 of the change's
 plan. Software sees condition (d) like the other framing errors and clears
 it with a flush.
+
+
+15 Top Repairs
+==============
+
+Release 1.6 repairs three function defects of the top's own logic (design
+review rows D1 to D3): a header behind the last data words of a tensor in
+one beat, transfers taken stale after a reset of one domain, and ENABLE
+applied ahead of a flush. The partition is that of section 13, unchanged.
+The top is laid out again from the repaired RTL with the spare base's
+settings, so every mask of the top changes. Its views sit in
+``build/handoff/repair``, with the same files as section 2 for each level
+and the top's drop maps.
+
+Outline, pin shapes, pin order, bands, bumps and clocks are those of
+section 13, held by the sign-off's frozen check against the release 1.4
+top. The top's 12 spare groups hold the cells of section 13.1 and are
+placed again, at the centres listed below, read from the spare check on the
+routed layout.
+
+=====================  ===============  =====================  ===============
+Group                  Centre (um)      Group                  Centre (um)
+=====================  ===============  =====================  ===============
+``spare_splitter_0``   85.91, 107.59    ``spare_registers_0``  133.87, 4.46
+``spare_splitter_1``   125.55, 112.19   ``spare_registers_1``  134.03, 12.82
+``spare_splitter_2``   156.38, 104.89   ``spare_registers_2``  134.08, 27.13
+``spare_staging_0``    70.47, 108.94    ``spare_registers_3``  132.19, 37.66
+``spare_staging_1``    103.30, 85.45    ``spare_realign_0``    195.32, 109.48
+``spare_output_0``     160.92, 87.61    ``spare_output_1``     210.11, 97.61
+=====================  ===============  =====================  ===============
+
+Software sees the repairs in three places. A status register is never
+older than 25 ns once LINK is 1, also after a fabric reset, and LINK is set
+within 22.55 ns of ``ahb_hreadyout`` rising. A CONTROL value written during
+a core reset is the one that the core applies after it. A stream that
+follows a flush is offered once FLUSH reads 0 (WDEC Interface, sections 4.3,
+4.7 and 5).
