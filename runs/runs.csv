@@ -78,3 +78,6 @@ table-bits-layout,2026-12-25,8b99799,wdec_top_spare_eco,ECO route,34.1,0.0,10.75
 table-bits-signoff,2026-12-25,8b99799,wdec_top_spare_eco,sign-off,45.6,0.0,10.3,0,0,,39167,all 30 checks pass but record (no row yet); ir 1.09%; power 136.6 mW; masks V1-M5; own checks pass
 table-bits-bench,2026-12-25,4b8a028,wdec_top_spare_eco,sign-off,,,,,,,,bench rounds for review rows T6 and T7; --only function checks with --record: PASS; record equal; mutants 29/30; bench runs 48 s under load
 table-bits-release,2026-12-26,068b49d,wdec_top_spare_eco,release,45.6,0.0,10.3,0,0,,39167,make signoff from a clean checkout passed 50 of 50 steps; then signoff run --release: SIGNOFF PASS 31 passed; ir-instances 1.701%; masks V1-M5
+repair-layout,2026-12-26,daa094a,wdec_top_repair,route,27.64,0.0,9.35,0,0,5963.8,23314,first layout of the repaired RTL on the spare base partition; flow timing; spare groups placed again
+repair-signoff-runs,2026-12-26,daa094a,wdec_top_repair,sign-off,39.5,0.0,9.5,0,0,,23304,design check failed: 15 bench runs against at most 12; every other check passed; ir 1.09%
+repair-signoff,2026-12-26,d0dcbd8,wdec_top_repair,sign-off,39.5,0.0,9.5,0,0,,23304,rounds in the framing core_reset fabric_reset runs; SIGNOFF PASS 30 passed with --record; power 137.0 mW; own checks pass; ir-instances 1.702%

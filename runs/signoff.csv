@@ -171,6 +171,28 @@ wdec_top_eco,setup_slack_ns,0.046935
 wdec_top_eco,synth_cells,22658
 wdec_top_eco,timed_endpoints,28030
 wdec_top_eco,wire_length_um,343007
+wdec_top_repair,bench_cycles,5031
+wdec_top_repair,bench_cycles_per_word,2
+wdec_top_repair,bench_maxbits_cycles_per_word,2
+wdec_top_repair,bench_skew_cycles_per_word,2
+wdec_top_repair,bench_staging_cycles,233
+wdec_top_repair,bench_table_reads_per_lane_cycle,1
+wdec_top_repair,bench_tensor_gap_cycles,269
+wdec_top_repair,bench_virus_end_ns,1773.3
+wdec_top_repair,bench_virus_start_ns,1322.07
+wdec_top_repair,cell_area_um2,5642.3
+wdec_top_repair,core_area_um2,56136.3
+wdec_top_repair,die_area_um2,56136.3
+wdec_top_repair,excepted_endpoints,448
+wdec_top_repair,exceptions,7
+wdec_top_repair,hold_slack_ns,0.009469
+wdec_top_repair,max_delays_ns,10.9434
+wdec_top_repair,period_ns,0.9434
+wdec_top_repair,power_mw,137.005
+wdec_top_repair,setup_slack_ns,0.03946
+wdec_top_repair,synth_cells,23304
+wdec_top_repair,timed_endpoints,28594
+wdec_top_repair,wire_length_um,345749
 wdec_top_spare,bench_cycles,5031
 wdec_top_spare,bench_cycles_per_word,2
 wdec_top_spare,bench_maxbits_cycles_per_word,2
