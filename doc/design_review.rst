@@ -403,7 +403,7 @@ named as in the table of runs in ``runs/``.
      - None while the bench is locked. Its function does not depend on the
        exact period, and 16 cycles are applied as the specification asks.
      - Not tested at exactly 833.3 ps: listed as a test gap in the WDEC
-       Release Notes, section 7.
+       Release Notes, section 8.
    * - G12
      - The functional budget of the scan pins (half the period) sets the
        top's worst setup paths, and setup repair spends SLVT buffers on

@@ -261,10 +261,12 @@ with the request, and FLUSH reads 0 once that transfer is acknowledged.
 Several writes of 1 before a transfer with the request starts give one
 flush. A write of 1 after that transfer has started keeps FLUSH at 1 and
 gives a second flush with a later transfer. A read in the data phase of a
-CONTROL write returns the value that the write leaves. Beats that the port
-takes before the flush reaches the input buffer are discarded with it, so
-software offers the stream that follows a flush only after FLUSH reads 0.
-By then the flush holds the input buffer in reset.
+CONTROL write returns the value that the write leaves. While the core-side
+ENABLE is 1, beats that the port takes before the flush reaches the input
+buffer are discarded with it, so software then offers the stream that
+follows a flush only after FLUSH reads 0, when the flush holds the input
+buffer in reset. A transfer that brings ENABLE = 1 with the flush while the
+core-side ENABLE is 0 takes no beat ahead of the flush (section 7).
 
 A flush resets the core data path for 16 core cycles: the input buffer, the
 splitter, the table staging, the sequencer, the partitions, the realign

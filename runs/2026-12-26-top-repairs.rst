@@ -76,6 +76,16 @@ simulator:
      s_axis_tready 1 for 8 cycles from core edge 9 after the reset, 8 beats
      taken
 
+Run alone, the three rounds failed on the release 1.5 RTL and passed on
+the repaired RTL for every seed from 1 to 12 in the simulator. The
+sign-off's bench simulator, run once on each, gave the same failure lines. The streams of the header rounds are built
+inside the testbench from four tensors of random_short, which the
+testbench splits by running the decode step on each substream, so no new
+case file was needed. A first version of the rounds in the testbench's main
+process took the bench's C++ build past 40 minutes. The rounds now run in a
+process of their own through one task body, and the build takes about the
+same time as release 1.5's.
+
 On the repaired RTL all twelve runs pass, in the simulator and in the
 sign-off's bench. The bench's runs took 45.5 s together in the recording
 run, 20.2 s of it the edge run, against 44 s for release 1.5.
@@ -123,7 +133,7 @@ bench runs, with every other check passing. After the rounds were folded
 into the existing runs, a recording run (``signoff run
 signoff/wdec_top_repair.toml --record``) on the same layout, at commit
 d0dcbd8, gave SIGNOFF PASS with 30 checks passed and the record written in
-``runs/signoff.csv``, in 1,317 s. The
+``runs/signoff.csv``, in about 22 minutes. The
 configuration includes the compact derivative's limits and bumps, and its
 frozen table holds the pins, pin order and outline of the release 1.4 top.
 
@@ -157,3 +167,21 @@ counter's reset value, as in release 1.5 under other numbers.
 - The bounds of Interface 5 after both resets are derived and not measured
   by any run.
 - The bench takes 45.5 s, over the 40 s that the sign-off notes as slow.
+- Whether the release 1.5 RTL fails a reset round depends on the phase of
+  the configuration transfer, which the ports cannot show, so the seed is
+  the only lever. Rounds with FLUSH written 1.5 ns before a 19-cycle reset
+  always took the path of D3 (three beats ahead of the flush) on the 1.5
+  RTL, never the stale ENABLE path. Every seed still fails through cases B
+  and C and the rounds without a reset.
+- The flush-before-beat check looks 150 cycles after each reset or write,
+  and a flush that never runs is seen only through CONTROL and the lost
+  stream. The status age is a lower bound taken from the times of words at
+  the port, on OUTPUT_WORDS alone, with about 5 ns of margin on the
+  repaired RTL (oldest reads 19.9 and 20.2 ns).
+- The stall limit of the header rounds is 2,000 cycles without progress,
+  against the 30,000 of the defect's description. The longest pause in a
+  passing stream is about 300 cycles.
+- Two random draws of the stale transfer rounds stand in one argument list,
+  whose order of evaluation the language leaves open, so the simulators can
+  draw different reset lengths for one seed. Both pass. The file of the
+  release keeps it.
