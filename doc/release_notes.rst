@@ -7,8 +7,9 @@ whose whole sign-off passes from a clean checkout. Release 1.0 is the
 partition and the top at the 1.06 GHz core clock. Releases 1.1 to 1.5 add
 the status reset ECO, the 1200 MHz speed grade, the compact derivative, the
 spare base and the table bit count change on it, each built beside the
-earlier releases, which stay as released. Releases 1.0 to 1.5 are signed
-off.
+earlier releases, which stay as released. Release 1.6 lays the spare base
+top out again with three repairs of the top's logic, and replaces 1.5 in
+the build. Releases 1.0 to 1.6 are signed off.
 
 The releases are listed below with their commits and run records.
 
@@ -21,6 +22,7 @@ Release  Content                             Commit               Run record
 1.3      compact derivative                  38f487f (7683c48)    runs/2026-12-25-compact-derivative.rst
 1.4      spare base                          a4e9bf8              runs/2026-12-25-spare-base.rst
 1.5      table bit count change              068b49d              runs/2026-12-25-table-bits-eco.rst
+1.6      top repairs                         1264f68              runs/2026-12-26-top-repairs.rst
 =======  ==================================  ===================  ==========================================
 
 A commit in parentheses is the one whose layouts the release carries
@@ -646,7 +648,96 @@ Power at the virus load                                            estimate     
 =================================================================  ========================  =====================================================  =========================================
 
 
-7 Known Weaknesses
+7 Release 1.6, Top Repairs
+==========================
+
+7.1 Release
+-----------
+
+Release 1.6 repairs three function defects that release 1.5 shows at the
+top's ports (design review rows D1 to D3). A legal stream with header
+n + 3 in the beat that ends tensor n's data words stopped the decoder for
+good. After a reset of one domain, a transfer that had waited through it
+was taken with data as old as the reset, so status could be hundreds of
+nanoseconds old and a CONTROL value written during a core reset was
+overtaken. A transfer that brought ENABLE 1 with a flush while ENABLE was 0
+opened ``s_axis_tready`` for three cycles ahead of the flush. The WDEC
+Specification (3.3, 4.3, 7.2, 7.3) and the WDEC Interface (2.5, 4.3, 4.7,
+5, 7) state the repaired behaviour.
+
+The RTL and testbench change is ``eco/top_repairs.patch``, applied after
+``eco/status_reset.patch`` and ``eco/table_bits.patch`` to a copy of the
+sources. The repairs need new registers in the splitter, so the top is laid
+out again with the spare base's settings (``make repair``), and the spare
+base partition of release 1.4 is used as it is. The outline, pin shapes,
+pin order and bumps are those of releases 1.4 and 1.5, and every mask of
+the top changes. The top's spare groups are placed again (integration
+notes, section 15). ``make handoff`` hands off its views in
+build/handoff/repair.
+
+The metal change of release 1.5 is no longer built, since its change is in
+the repaired RTL. ``flow/spare_eco.mk``, ``flow/wdec_top_spare_eco/``,
+``signoff/wdec_top_spare_eco.toml`` and the mask comparison in
+``tests/spares/`` stay in the tree and run at commit 068b49d.
+
+7.2 Sign-off
+------------
+
+Release 1.6 is commit 1264f68. A ``make signoff`` from a clean checkout of
+it (``build/`` empty, four threads, at most two sign-off runs at a time)
+built all ten levels in about 23 minutes. The repaired top's final DEF
+came out byte-equal to the layout of the recording run, and the seven other
+final DEFs that the session's working build also held (releases 1.0, 1.1,
+1.3 and 1.4) byte-equal to those. The grade's two were not compared. All 47 of its steps passed. It gave
+SIGNOFF PASS for the nine configurations of releases 1.0 to 1.4 and for
+``wdec_top_repair`` (31 checks), with the record check equal on each. Every
+own check also passed on the 1.0, ECO'd, grade, derivative, spare and
+repaired tops, including the spare check on both levels of release 1.6.
+Its tally reported 47 of 47, and the whole make took 9,602 s.
+``signoff run signoff/wdec_top_repair.toml --release`` passed with 31
+checks in 2,672 s and its own ``--out``, started beside the make's two
+slots with the highest out-of-memory score, so that it would be the one
+stopped if memory ran out. ``signoff/pending`` is empty. The commits after
+1264f68 change only documents and run records
+(runs/2026-12-26-top-repairs.rst).
+
+Its review (design review rows V1 to V12) leaves V5 open: a fabric reset
+during a configuration transfer changes the data on the edge on which the
+request falls, while the core may still capture it. This stands since
+release 1.1 and is outside the three repairs.
+
+7.3 Targets and Results
+-----------------------
+
+The table gives the repaired top from its sign-off and the own checks on it
+in the clean ``make signoff`` of commit 1264f68, with the spare base
+partition's sign-off of the same run. The figures equal those of the
+recording run on the layout of d0dcbd8. Paths through the SRAMs, power
+and IR rest on typical-only SRAM views and the stated macro power, and are
+estimates.
+
+=================================================  ========================  ===================================================  ====================================
+Target                                             Limit                     Measured                                             Run
+=================================================  ========================  ===================================================  ====================================
+Repaired defects D1 to D3                          no failure                framing, core_reset and fabric_reset runs pass       sign-off bench
+Rate inside a tensor                               2.0 cycles a word         2.000                                                sign-off bench
+Pins, pin order, outline of release 1.4 and 1.5    no change                 kept                                                 sign-off frozen
+Setup at SS with OCV, functional                   not negative              partition +27.9 ps, top +39.5 ps, flat +26.8 ps      sign-off slack, ``make check-flat``
+Hold at FF, functional                             not negative              partition +8.1 ps, top +9.5 ps, flat +9.4 ps         sign-off slack, ``make check-flat``
+Flat scan shift hold at FF                         not negative              +7.8 ps                                              ``make check-flat``
+Registers timed flat, both modes                   every register            26,658 of 26,658                                     ``make check-flat``
+Core clock skew across the hierarchy               100 ps                    32.8 ps (SS), 33.1 ps (FF)                           ``make check-flat``
+Static drop at virus power                         0.4% partition, 2.0% top  0.31%; 1.09% worst rail                              sign-off ir
+Drop at 1.25 times, every instance and the top     3%                        worst 1.70% (``u_partition_1``, VDD)                 ``make ir-instances``
+SLVT share                                         at most 25% of cells      0.0%                                                 ``make check-slvt``
+Scan shift, every chain                            no mismatch               19 chains, 26,448 flops                              ``make check-scan``
+Spare groups                                       plan of the spare base    12 groups, every register within 44.2 um             ``make repair-spare-check``
+Mutants, partition and top draws                   26 of 30                  26 of 30, 29 of 30                                   sign-off mutants
+Power at the virus load                            estimate                  26.9 mW a partition, 137.0 mW in all                 sign-off power
+=================================================  ========================  ===================================================  ====================================
+
+
+8 Known Weaknesses
 ==================
 
 The following stay open as known weaknesses, listed in the run record:

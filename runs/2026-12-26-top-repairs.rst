@@ -159,7 +159,34 @@ The mutant survivors are 18, a carry of the 32-bit output counter that
 needs about 268 million words, and 91 in the control draw, the flush
 counter's reset value, as in release 1.5 under other numbers.
 
-6 Not Run or Open
+6 Release Run
+=============
+
+``make signoff`` ran from a clean clone of 1264f68, with ``build/`` an empty
+folder under /var/cache, four threads and at most two sign-off runs at a
+time. A CI dry run in another fresh clone ran beside its build (27 of 27 in
+703 s).
+
+- It built all ten levels in about 23 minutes. The repaired top's final DEF
+  is byte-equal to the layout of the recording run, and so are the seven
+  other final DEFs that the working build of this session held (releases
+  1.0, 1.1, 1.3 and 1.4). The grade's two were not compared.
+- All 47 steps passed and the tally exited 0. The whole make took
+  9,602 s. Every configuration gave SIGNOFF PASS with its record check
+  equal, ``wdec_top_repair`` with 31 checks (record 24 of 24).
+- Every own check passed on all six tops. The repaired top's own checks
+  gave the figures of the recording run. The drop maps of the repaired top
+  were drawn again from this run in a clean checkout of 1264f68 and
+  committed.
+
+``signoff run signoff/wdec_top_repair.toml --release`` ran in the same
+checkout with its own ``--out``, started beside the make's two slots after
+the make's own run of the repaired top had begun. Its processes had the
+highest out-of-memory score, so that they and not a step of the make would
+be stopped if memory ran out; up to 35 GB of 47 were in use. It passed with
+31 checks in 2,672 s.
+
+7 Not Run or Open
 =================
 
 - Row V5 is open: no run shows a capture while the data changes, since the

@@ -81,3 +81,4 @@ table-bits-release,2026-12-26,068b49d,wdec_top_spare_eco,release,45.6,0.0,10.3,0
 repair-layout,2026-12-26,daa094a,wdec_top_repair,route,27.64,0.0,9.35,0,0,5963.8,23314,first layout of the repaired RTL on the spare base partition; flow timing; spare groups placed again
 repair-signoff-runs,2026-12-26,daa094a,wdec_top_repair,sign-off,39.5,0.0,9.5,0,0,,23304,design check failed: 15 bench runs against at most 12; every other check passed; ir 1.09%
 repair-signoff,2026-12-26,d0dcbd8,wdec_top_repair,sign-off,39.5,0.0,9.5,0,0,,23304,rounds in the framing core_reset fabric_reset runs; SIGNOFF PASS 30 passed with --record; power 137.0 mW; own checks pass; ir-instances 1.702%
+repair-release,2026-12-26,1264f68,wdec_top_repair,release,39.5,0.0,9.5,0,0,,23304,make signoff from a clean checkout passed 47 of 47 steps; then signoff run --release: SIGNOFF PASS 31 passed in 2672 s
