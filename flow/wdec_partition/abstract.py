@@ -4,13 +4,17 @@
 # ============================================================================
 """Open the router's abstract of the partition to the top's wires.
 
-The router's abstract covers the whole outline with obstructions, 23 nm past
-its edges and over the partition's own pins, so that every wire that reaches
-a pin shorts with the obstruction. This clips each obstruction to the
-outline and, on the layers of the signal pins, leaves a window over every
-pin on the outline's edge, wide enough for the spacing of a wire to the
-obstruction beside it. The result is the one abstract of the partition: the
-top's layout reads it and it is handed to integration."""
+The router's abstract covers the whole outline with obstructions and over
+the partition's own pins, so that every wire that reaches a pin shorts with
+the obstruction. Its obstructions reach past the outline as far as the
+partition's metal does: the supply rails on the outline and the via stacks
+on them stand 17 nm past it. Those obstructions are kept, so that the top's
+wires keep their spacing to that metal. On the layers of the signal pins,
+a window is left over every pin on the outline's edge, from the
+obstruction's outer edge to past the pin's inner end and wide enough for
+the spacing of a wire to the obstruction beside it. The result is the one
+abstract of the partition: the top's layout reads it and it is handed to
+integration."""
 
 import argparse
 import re
@@ -51,10 +55,13 @@ def main():
     args = parser.parse_args()
 
     text = open(args.lef).read()
-    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M)
-    if not size:
-        sys.exit("abstract: no SIZE in %s" % args.lef)
-    width, height = float(size.group(1)), float(size.group(2))
+
+    # Outer edge of the obstructions below the outline, where the windows start
+    obs = re.search(r"^(\s*OBS\s*\n)(.*?)(^\s*END\s*\n)", text, re.M | re.S)
+    if not obs:
+        sys.exit("abstract: no OBS in %s" % args.lef)
+    bottom = min([0.0] + [parse_rect(line.strip())[1] for line in obs.group(2).splitlines()
+                          if line.strip().startswith("RECT")])
 
     # Signal pins on the outline's edge, by layer
     windows = {}
@@ -70,12 +77,9 @@ def main():
                 x0, y0, x1, y1 = parse_rect(line)
                 if y0 <= 1e-6:
                     windows.setdefault(layer, []).append(
-                        [x0 - args.side_margin, 0.0, x1 + args.side_margin, y1 + args.depth_margin])
+                        [x0 - args.side_margin, bottom, x1 + args.side_margin, y1 + args.depth_margin])
 
-    # Obstructions clipped and opened
-    obs = re.search(r"^(\s*OBS\s*\n)(.*?)(^\s*END\s*\n)", text, re.M | re.S)
-    if not obs:
-        sys.exit("abstract: no OBS in %s" % args.lef)
+    # Obstructions opened, each with its full extent
     lines = []
     layer = None
     opened = 0
@@ -88,9 +92,7 @@ def main():
         if not stripped.startswith("RECT"):
             lines.append(line)
             continue
-        x0, y0, x1, y1 = parse_rect(stripped)
-        rect = [max(x0, 0.0), max(y0, 0.0), min(x1, width), min(y1, height)]
-        pieces = subtract_windows(rect, windows.get(layer, []))
+        pieces = subtract_windows(parse_rect(stripped), windows.get(layer, []))
         opened += len(pieces) - 1
         for piece in pieces:
             lines.append("     RECT  %s ;" % " ".join("%.3f" % value for value in piece))
@@ -98,8 +100,8 @@ def main():
     result = text[:obs.start(2)] + "\n".join(lines) + "\n" + text[obs.end(2):]
     with open(args.out, "w") as stream:
         stream.write(result)
-    print("abstract: %d pin windows on %s, %d obstruction pieces added, wrote %s" % (
-        sum(len(w) for w in windows.values()), " ".join(sorted(windows)), opened, args.out))
+    print("abstract: %d pin windows on %s from %.3f um, %d obstruction pieces added, wrote %s" % (
+        sum(len(w) for w in windows.values()), " ".join(sorted(windows)), bottom, opened, args.out))
 
 
 if __name__ == "__main__":
