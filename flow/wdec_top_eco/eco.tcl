@@ -43,6 +43,25 @@ proc pin_net {inst_name pin} {
   return [$iterm getNet]
 }
 
+# Output net of the one input buffer that a port drives. The layout names its
+# port buffers in the order that it inserts them, so they are found from the
+# port.
+proc port_buffer_net {port} {
+  set bterm [$::block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    stage_failed "eco: no port $port"
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    stage_failed "eco: $port has no single input buffer"
+  }
+  set output [[[lindex $loads 0] getInst] findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    stage_failed "eco: the input buffer of $port drives no net"
+  }
+  return [$output getNet]
+}
+
 proc touch {net} {
   if {[lsearch -exact $::touched_nets $net] < 0} {
     lappend ::touched_nets $net
@@ -106,18 +125,13 @@ proc flop {name} {
 set reset_n_inverted [pin_net [flop rst_n] QN]
 set pending_inverted [pin_net {u_registers.write_pending$_SDFF_PP0_} QN]
 set capture_enable   [pin_net u_registers.u_snapshot_gate.u_icg ENA]
-set core_reset_pin   [pin_net input21750 Y]
+set core_reset_pin   [port_buffer_net core_rst_n]
 set scan_enable      [pin_net {u_registers.write_pending$_SDFF_PP0_} SE]
 for {set bit 0} {$bit < 6} {incr bit} {
   set word_inverted($bit) [pin_net "u_registers.write_word\\\[$bit\\\]\$_DFFE_PP_" QN]
 }
 foreach bit {2 3 4 5 6 7} {
-  set address($bit) [[[$block findBTerm "ahb_haddr\[$bit\]"] getNet] getITerms]
-  if {[llength $address($bit)] != 1} {
-    stage_failed "eco: ahb_haddr\[$bit\] has no single input buffer"
-  }
-  set address($bit) [[[lindex $address($bit) 0] getInst] findITerm Y]
-  set address($bit) [$address($bit) getNet]
+  set address($bit) [port_buffer_net "ahb_haddr\[$bit\]"]
 }
 
 # The four registers join the fabric chain between write_pending and rst_n,
