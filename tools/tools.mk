@@ -35,6 +35,10 @@ synthesize = THREADS=$(THREADS) $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4)
 layout = $(PNR_EXE) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 # The same command for a script that takes the script's path last
 layout_command = $(PNR_EXE) -threads $(THREADS) -no_splash -exit
+# The layout tool's repair of a routed database, sourced by the top's
+# route_repair stage
+ROUTE_REPAIR_HOOK ?= $(abspath tools/hooks/route_repair.tcl)
+export ROUTE_REPAIR_HOOK
 
 # ----------------------------------------------------------------------------
 # Equivalence
