@@ -70,7 +70,7 @@ endef
 # The partitions are black boxes in the top's netlist: their RTL gives way
 # to its port list. Each layout stage starts from the database of the one
 # before.
-.PHONY: top-synth top-floorplan top-pdn top-io top-place top-cts top-route top-finish top-gds \
+.PHONY: top-synth top-floorplan top-pdn top-io top-place top-cts top-route top-route-repair top-finish top-gds \
         top-layout top-picture top-bumps top-ir top-check top-ci
 
 top-synth:
@@ -105,8 +105,15 @@ top-route: top-cts
 	$(call top_when_changed,route,$(TOP_SETUP) $(TOP_FLOW)/route.tcl $(TOP_BUILD)/cts.odb,\
 	  $(call layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/route.log))
 
-top-finish: top-route
-	$(call top_when_changed,finish,$(TOP_SETUP) $(TOP_FLOW)/finish.tcl $(TOP_BUILD)/route.odb,\
+# Timing on extracted wires, and the layout tool's repair of the routed
+# database where an end misses
+top-route-repair: top-route
+	$(call top_when_changed,route_repair,$(TOP_SETUP) $(TOP_FLOW)/route_repair.tcl $(ROUTE_REPAIR_HOOK) \
+	    $(TOP_BUILD)/route.odb,\
+	  $(call layout,$(TOP_FLOW)/route_repair.tcl,$(TOP_BUILD)/route_repair.log))
+
+top-finish: top-route-repair
+	$(call top_when_changed,finish,$(TOP_SETUP) $(TOP_FLOW)/finish.tcl $(TOP_BUILD)/route_repair.odb,\
 	  $(call layout,$(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/finish.log))
 
 # ----------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 set timing_corners {SS FF}
 source [file dirname [info script]]/setup.tcl
 
-read_stage_after_tree route
+read_stage_after_tree route_repair
 
 # ----------------------------------------------------------------------------
 # Fill
