@@ -64,6 +64,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+# The RTL ties the top's own chain outputs to 0 until the chains are
+# stitched. Without that tie the bench, which is two-state, and the proofs,
+# which leave scan_out out, still pass, so the four-state run must find it.
+[[fault]]
+name    = "scan_out_undriven"
+patch   = "tests/faults/scan_out_undriven.patch"
+command = "make check-xsim CHECK_BUILD=build/fault_checks"
+says    = "the first scan_out"
+
 # ---------------------------------------------------------------- crossings
 # Configuration (fabric to core) and status (core to fabric) each cross by a
 # four-phase request and acknowledge handshake.

@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk -- scan shift, four-state and SLVT checks
+# checks.mk -- scan shift, four-state, SLVT and metal spacing checks
 # ============================================================================
 
 include tools/checks.mk
@@ -11,7 +11,7 @@ CHECK_STAGES ?= final route cts place
 # $(call latest_view,LEVEL,EXTENSION)
 latest_view = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),build/$(1)/$(stage).$(2))))
 
-.PHONY: check-scan check-xsim check-slvt
+.PHONY: check-scan check-xsim check-slvt check-spacing spacing-selftest
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -40,7 +40,7 @@ check-scan:
 # ----------------------------------------------------------------------------
 # Both resets at their minimum length from an unknown start, a table load
 # into idle lanes and the stream of XSIM_CASE with register traffic. No
-# control output may be unknown afterwards.
+# control or scan output may be unknown afterwards.
 XSIM_RTL  ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/models/*.sv))
 XSIM_TB   ?= tests/xsim/xsim_tb.sv
 XSIM_CASE ?= tests/cases/basic
@@ -63,3 +63,21 @@ check-slvt:
 	@$(PYTHON) tests/slvt/slvt_share.py --limit $(SLVT_LIMIT_PCT) \
 	  wdec_partition:4:$(or $(SLVT_PARTITION_VIEW),build/wdec_partition/final.def) \
 	  wdec_top:1:$(or $(SLVT_TOP_VIEW),build/wdec_top/final.def)
+
+# ----------------------------------------------------------------------------
+# Metal spacing at short edges
+# ----------------------------------------------------------------------------
+# Every gap below 18 nm on M1 to M3, between edges of any length, over the
+# whole die of each level. The sign-off deck leaves out gaps at short edges
+# and reads a sample of windows.
+SPACING_TECH   ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+SPACING_LEVELS ?= wdec_partition=build/wdec_partition/final.gds wdec_top=build/wdec_top/final.gds
+
+check-spacing:
+	@mkdir -p $(CHECK_BUILD)/spacing
+	@$(PYTHON) tests/spacing/check_spacing.py --tech $(SPACING_TECH) --threads $(CHECK_THREADS) \
+	  --markers $(CHECK_BUILD)/spacing/places.txt $(SPACING_LEVELS)
+
+# The check on cases with known gaps and without a layer
+spacing-selftest:
+	@PYTHON=$(PYTHON) bash tests/spacing/selftest.sh $(SPACING_TECH) build/spacing_selftest

@@ -31,6 +31,10 @@ signoff_step() {
 
 release_function() {
   step model_selftest make model-test
+  # Four-state run of the release RTL: no control or scan output unknown
+  step xsim make check-xsim CHECK_BUILD=build/ci/checks
+  # The metal spacing check on cases with known gaps
+  step spacing_selftest make spacing-selftest
   signoff_step top_function signoff/wdec_top.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/top_function
 }
@@ -87,6 +91,9 @@ eco_function() {
 # The patched testbench on the repaired RTL of release 1.6
 repair_function() {
   signoff_step repair_bench signoff/wdec_top_repair.toml --only lock,design,bench --out build/ci/repair_bench
+  local source=build/repair/source
+  step repair_xsim make check-xsim CHECK_BUILD=build/ci/checks_repair \
+    XSIM_RTL="$(ls $source/rtl/*.sv $source/rtl/models/*.sv | tr '\n' ' ')" XSIM_TB=$source/tests/xsim/xsim_tb.sv
 }
 
 rm -f build/ci/*.result
@@ -105,11 +112,11 @@ eco_function &
 repair_function &
 wait
 
-steps=(model_selftest top_function partition_mutants partition_flow macro_liberty partition_early
+steps=(model_selftest xsim spacing_selftest top_function partition_mutants partition_flow macro_liberty partition_early
        top_synth top_early eco_source eco_bench grade_partition_place grade_partition_early
        grade_top_synth grade_top_early compact_partition_check compact_partition_early compact_top_synth
        compact_top_early spare_partition_check spare_check_selftest spare_partition_early spare_top_synth
-       spare_top_early repair_source repair_top_synth repair_top_early repair_bench)
+       spare_top_early repair_source repair_top_synth repair_top_early repair_bench repair_xsim)
 passed=0
 failures=()
 for name in "${steps[@]}"; do

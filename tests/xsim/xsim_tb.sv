@@ -1,5 +1,5 @@
 // ============================================================================
-// xsim_tb.sv -- four-state check of the control outputs after reset
+// xsim_tb.sv -- four-state check of the control and scan outputs after reset
 // ============================================================================
 `timescale 1ns/1ps
 
@@ -121,6 +121,8 @@ module xsim_tb;
       if ($isunknown(m_axis_tlast))  report_unknown("m_axis_tlast", 256'(m_axis_tlast));
       if ($isunknown(m_axis_tuser))  report_unknown("m_axis_tuser", 256'(m_axis_tuser));
       if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) report_unknown("m_axis_tdata", m_axis_tdata);
+      // scan_en is 0 and scan_in unknown, so scan_out must still be driven
+      if ($isunknown(scan_out))      report_unknown("scan_out", 256'(scan_out));
     end
   end
 
