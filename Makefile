@@ -28,8 +28,9 @@ all: handoff
 # ----------------------------------------------------------------------------
 # Whole sign-off from the committed files
 # ----------------------------------------------------------------------------
+SIGNOFF_FLAGS ?=
 signoff: all
-	bash tests/signoff.sh
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash tests/signoff.sh
 
 # ----------------------------------------------------------------------------
 # Landing checks

@@ -23,6 +23,11 @@ run() {
   fi
 }
 
+# Options of every sign-off run, from make signoff SIGNOFF_FLAGS=...; after
+# a change that moves the recorded figures, --record writes them to
+# runs/signoff.csv in place of comparing them
+flags=${SIGNOFF_FLAGS:-}
+
 # Three top sign-offs side by side overloaded 15 cores, and the timing
 # audit of two of them ran past its time-out. Each sign-off run therefore
 # takes one of two slots, and waits while both are held.
@@ -45,9 +50,9 @@ slot() {
 
 release() {
   # The partition first: the levels check of each top reads its run
-  run wdec_partition slot signoff run signoff/wdec_partition.toml
-  run wdec_top slot signoff run signoff/wdec_top.toml
-  run wdec_top_eco slot signoff run signoff/wdec_top_eco.toml
+  run wdec_partition slot signoff run signoff/wdec_partition.toml $flags
+  run wdec_top slot signoff run signoff/wdec_top.toml $flags
+  run wdec_top_eco slot signoff run signoff/wdec_top_eco.toml $flags
 
   # Checks that the sign-off command does not make, on the release 1.0 top
   run check_scan make check-scan
@@ -79,8 +84,8 @@ grade() {
   local top=build/wdec_top_1200
   local source=build/eco/source
 
-  run wdec_partition_1200 slot signoff run signoff/wdec_partition_1200.toml
-  run wdec_top_1200 slot signoff run signoff/wdec_top_1200.toml
+  run wdec_partition_1200 slot signoff run signoff/wdec_partition_1200.toml $flags
+  run wdec_top_1200 slot signoff run signoff/wdec_top_1200.toml $flags
 
   # The grade's function is release 1.1's, so the four-state run takes the
   # patched RTL. Flat timing reads the grade's functional constraints.
@@ -107,8 +112,8 @@ compact() {
   local top=build/wdec_top_compact
   local source=build/eco/source
 
-  run wdec_partition_compact slot signoff run signoff/wdec_partition_compact.toml
-  run wdec_top_compact slot signoff run signoff/wdec_top_compact.toml
+  run wdec_partition_compact slot signoff run signoff/wdec_partition_compact.toml $flags
+  run wdec_top_compact slot signoff run signoff/wdec_top_compact.toml $flags
 
   # The derivative's function is release 1.1's, at the release's clock
   run compact_check_scan make check-scan SCAN_PARTITION_NETLIST=$partition/final.v \
@@ -134,8 +139,8 @@ spare() {
   local top=build/wdec_top_spare
   local source=build/eco/source
 
-  run wdec_partition_spare slot signoff run signoff/wdec_partition_spare.toml
-  run wdec_top_spare slot signoff run signoff/wdec_top_spare.toml
+  run wdec_partition_spare slot signoff run signoff/wdec_partition_spare.toml $flags
+  run wdec_top_spare slot signoff run signoff/wdec_top_spare.toml $flags
 
   # The spare base's function is release 1.1's. Its spare flops stand off
   # the chains, and its spare groups are held to the plan on both levels.
@@ -169,7 +174,7 @@ repair() {
   while [ ! -f build/signoff/wdec_partition_spare.result ]; do
     sleep 30
   done
-  run wdec_top_repair slot signoff run signoff/wdec_top_repair.toml
+  run wdec_top_repair slot signoff run signoff/wdec_top_repair.toml $flags
 
   # The top places its own spare groups, whose flops stand off the chains.
   # The four-state run takes the thrice-patched RTL.
