@@ -403,7 +403,7 @@ named as in the table of runs in ``runs/``.
      - None while the bench is locked. Its function does not depend on the
        exact period, and 16 cycles are applied as the specification asks.
      - Not tested at exactly 833.3 ps: listed as a test gap in the WDEC
-       Release Notes, section 8.
+       Release Notes, section 9.
    * - G12
      - The functional budget of the scan pins (half the period) sets the
        top's worst setup paths, and setup repair spends SLVT buffers on
@@ -1096,3 +1096,93 @@ runs are those of the patched testbench on the repaired RTL.
      - note
      - Specification 7.3 gives the chain, edge by edge.
      - Passed: ``test=core_reset`` (no beat taken ahead of the flush).
+
+
+Partition Edge Spacing
+======================
+
+Rows P1 to P7 were found on a clean checkout of commit ca43dca, whose
+layouts passed sign-off. Rows P1 and P4 were reported against it; the others
+came up while they were repaired. The runs named are those of the run record
+runs/2026-12-27-partition-edge-spacing.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 28 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - M3 line ends of the top 14 nm from the M3 pads of the via stacks on
+       the partitions' edge rails, below the kit's 18 nm: one place in
+       each of the 1.0, ECO'd, grade and spare tops, five in the repaired
+       top. The partition abstract clipped its obstructions to the
+       outline, while the partition's metal reaches 17 nm past it.
+     - fault
+     - The abstract keeps its obstructions past the outline, and its pin
+       windows start at their outer edge (Specification 8.5). Every top is
+       laid out again.
+     - Passed: ``make check-spacing`` on every level in ``make signoff``
+       (edge-spacing-release); it fails on the layouts of ca43dca at the
+       places reported (edge-spacing-before).
+   * - P2
+     - The sign-off deck judges the 18 nm of M1 to M3 only where no edge of
+       the pair is under 36 nm, and reads a sample of windows, so it passed
+       those gaps.
+     - gap
+     - ``tests/spacing/check_spacing.py`` measures every gap below 18 nm on
+       M1 to M3, between edges of any length, on the whole GDS of each
+       level.
+     - Passed: its self-test in CI (``make spacing-selftest``), which
+       finds a 14 nm line-end gap and a 16 nm side gap and refuses a GDS
+       without M1.
+   * - P3
+     - The status reset ECO took the core reset from a port buffer by the
+       name that the layout gave it. In the top laid out again that name
+       buffers ``s_axis_tdata[103]``, which then fed the core reset
+       synchronizer (setup -105.6 ps on that path).
+     - fault
+     - The ECO takes the one input buffer of the ``core_rst_n`` port, as it
+       already did for the address bits.
+     - Passed: the ECO'd top's sign-off (rtl, equiv, slack) in
+       edge-spacing-release; on the layout of ca43dca the ECO's DEF is
+       byte-equal to before.
+   * - P4
+     - Without the RTL's tie of ``scan_out[18:16]``, every CI test passed:
+       the bench is two-state and the proofs leave ``scan_out`` out.
+     - gap
+     - The four-state run checks ``scan_out`` for unknown bits on every
+       core clock, and CI runs it on the release and repaired RTL.
+     - Passed: CI steps xsim and repair_xsim; the change fails the run
+       (1,586 unknown outputs), and ``wdec_top.toml`` plants it as a fault
+       of that run.
+   * - P5
+     - Laid out again, the grade top's routed database missed setup at SS
+       by 9.9 ps on extracted wires (sign-off -6.8 ps), on a port path
+       padded by six hold buffers, while the repair before detailed routing
+       had met it on global routes.
+     - fault
+     - The top flow's ``route_repair`` stage times the routed database on
+       extracted wires and repairs it where an end misses.
+     - Passed: the grade top's sign-off slack in edge-spacing-release.
+   * - P6
+     - The top's own metal reaches up to 23 nm past its south and north die
+       edges (M5), while its handed-off abstract stops at the die edge, so a
+       parent's router can come as close as the partition's did to the top.
+     - gap
+     - The integration notes, section 3.1, give the extent by layer. The
+       abstract is not changed.
+     - Open.
+   * - P7
+     - The kit asks more than 18 nm where an edge is short (25, 27 and 31 nm
+       in M1 to M3 rules S.2 to S.5), which the check does not measure. The
+       router is not given these spacings. A probe of a literal reading,
+       run once in a scratch folder and not kept, marked thousands of
+       places in the repaired top of ca43dca (3,377 on M3 and 20,828 on M1
+       for the 25 nm rule alone).
+     - gap
+     - None.
+     - Open.

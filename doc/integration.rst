@@ -16,10 +16,12 @@ integration needs beyond them.
 
 Every figure below names the run that made it, as listed in the table of runs
 in ``runs/`` or as the make target that printed it. The figures come from
-the closing sign-off runs top-signoff-clean and partition-signoff-clean and
-the project's own checks that ran with them, all from a clean checkout of
-the release commit (WDEC Release Notes, section 1.1). Both levels are
-signed off, and the hand-off views are those of that build.
+the closing sign-off runs partition-signoff-clean and top-signoff-clean of
+release 1.0, and, for the top's layout, from edge-spacing-release, the
+sign-off of release 1.7 that laid every top out again, with the project's
+own checks that ran with them, all from clean checkouts (WDEC Release
+Notes, sections 1.1 and 8). Both levels are signed off, and the hand-off
+views are those of the release 1.7 build.
 
 
 2 Hand-off Views
@@ -67,7 +69,7 @@ The pins are placed by edge and layer as listed below, with their span along
 the edge measured from the south-west corner of the die. The pin figures of
 this section are read from the abstracts that ``make top-views`` and the
 partition's views wrote on the layouts of top-signoff-clean and
-partition-signoff-clean.
+partition-signoff-clean. The pins of release 1.7 are the same.
 
 =====  =====  ======================================================  ====  ==================
 Edge   Layer  Ports                                                   Pins  Span (um)
@@ -91,6 +93,12 @@ bands of section 4 and the M9 supply straps of section 5. A wire of the
 parent must therefore reach a signal pin on its own layer from outside the
 die.
 
+The top's metal reaches past the die on its south and north edges, where
+its supply rails straddle the edge and the via stacks on them stand: 9 nm on
+M1, M2 and M9, 17 nm on M3, 12 nm on M4 and 23 nm on M5. The abstract's
+obstructions stop at the die edge, so a wire of the parent must keep the
+layer's spacing from a line that far outside those two edges.
+
 3.2 Partition
 -------------
 
@@ -110,8 +118,12 @@ Instance           Origin (um)            Orientation  Row
 =================  =====================  ===========  ==========
 
 The partition abstract blocks M1 to M6 over its whole outline and over its
-own pins. The top's layout reads a copy of it whose obstructions are opened
-around every pin (WDEC Specification, section 8.5).
+own pins, and 17 nm past its port edge and the opposite edge, where its
+supply rails straddle the outline and the via stacks on them reach past it
+(9 nm on M1 and M2, 17 nm on M3, 12 nm on M4 and M5). Its obstructions are
+opened around every pin on M5, from their outer edge (WDEC Specification,
+section 8.5). The top's layout reads this abstract, and a parent's wires
+keep their spacing to its obstructions.
 
 
 4 Activation Bus Bands
@@ -142,7 +154,7 @@ The partition keeps the bands free by routing blockages on M6, and the top
 by blockages in the channel and by its own grid, whose M6 straps stay outside
 them. The views stage of the top (``make top-views``) checks the final
 layout and stops when any M6 shape of the top lies in a band. On the layout
-of top-signoff-clean it found none among 18,479 M6 shapes.
+of edge-spacing-release it found none among 18,642 M6 shapes.
 
 The parasitics of both levels were extracted without the bus in place, so
 the coupling of the bus wires to the decoder's M5 and M7 wires is in no
@@ -200,9 +212,9 @@ drop at the virus power, as a share of the 0.7 V supply of the analysis.
 Level          Budget  VDD                 VSS                 Run
 =============  ======  ==================  ==================  =======================
 Partition      0.4%    0.27% (est.)        0.25% (est.)        partition-signoff-clean
-Top            2.0%    0.96% (est.)        1.04% (est.)        top-signoff-clean
-Sum            2.4%    1.24%               1.29%
-At 1.25 times  3.0%    1.55%               1.61%
+Top            2.0%    0.96% (est.)        0.93% (est.)        edge-spacing-release
+Sum            2.4%    1.24%               1.17%
+At 1.25 times  3.0%    1.55%               1.47%
 =============  ======  ==================  ==================  =======================
 
 The sum adds each level's worst drop wherever it lies, so it bounds the
@@ -210,9 +222,9 @@ drop of every instance. ``make ir-instances`` adds the top's drop at each
 instance's own supply node to the partition's worst instead, and gives at
 most 1.55% (``u_partition_0``, VDD) at 1.25 times the virus power. The top's
 worst VDD point is the supply node of ``u_partition_0`` and its worst VSS
-point a clock buffer of the spine. The virus power over the measured window
-is 27.2 mW a partition and 137.5 mW for the whole macro (est.,
-top-signoff-clean). All drop and power figures are estimates, because the
+point that of ``u_partition_2``. The virus power over the measured window
+is 27.2 mW a partition and 137.6 mW for the whole macro (est., the
+partition from partition-signoff-clean, the top from edge-spacing-release). All drop and power figures are estimates, because the
 macro power is the stated figure of the WDEC Specification, section 5.
 
 
@@ -246,13 +258,13 @@ earliest arrival carries the early derate of 0.95 and the latest the late
 derate of 1.05. The registers of the partitions are counted through the
 insertion delay of the partition's timing model. The figures are those that
 the views sessions of ``make top-views`` reported for the layout of
-top-signoff-clean, one session a corner.
+edge-spacing-release, one session a corner.
 
 ===========  ================  ================  ================
 Clock        SS                TT                FF
 ===========  ================  ================  ================
-core_clk     290 to 400 ps     203 to 288 ps     154 to 225 ps
-fabric_clk   93 to 128 ps      66 to 95 ps       50 to 76 ps
+core_clk     312 to 411 ps     227 to 299 ps     180 to 237 ps
+fabric_clk   96 to 128 ps      68 to 95 ps       52 to 76 ps
 ===========  ================  ================  ================
 
 The latest ``core_clk`` arrival is at the read clock of a realign FIFO macro
@@ -260,12 +272,12 @@ at every corner. The top's timing model of each corner holds the same
 arrivals without the derates, as the clock tree arcs of its two clock pins.
 
 The core clock skew over the 26,140 core registers of both levels is
-29.8 ps at SS and 31.3 ps at FF, within the target of 100 ps. These figures
+23.2 ps at SS and 16.2 ps at FF, within the target of 100 ps. These figures
 come from the flat run (``make check-flat``) on the layouts of
-top-signoff-clean, with the parasitics of both levels. That run counts each
-register at the middle of its early and late arrival and drives the clock
-pin through the input driver of the constraints, so its arrivals (350 to
-380 ps at SS, 180 to 212 ps at FF) lie above those of the table.
+edge-spacing-release, with the parasitics of both levels. That run counts
+each register at the middle of its early and late arrival and drives the
+clock pin through the input driver of the constraints, so its arrivals
+(350 to 373 ps at SS, 202 to 218 ps at FF) lie above those of the table.
 
 7 Stream Ordering
 =================
@@ -324,7 +336,8 @@ Chain      Level            Clock   Flops  Polarity
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and p is 0 to 3. The
 lengths and polarities come from ``make check-scan`` on the netlists of
-top-signoff-clean, which also shifted a pattern through every chain.
+top-signoff-clean, which also shifted a pattern through every chain. The
+same check on the netlists of edge-spacing-release gave the same chains.
 
 
 9 Timing Models
@@ -371,44 +384,40 @@ port out  partition output to a top output port (``scan_out``)
 
 The differences, models minus flat, are listed below in ps as the range over
 the paths of each class. A positive difference means that the models are
-optimistic. The figures come from ``make model-against-flat`` on the layouts
-of top-signoff-clean and partition-signoff-clean. No path runs between the
-partitions, and the figures on models are estimates, since they rest on the
-partition's timing model.
+optimistic. The figures come from ``make model-against-flat`` on the release
+top of release 1.7 and the partition (edge-spacing-model-flat). No path
+runs between the partitions, and the figures on models are estimates, since
+they rest on the partition's timing model.
 
 ========  ==============  ==============  ==============  ==============
 Class     SS setup        SS hold         FF setup        FF hold
 ========  ==============  ==============  ==============  ==============
-into      +4.9 to +5.1    -5.9 to -5.8    +2.5 to +2.6    -3.0 to -2.8
-out       -6.2 to -6.1    +4.7 to +4.9    -3.2 to -2.9    +2.4 to +2.7
-port in   -0.9 to -0.7    -1.4 to -1.1    +15.0 to +15.2  -13.4 to -13.0
-port out  -0.9 to -0.6    0.0 to +0.5     -15.8 to -15.6  +12.6 to +13.0
+into      +4.9 to +5.0    -5.9 to -5.8    +2.5 to +2.6    -3.0 to -2.9
+out       -6.5 to -6.1    +4.7 to +5.0    -3.1 to -3.0    +2.5 to +2.7
+port in   +3.0 to +3.4    -2.7 to -2.3    +4.1 to +4.3    -4.7 to -4.6
+port out  -5.3 to -4.6    +1.3 to +1.7    -4.9 to -4.7    +3.9 to +4.2
 ========  ==============  ==============  ==============  ==============
 
 The register classes show one cause. On the models the partition's clock
 arrives about 5 ps later at SS and 3 ps later at FF than in flat timing,
 which favours setup into a partition and hold out of it. The model gives its
-clock pin as one load of 18.7 fF at SS, while flat timing sees the resistance of
-the partition's clock input wire, which hides part of that load from the
-``BUFx12f`` of the spine that drives the pin. On the hold path from
-``u_partition_1/slice_data[7]`` at SS, that buffer sees an effective load of
-16.5 fF on the model against 9.9 fF flat, and accounts for 4.0 ps of the
-4.8 ps. The views are written without the ports' driving cell and with
-one corner a session, so neither adds to the difference.
+clock pin as one lumped load, while flat timing sees the resistance of the
+partition's clock input wire, which hides part of that load from the spine's
+buffer that drives the pin. The views are written without the ports' driving
+cell and with one corner a session, so neither adds to the difference.
 
 The port classes carry a second difference. Their budgets count from the
 register nearest the mean ``core_clk`` arrival of the registers that each
-analysis sees, 364.8 ps on the models against 359.6 ps flat at SS, and
-189.9 ps against 201.3 ps at FF. At SS the two differences nearly cancel,
-and at FF they add up to some 15 ps.
+analysis sees, 362.1 ps on the models against 359.6 ps flat at SS, and
+208.0 ps against 209.7 ps at FF. Together the two differences make the
+models up to 4.3 ps optimistic on the port classes.
 
 An integration that times the top on the partition models should therefore
-keep a margin of 5.1 ps for setup on paths into the partitions and of 4.9 ps
+keep a margin of 5.0 ps for setup on paths into the partitions and of 5.0 ps
 for hold on paths out of them, or time the top flat. Paths to and from the
-scan ports need 15.2 ps for setup and 13.0 ps for hold at FF. In flat timing
-the worst boundary path has +62.0 ps of setup slack at SS (``scan_in[9]``)
-and +40.7 ps of hold slack at FF (a spine register into
-``u_partition_0``).
+scan ports need 4.3 ps for setup and 4.2 ps for hold at FF. In flat timing
+the worst boundary path has +55.6 ps of setup slack at SS (``scan_in[9]``)
+and +42.6 ps of hold slack at FF (``scan_in[7]``).
 
 10 Estimates and Typical-only Views
 ===================================
@@ -447,46 +456,48 @@ its GDS merge and any flat analysis must read the SLVT library too.
 
 The insertion delay of each clock of the grade's top is listed below at each
 corner, as in section 6, from the views sessions of the grade's top
-(grade-signoff).
+(edge-spacing-release).
 
 ===========  ================  ================  ================
 Clock        SS                TT                FF
 ===========  ================  ================  ================
-core_clk     361 to 470 ps     257 to 339 ps     198 to 265 ps
-fabric_clk   95 to 128 ps      69 to 94 ps       52 to 75 ps
+core_clk     355 to 459 ps     250 to 327 ps     191 to 251 ps
+fabric_clk   95 to 127 ps      68 to 94 ps       51 to 75 ps
 ===========  ================  ================  ================
 
-The core clock reaches the grade's registers about 70 ps later than in
+The core clock reaches the grade's registers 43 to 48 ps later than in
 release 1.1 at SS, and the latest arrival is again at a realign FIFO
 macro's read clock. The grade's run record, section 6, traces the longer
 tree to the tree builder's topology at both levels, not to a flow setting.
 The skew
-stays small: 23.4 ps at SS and 24.6 ps at FF over the 26,140 core registers
-of both levels, by flat timing.
+stays small: 25.6 ps at SS and 27.8 ps at FF over the 26,140 core registers
+of both levels, by flat timing (edge-spacing-release).
 
 The differences of the grade's partition models from flat timing, models
 minus flat, are listed below in ps as the range over the ten worst paths of
-each class, from ``make grade-model-against-flat`` on the layouts of
-grade-signoff. The register classes differ by at most 1.8 ps, against
-6.2 ps in release 1.1. The cause of the smaller difference was not traced.
+each class, from ``make grade-model-against-flat`` on the grade's layouts
+of release 1.7 (edge-spacing-model-flat). The register classes differ by at
+most 1.7 ps, against 6.5 ps for the release top. The cause of the smaller
+difference was not traced.
 
 ========  ==============  ==============  ==============  ==============
 Class     SS setup        SS hold         FF setup        FF hold
 ========  ==============  ==============  ==============  ==============
-into      +1.1 to +1.2    -1.6 to -1.5    +0.9 to +1.0    -1.2 to -1.1
-out       -1.8 to -1.4    +0.8 to +1.0    -1.3 to -1.1    +0.9 to +1.0
-port in   +1.3 to +1.5    -2.3 to -2.2    +8.4 to +8.5    -5.9 to -5.7
-port out  -2.1 to -1.7    +1.6 to +1.9    -8.9 to -8.7    +5.5 to +5.8
+into      +1.1 to +1.2    -1.5 to -1.4    +0.9 to +1.0    -1.1 to -1.1
+out       -1.7 to -1.5    +0.8 to +1.0    -1.2 to -1.1    +0.8 to +0.9
+port in   -0.6 to -0.4    +2.9 to +3.0    +8.9 to +9.0    -7.0 to -6.8
+port out  -0.3 to +0.3    -3.5 to -3.3    -9.4 to -9.1    +6.6 to +6.9
 ========  ==============  ==============  ==============  ==============
 
 The port classes again carry the difference of the mean clock arrival from
-which their budgets count (407.6 ps on the models against 408.1 ps flat at
-SS, and 227.2 ps against 233.3 ps at FF). An integration that times the
+which their budgets count (404.9 ps on the models against 401.9 ps flat at
+SS, and 221.4 ps against 228.3 ps at FF). An integration that times the
 grade's top on the partition models should keep 1.2 ps for setup into the
-partitions and 1.0 ps for hold out of them, and 8.5 ps for setup and 5.8 ps
-for hold on the scan ports at FF. In flat timing the worst boundary path has
-+19.1 ps of setup slack at SS (a ``scan_in`` port into a partition) and
-+44.8 ps of hold slack at FF.
+partitions and 1.0 ps for hold out of them, 3.0 ps for hold on the
+``scan_in`` ports at SS, and 9.0 ps for setup and 6.9 ps for hold on the
+scan ports at FF. In flat timing the worst boundary path has +17.6 ps of
+setup slack at SS (``scan_in[11]`` into a partition) and +43.5 ps of hold
+slack at FF (``u_partition_1/slice_data[22]`` into the spine).
 
 
 12 Compact Derivative
@@ -498,7 +509,7 @@ timing and power targets in a smaller outline at both levels. ``make
 handoff`` gathers its views beside the release's in
 ``build/handoff/compact``, with the same files as section 2 for each level.
 The figures of this section are read from the derivative's layouts of
-compact-signoff.
+compact-signoff, and those of the top's layout from edge-spacing-release.
 
 12.1 Outline and Pins
 ---------------------
@@ -569,15 +580,15 @@ as in section 6, from the views sessions of its top.
 ===========  ================  ================  ================
 Clock        SS                TT                FF
 ===========  ================  ================  ================
-core_clk     310 to 412 ps     224 to 290 ps     173 to 222 ps
-fabric_clk   77 to 116 ps      54 to 86 ps       40 to 68 ps
+core_clk     325 to 454 ps     237 to 331 ps     184 to 261 ps
+fabric_clk   83 to 120 ps      58 to 88 ps       43 to 70 ps
 ===========  ================  ================  ================
 
-The core clock reaches the registers 12 to 19 ps later than in release
-1.1 at SS (290 to 400 ps). The run record of the speed grade, section 6,
+The core clock reaches the registers 13 to 43 ps later than in release
+1.1 at SS (312 to 411 ps). The run record of the speed grade, section 6,
 traces the same kind of difference to the partition's own tree and the
 top's padding of its registers to the partition pins. Flat timing gives a
-skew of 34.8 ps at SS and 24.3 ps at FF over the 26,140 core registers of
+skew of 53.9 ps at SS and 39.1 ps at FF over the 26,140 core registers of
 both levels.
 
 12.5 Models Against Flat Timing
@@ -586,26 +597,27 @@ both levels.
 The differences of the derivative's partition models from flat timing,
 models minus flat, are listed below in ps as the range over the ten worst
 paths of each class, from ``make compact-model-against-flat`` on the
-layouts of compact-signoff.
+derivative's layouts of release 1.7 (edge-spacing-model-flat).
 
 ========  ==============  ==============  ==============  ==============
 Class     SS setup        SS hold         FF setup        FF hold
 ========  ==============  ==============  ==============  ==============
 into      +0.5 to +0.6    -0.7 to -0.6    +0.4 to +0.5    -0.7 to -0.6
-out       -0.9 to -0.7    +0.2 to +0.4    -0.8 to -0.7    +0.3 to +0.5
-port in   -11.1 to -11.0  +9.7 to +9.8    +2.0 to +2.1    +0.8 to +0.9
-port out  +10.6 to +10.9  -10.3 to -10.0  -2.4 to -2.3    -1.2 to -1.0
+out       -1.1 to -0.7    +0.2 to +0.3    -0.8 to -0.6    +0.4 to +0.5
+port in   -19.3 to -19.2  +19.3 to +19.4  -7.8 to -7.7    +8.0 to +8.1
+port out  +18.7 to +19.0  -20.0 to -19.8  +7.4 to +7.5    -8.4 to -8.2
 ========  ==============  ==============  ==============  ==============
 
 The port classes carry the difference of the mean clock arrival from which
-their budgets count (364.5 ps on the models against 353.4 ps flat at SS,
-and 198.9 ps in both at FF). An integration that times the derivative's
-top on the partition models should keep 0.6 ps for setup into the
-partitions and 0.5 ps for hold out of them, and 10.9 ps for setup on the
-``scan_out`` ports and 9.8 ps for hold on the ``scan_in`` ports at SS, and
-2.1 ps and 0.9 ps on the same ports at FF. Among these paths flat timing
-gives at least +63.9 ps of setup slack at SS (a ``scan_in`` port) and
-+47.6 ps of hold slack at FF (a ``scan_in`` port).
+their budgets count (396.9 ps on the models against 377.0 ps flat at SS,
+and 226.3 ps against 217.9 ps at FF). An integration that times the
+derivative's top on the partition models should keep 0.6 ps for setup into
+the partitions and 0.5 ps for hold out of them, and 19.0 ps for setup on the
+``scan_out`` ports and 19.4 ps for hold on the ``scan_in`` ports at SS, and
+7.5 ps and 8.1 ps on the same ports at FF. Among these paths flat timing
+gives at least +64.8 ps of setup slack at SS (``scan_in[8]``) and
++48.9 ps of hold slack at FF (``u_partition_3/slice_data[17]`` into the
+spine).
 
 13 Spare Base
 =============
@@ -615,7 +627,7 @@ in its base layers at both levels (WDEC Spare Base (1.4)). Its
 outlines, pin shapes, pin order, bands, bumps and clocks are those of
 section 12, and its views sit in ``build/handoff/spare`` with the same
 files as section 2 for each level. The places below are read from the
-spare check on the routed layouts of spare-signoff.
+spare check on the routed layouts of edge-spacing-release.
 
 13.1 Spare Groups
 -----------------
@@ -672,18 +684,18 @@ file's groups carry one flop of each domain: ``_sdfhx1_0`` on
 =====================  ===============  =========================================
 Group                  Centre (um)      Beside
 =====================  ===============  =========================================
-``spare_splitter_0``   83.48, 108.41    splitter, west of the spine
-``spare_splitter_1``   117.50, 104.09   splitter, middle of the spine
-``spare_splitter_2``   152.87, 108.67   splitter, east of the spine
-``spare_staging_0``    80.73, 110.03    table staging and sequencer, west
-``spare_staging_1``    150.61, 85.72    table staging and sequencer, east
-``spare_registers_0``  133.54, 6.08     register file, south channel
+``spare_splitter_0``   83.32, 108.41    splitter, west of the spine
+``spare_splitter_1``   117.56, 103.81   splitter, middle of the spine
+``spare_splitter_2``   152.98, 108.94   splitter, east of the spine
+``spare_staging_0``    81.27, 109.75    table staging and sequencer, west
+``spare_staging_1``    151.36, 86.27    table staging and sequencer, east
+``spare_registers_0``  133.49, 6.08     register file, south channel
 ``spare_registers_1``  134.03, 12.82    register file, south channel
 ``spare_registers_2``  134.19, 27.13    register file, south channel
-``spare_registers_3``  134.08, 38.75    register file, south channel
+``spare_registers_3``  134.14, 38.75    register file, south channel
 ``spare_realign_0``    178.52, 111.64   realign FIFOs
-``spare_output_0``     198.40, 91.39    output stage
-``spare_output_1``     215.24, 98.95    output stage
+``spare_output_0``     198.29, 91.39    output stage
+``spare_output_1``     215.19, 98.69    output stage
 =====================  ===============  =========================================
 
 13.2 Using a Spare
@@ -735,17 +747,17 @@ Outline, pin shapes, pin order, bands, bumps and clocks are those of
 section 13, held by the sign-off's frozen check against the release 1.4
 top. The top's 12 spare groups hold the cells of section 13.1 and are
 placed again, at the centres listed below, read from the spare check on the
-routed layout.
+routed layout of edge-spacing-release.
 
 =====================  ===============  =====================  ===============
 Group                  Centre (um)      Group                  Centre (um)
 =====================  ===============  =====================  ===============
-``spare_splitter_0``   85.91, 107.59    ``spare_registers_0``  133.87, 4.46
-``spare_splitter_1``   125.55, 112.19   ``spare_registers_1``  134.03, 12.82
-``spare_splitter_2``   156.38, 104.89   ``spare_registers_2``  134.08, 27.13
-``spare_staging_0``    70.47, 108.94    ``spare_registers_3``  132.19, 37.66
-``spare_staging_1``    103.30, 85.45    ``spare_realign_0``    195.32, 109.48
-``spare_output_0``     160.92, 87.61    ``spare_output_1``     210.11, 97.61
+``spare_splitter_0``   85.81, 107.59    ``spare_registers_0``  133.87, 4.46
+``spare_splitter_1``   125.28, 112.19   ``spare_registers_1``  133.92, 12.82
+``spare_splitter_2``   156.49, 105.16   ``spare_registers_2``  134.14, 27.13
+``spare_staging_0``    70.52, 108.67    ``spare_registers_3``  132.25, 37.39
+``spare_staging_1``    103.73, 85.45    ``spare_realign_0``    195.43, 109.48
+``spare_output_0``     160.87, 87.89    ``spare_output_1``     210.60, 97.34
 =====================  ===============  =====================  ===============
 
 Software sees the repairs in three places. A status register is never

@@ -9,7 +9,12 @@ the status reset ECO, the 1200 MHz speed grade, the compact derivative, the
 spare base and the table bit count change on it, each built beside the
 earlier releases, which stay as released. Release 1.6 lays the spare base
 top out again with three repairs of the top's logic, and replaces 1.5 in
-the build. Releases 1.0 to 1.6 are signed off.
+the build. Releases 1.0 to 1.6 are signed off. Their tops, as built at
+commit ca43dca, hold M3 gaps of 14 nm beside the partitions, below the
+kit's 18 nm, which their sign-off did not judge. Release 1.7 lays out every
+top of releases 1.0 to 1.6 again without them, with the same RTL,
+partitions, outlines, pins and bumps (section 8), and replaces their tops
+in the build.
 
 The releases are listed below with their commits and run records.
 
@@ -23,6 +28,7 @@ Release  Content                             Commit               Run record
 1.4      spare base                          a4e9bf8              runs/2026-12-25-spare-base.rst
 1.5      table bit count change              068b49d              runs/2026-12-25-table-bits-eco.rst
 1.6      top repairs                         1264f68              runs/2026-12-26-top-repairs.rst
+1.7      every top laid out again            cb3775f              runs/2026-12-27-partition-edge-spacing.rst
 =======  ==================================  ===================  ==========================================
 
 A commit in parentheses is the one whose layouts the release carries
@@ -737,13 +743,112 @@ Power at the virus load                            estimate                  26.
 =================================================  ========================  ===================================================  ====================================
 
 
-8 Known Weaknesses
+8 Release 1.7, Partition Edge Spacing
+=====================================
+
+8.1 Release
+-----------
+
+Release 1.7 lays out every top of releases 1.0 to 1.6 again: the 1.0 top,
+the ECO'd top of 1.1, the grade's top of 1.2, the derivative's top of 1.3,
+the spare base top of 1.4 and the repaired top of 1.6. Built at commit
+ca43dca, the last of release 1.6, those tops hold M3 gaps of 14 nm, below
+the kit's 18 nm, between the line ends of top wires and the M3 pads of the
+via stacks on the partitions' edge rails (design review row P1):
+
+==================  ===========================================================
+Top                 M3 places in the tops built at ca43dca, um          
+==================  ===========================================================
+1.0, 1.1            (222.165, 138.216)
+1.2                 (196.785, 88.584)
+1.3                 none
+1.4                 (187.821, 79.944)
+1.6                 (113.913, 131.736), (182.313, 79.944), (182.385, 79.944),
+                    (184.981, 79.944), (185.049, 79.944)
+==================  ===========================================================
+
+The partition's supply rails straddle its outline, and the via stacks on
+them reach 17 nm past it. The partition abstract clipped its obstructions
+to the outline, so the top's router kept its spacing from the outline and
+not from that metal; the sign-off's DRC deck does not judge a gap between a
+line end and a long edge, and reads a sample of windows. The abstract now
+keeps its obstructions' full extent (WDEC Specification 8.5; integration
+notes, section 3.2). Every top reads the abstract from its floorplan on, so
+every top is placed and routed anew; the RTL, the partitions' layouts, the
+outlines, pins, pin order and bumps do not change.
+
+Three more changes came with the new layouts. The ECO of release 1.1 took
+the core reset from a port buffer by the name that the layout had given
+it, which in the new layout buffers another port; it now takes the one
+input buffer of ``core_rst_n`` (row P3). The grade's top missed setup by
+6.8 ps after routing, so the top flow gained a stage that times each routed
+top on extracted wires and repairs it where an end misses; only the grade's
+top needed it (row P5). The four-state run now checks ``scan_out`` and runs
+in CI (row P4).
+
+``make check-spacing`` measures every gap below 18 nm on M1 to M3, between
+edges of any length, over the whole die of a level, and ``make signoff``
+runs it on every level. ``make handoff`` hands off the new views in
+build/handoff as before.
+
+8.2 Sign-off
+------------
+
+Release 1.7 is commit cb3775f, which commits the records of the release
+run; its sources and flow are those of aeb1004.
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of aeb1004
+(``build/`` empty, four threads, at most two sign-off runs at a time). It
+built all ten levels, each final DEF byte-equal to those of the session's
+working build, and all 53 of its steps passed in 10,325 s. Every level
+gave SIGNOFF PASS with its figures written to ``runs/signoff.csv`` in place
+of compared, and every own check passed on the six tops, the spacing check
+on all ten levels. ``signoff run signoff/wdec_top_repair.toml --release``
+then passed in the same checkout, against the new records (31
+checks, 2,195 s, its own ``--out``). A CI dry run of aeb1004 in a fresh
+clone with an empty HOME passed 30 of 30 steps in 1,313 s. The run record
+is runs/2026-12-27-partition-edge-spacing.rst.
+
+8.3 Results
+-----------
+
+The figures of the six tops in that run (edge-spacing-release) are listed
+below. Setup is at SS and hold at FF, in the functional mode, from the
+sign-off on the partition models; flat timing (``make check-flat``) joins
+both levels' netlists. The drop is the sign-off's worst rail at the virus
+power, and in parentheses the worst instance at 1.25 times it (``make
+ir-instances``). Gaps are those below 18 nm on M1 to M3 (``make
+check-spacing``). Paths through the SRAMs, power and drop are estimates.
+
+==================  ========  ========  =================  =================  =============  ========  ====  =======
+Top                 Setup     Hold      Flat setup / hold  Flat skew SS / FF  Drop (1.25x)   Power     Gaps  Verdict
+==================  ========  ========  =================  =================  =============  ========  ====  =======
+1.0 top             +21.6 ps  +10.0 ps  +13.4 / +10.1 ps   23.2 / 16.2 ps     0.96% (1.55%)  137.6 mW  none  PASS
+1.1 ECO'd top       +21.0 ps  +10.0 ps  +12.7 / +10.1 ps   23.2 / 16.3 ps     0.96% (1.55%)  137.6 mW  none  PASS
+1.2 grade top       +9.4 ps   +9.8 ps   +10.0 / +10.3 ps   25.6 / 27.8 ps     1.09% (1.75%)  155.7 mW  none  PASS
+1.3 derivative top  +46.1 ps  +5.2 ps   +40.3 / +5.5 ps    53.9 / 39.1 ps     1.09% (1.71%)  135.9 mW  none  PASS
+1.4 spare base top  +30.9 ps  +10.0 ps  +23.1 / +9.7 ps    31.8 / 23.2 ps     1.09% (1.70%)  136.4 mW  none  PASS
+1.6 repaired top    +35.1 ps  +9.8 ps   +26.8 / +6.5 ps    33.4 / 31.7 ps     1.09% (1.70%)  137.0 mW  none  PASS
+==================  ========  ========  =================  =================  =============  ========  ====  =======
+
+The partitions' own figures are those of releases 1.0, 1.2, 1.3 and 1.4,
+whose layouts do not change.
+
+9 Known Weaknesses
 ==================
 
-The following stay open as known weaknesses, listed in the run record:
+The following stay open as known weaknesses, listed in the run records:
 
 - The DRC deck runs on a sample of windows (36 of 126 in the partition, 134
-  of 667 in the top), so the other windows were not checked.
+  of 667 in the top), so the other windows were not checked. The project's
+  spacing check measures the 18 nm of M1 to M3 over the whole die of every
+  level, and no other rule.
+- The kit asks more than 18 nm on M1 to M3 where an edge is short (rules
+  S.2 to S.5), which neither the deck, where a long edge takes part, nor
+  the spacing check measures. The router is not given these spacings
+  (design review row P7).
+- The top's metal reaches up to 23 nm past its south and north die edges,
+  while its handed-off abstract stops at the die edge (design review row
+  P6; integration notes, section 3.1).
 - Four mutants of the partition's draw survive (26 of 30 are caught, the
   bar is 26). Each changes only behaviour inside the partition that the
   specification states (word-buffer arbitration and reads, lane table
@@ -752,12 +857,13 @@ The following stay open as known weaknesses, listed in the run record:
 - Paths, power and drop through the 42 SRAM macros rest on typical-only
   views and the stated macro power, so they are estimates.
 - Timed on the partition models, the top reads paths across the partition
-  boundary up to 5.1 ps optimistic against flat timing (setup into a
-  partition at SS, and 4.9 ps for hold out of one), because the model gives
+  boundary up to 5.0 ps optimistic against flat timing (setup into a
+  partition at SS, and 5.0 ps for hold out of one), because the model gives
   its clock pin as a lumped load. The scan port paths differ by up to
-  15.2 ps at FF, where the port budgets also count from another mean clock
-  arrival. Flat timing leaves these paths at least +62.0 ps of setup and
-  +40.7 ps of hold, and the integration notes, section 9, give the margins.
+  4.3 ps at FF, where the port budgets also count from another mean clock
+  arrival. Flat timing leaves these paths at least +55.6 ps of setup and
+  +42.6 ps of hold on the release 1.7 top, and the integration notes,
+  section 9, give the margins.
 - In release 1.0, STATUS may show the snapshot from before a core reset for
   up to 27.8 ns after it, with no mark that tells it from new status. The
   ECO of release 1.1 removes this.
@@ -781,8 +887,8 @@ The following stay open as known weaknesses, listed in the run record:
   testbench keeps a time precision of 1 ps, so half periods round to
   417 ps (design review row G11). Its function does not depend on the exact
   period.
-- The grade's partition models differ from its flat timing by up to 1.8 ps
-  on register paths and 8.5 ps on the scan ports at FF (integration notes,
+- The grade's partition models differ from its flat timing by up to 1.7 ps
+  on register paths and 9.0 ps on the scan ports at FF (integration notes,
   section 11).
 - Top mutant 17 (event counter carry above 0x0FFFF000) needs about 268
   million output words to reach and stays a survivor. Tests at the ports

@@ -786,10 +786,14 @@ south pins come up the channel with the clocks and resets in their middle,
 and the north pins come down it. The partition's 248 pins are all on its
 port edge on M5. The clock pin is placed first, and the others follow a
 rough placement of the cells that read them, with none under the word
-buffer or next to the clock pin. The top reads a copy of the partition
-abstract whose obstructions are clipped to the outline and opened around
-every pin on M5, 150 nm beside and 100 nm past it, because the abstract's
-own obstruction covered the pins.
+buffer or next to the clock pin. The partition's supply rails straddle its
+port edge and the opposite edge, and the via stacks on them reach past the
+outline: 9 nm on M1 and M2, 17 nm on M3 and 12 nm on M4 and M5. The
+abstract's obstructions keep that extent, so that the top's wires keep
+their spacing to this metal. The top reads a copy whose obstructions are
+opened around every pin on M5, from their outer edge to 100 nm past the
+pin and 150 nm beside it, because the abstract's own obstruction covered
+the pins.
 
 
 9 Power Grid and IR Budget
@@ -1007,7 +1011,9 @@ The measured figures are listed below against their targets. Runs are named
 as in the table of runs in ``runs/``. The sign-off figures come from the
 closing runs partition-signoff-clean and top-signoff-clean, made by
 ``make signoff`` from a clean checkout, and the bench figures from the
-testbench run named, as executed in those runs. Figures marked (est.) rest
+testbench run named, as executed in those runs. Release 1.7 lays the top
+out again with the partition unchanged; the figures of that layout are in
+the WDEC Release Notes, section 8. Figures marked (est.) rest
 on the typical-only timing views or on the stated power of the SRAM macros,
 so they are estimates.
 

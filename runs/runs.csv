@@ -82,3 +82,9 @@ repair-layout,2026-12-26,daa094a,wdec_top_repair,route,27.64,0.0,9.35,0,0,5963.8
 repair-signoff-runs,2026-12-26,daa094a,wdec_top_repair,sign-off,39.5,0.0,9.5,0,0,,23304,design check failed: 15 bench runs against at most 12; every other check passed; ir 1.09%
 repair-signoff,2026-12-26,d0dcbd8,wdec_top_repair,sign-off,39.5,0.0,9.5,0,0,,23304,rounds in the framing core_reset fabric_reset runs; SIGNOFF PASS 30 passed with --record; power 137.0 mW; own checks pass; ir-instances 1.702%
 repair-release,2026-12-26,1264f68,wdec_top_repair,release,39.5,0.0,9.5,0,0,,23304,make signoff from a clean checkout passed 47 of 47 steps; then signoff run --release: SIGNOFF PASS 31 passed in 2672 s
+edge-spacing-before,2026-12-27,ca43dca,wdec_top_repair,spacing,,,,,5,,23304,make check-spacing on a clean build of ca43dca: M3 gaps of 14 nm at the partition edges; 1 in wdec_top wdec_top_eco wdec_top_1200 wdec_top_spare; 5 in wdec_top_repair; none in wdec_top_compact or the partitions
+edge-spacing-layout,2026-12-27,b1b9a91,wdec_top_1200,route,-9.9,,10.3,0,0,,,partition abstract kept past the outline; every top laid out again; timing-only sign-offs: grade setup -6.8 ps; ECO'd top -105.6 ps from the input21750 name
+edge-spacing-route-repair,2026-12-27,73610e0,wdec_top_1200,route,5.4,0.0,10.3,0,0,,,route_repair stage: 59 cells resized; pins swapped on 7; 7 hold buffers; 161 nets routed again; other tops unchanged
+edge-spacing-model-flat,2026-12-27,aeb1004,wdec_top,models,,,,,,,,model-against-flat on the release; grade and derivative tops: register classes up to 5.0/1.7/1.1 ps; scan ports up to 4.3/9.0/20.0 ps
+edge-spacing-release,2026-12-27,aeb1004,wdec_top_repair,release,35.1,0.0,9.8,0,0,5611.3,23304,make signoff SIGNOFF_FLAGS=--record from a clean checkout passed 53 of 53 steps in 10325 s; every level SIGNOFF PASS; spacing check clean on all ten levels; records committed in cb3775f
+edge-spacing-repair-release,2026-12-27,aeb1004,wdec_top_repair,release,35.1,0.0,9.8,0,0,,23304,signoff run --release in the checkout of the record run; with the records that cb3775f commits: SIGNOFF PASS 31 passed in 2195 s; record 24 of 24

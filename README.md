@@ -10,8 +10,19 @@ partition (`wdec_partition`, 16 decode lanes in all) plus the top logic
 (`wdec_top`), with 42 SRAM macros, in ASAP7 at the slow corner (SS,
 0.63 V, 100 C).
 
-The current release, 1.6, repairs three function defects of the top's own
-logic in release 1.5: a legal stream with a tensor header behind the last
+The current release, 1.7, lays out every top of releases 1.0 to 1.6 again.
+As built at commit ca43dca (release 1.6 and its documents), those tops hold
+M3 gaps of 14 nm, below the kit's 18 nm, between top wires and the via
+stacks on the partitions' edge rails: the partition abstract left the
+partition's metal 17 nm past its outline uncovered, and the sign-off's DRC
+deck does not judge a gap at a line end. The abstract now covers that
+metal, a check measures every gap below 18 nm on M1 to M3 over the whole
+die of every level, and a new stage times each routed top on extracted
+wires and repairs it where an end misses. The RTL, the partitions' layouts,
+outlines, pins and bumps are unchanged.
+
+Release 1.6 repaired three function defects of the top's own logic in
+release 1.5: a legal stream with a tensor header behind the last
 data words of an earlier tensor in one beat stopped the decoder, transfers
 between the clock domains were taken stale after a reset of one domain,
 and ENABLE was applied ahead of a flush that came with it. The repaired
@@ -31,27 +42,31 @@ straps of the supply mesh. Standard cells and signal wires are left out.
 
 ## Status
 
-Release 1.6 is commit 1264f68. A `make signoff` from a clean checkout of it
-(`build/` empty, four threads, at most two sign-off runs at a time) built
-all ten levels in about 23 minutes, and all 47 of its steps passed; the
-whole make took 9,602 s. Every level gave SIGNOFF PASS with its record
-check equal, the repaired top with 31 checks (`wdec_top_repair`). The
-repaired top's final DEF came out byte-equal to the layout signed off in
-the recording run. Every own check passed on the 1.0, ECO'd, grade,
-derivative, spare and repaired tops. `signoff run
-signoff/wdec_top_repair.toml --release` passed (31 checks, 2,672 s, own
-`--out`), and `signoff/pending` is empty
-(runs/2026-12-26-top-repairs.rst).
+Release 1.7 is commit cb3775f. `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of aeb1004 (`build/` empty, four threads, at most two
+sign-off runs at a time) built all ten levels and passed all 53 of its
+steps in 10,325 s. Every level gave SIGNOFF PASS, with its record written
+to `runs/signoff.csv` in place of compared; cb3775f commits those
+records, and its sources and flow are those of aeb1004. Every own check
+passed on the 1.0, ECO'd, grade, derivative, spare and repaired tops, and
+the spacing check found no gap below 18 nm on M1 to M3 in any of the ten
+levels. In the same checkout, with those records in place, `signoff run
+signoff/wdec_top_repair.toml --release` passed (31 checks, its record
+check equal, 2,195 s, own `--out`), and `signoff/pending` is empty
+(runs/2026-12-27-partition-edge-spacing.rst). A plain `make signoff`,
+which compares every level's records, was not run on cb3775f. A CI dry run
+of aeb1004 (fresh clone, empty HOME) passed 30 of 30 steps.
 
-Releases 1.0 to 1.5 are signed off as well, and the RTL of 1.0 is frozen
+Releases 1.0 to 1.6 are signed off as well, and the RTL of 1.0 is frozen
 at commit e2b06c1. Their commits, figures and runs are given in the
-[release notes](doc/release_notes.rst). The metal change of release 1.5 is
-no longer built, because release 1.6 carries it in its RTL. Its scripts
+[release notes](doc/release_notes.rst); their tops, as built at ca43dca,
+hold the M3 gaps above. The metal change of release 1.5 is no
+longer built, because release 1.6 carries it in its RTL. Its scripts
 (`flow/spare_eco.mk`, `flow/wdec_top_spare_eco/`,
 `signoff/wdec_top_spare_eco.toml` and the mask comparison in
 `tests/spares/`) stay in the tree and run at commit 068b49d.
 
-The following items are open on release 1.6:
+The following items are open on release 1.7:
 
 - A fabric reset during a configuration transfer changes the data on the
   edge on which the request falls, while the core can still capture it, so
@@ -63,7 +78,15 @@ The following items are open on release 1.6:
   40 s that the sign-off notes as slow; the gate-level and mutant checks
   still passed.
 - The DRC deck runs on a sample of windows (119 of 594 at the top), so the
-  other windows were not checked.
+  other windows were not checked. The project's spacing check covers the
+  18 nm of M1 to M3 over the whole die, and no other rule.
+- The kit asks 25 to 31 nm on M1 to M3 where an edge is short (rules S.2 to
+  S.5). Neither the deck, where a long edge takes part, nor the spacing
+  check measures these, and the router is not given them (design review
+  row P7).
+- The top's own metal reaches up to 23 nm past its south and north die
+  edges, and the top's handed-off abstract stops at the die edge. The
+  integration notes, section 3.1, give the extent by layer (row P6).
 - Four mutants of the partition's draw survive (26 of 30 are caught, the
   bar is 26), and one of the top's (29 of 30), a carry of the 32-bit output
   counter that needs about 268 million output words to reach.
@@ -86,28 +109,30 @@ The following items are open on release 1.6:
 
 ## Targets and results
 
-The table gives the targets of release 1.6 against the figures of the
-sign-off of the repaired top and the own checks on it, in the clean
-`make signoff` of commit 1264f68. They equal those of the recording run on
-the layout of d0dcbd8 (runs/2026-12-26-top-repairs.rst). The partition is
-release 1.4's, signed off in the same run. Paths through the SRAMs,
-power and IR rest on typical-only SRAM views and the stated macro power,
-and are estimates.
+The table gives the targets of the repaired top of release 1.6 against the
+figures of its release 1.7 layout: its sign-off and the own checks on it in
+the clean `make signoff SIGNOFF_FLAGS=--record` of aeb1004
+(edge-spacing-release, runs/2026-12-27-partition-edge-spacing.rst). The
+partition is release 1.4's, signed off in the same run. The release notes,
+section 8, give the other five tops. Paths through the SRAMs, power and IR
+rest on typical-only SRAM views and the stated macro power, and are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Repaired defects D1 to D3 | no failure | patched testbench passes, 2.000 cycles a word | sign-off bench |
 | Pins, pin order, outline of releases 1.4 and 1.5 | no change | kept | sign-off frozen |
-| Setup at SS with OCV, functional | not negative | partition +27.9 ps, top +39.5 ps, flat +26.8 ps | sign-off slack, `make check-flat` |
-| Hold at FF, functional | not negative | partition +8.1 ps, top +9.5 ps, flat +9.4 ps | sign-off slack, `make check-flat` |
-| Flat scan shift hold at FF | not negative | +7.8 ps | `make check-flat` on the repaired top |
+| Metal spacing on M1 to M3, whole die | 18 nm | no gap below it, every level | `make check-spacing` |
+| Setup at SS with OCV, functional | not negative | partition +27.9 ps, top +35.1 ps, flat +26.8 ps | sign-off slack, `make check-flat` |
+| Hold at FF, functional | not negative | partition +8.1 ps, top +9.8 ps, flat +6.5 ps | sign-off slack, `make check-flat` |
+| Flat scan shift hold at FF | not negative | +9.7 ps | `make check-flat` on the repaired top |
 | Registers timed flat, both modes | every register | 26,658 of 26,658 | `make check-flat` on the repaired top |
-| Core clock skew across the hierarchy | 100 ps | 32.8 ps (SS), 33.1 ps (FF) | `make check-flat` on the repaired top |
+| Core clock skew across the hierarchy | 100 ps | 33.4 ps (SS), 31.7 ps (FF) | `make check-flat` on the repaired top |
 | Static drop at virus power | 0.4% partition, 2.0% top | 0.31%; 1.09% worst rail | sign-off ir |
 | Drop at 1.25 times, every instance and the top | 3% | worst 1.70% (`u_partition_1`, VDD) | `make ir-instances` on the repaired top |
 | SLVT share | at most 25% of cells | 0.0% | `make check-slvt` on the repaired top |
 | Scan shift, every chain | no mismatch | 19 chains, 26,448 flops | `make check-scan` on the repaired top |
-| Spare groups | plan of the spare base | 12 groups, every register within 44.2 um | `make repair-spare-check` |
+| Spare groups | plan of the spare base | 12 groups, every register within 44.6 um | `make repair-spare-check` |
 | Mutants, partition and top draws | 26 of 30 | 26 of 30, 29 of 30 | sign-off mutants |
 | Power at the virus load | estimate | 26.9 mW a partition, 137.0 mW in all | sign-off power |
 
@@ -126,7 +151,7 @@ their versions in [tools/README.rst](tools/README.rst).
 | `make ci` | the landing checks (the test command) |
 | `make model` | regenerates the test cases from the reference model |
 | `make bench` | every testbench run on the RTL |
-| `make` (`make handoff`) | every level of releases 1.0 to 1.4 and 1.6 to GDS, and the hand-off views in build/handoff |
+| `make` (`make handoff`) | every level of releases 1.0 to 1.4 and 1.6, laid out as in release 1.7, to GDS, and the hand-off views in build/handoff |
 | `make spare` | both levels of the spare base, beside the other builds |
 | `make repair` | the repaired top of release 1.6 on the spare base partition, in build/wdec_top_repair |
 | `make repair-spare-check` | the spare check on both routed levels of release 1.6 |
@@ -134,8 +159,9 @@ their versions in [tools/README.rst](tools/README.rst).
 | `make grade-model-against-flat` | the grade's partition models against flat timing |
 | `make compact` | both levels of the compact derivative in build/wdec_partition_compact and build/wdec_top_compact |
 | `make compact-model-against-flat` | the derivative's partition models against flat timing |
-| `make signoff` | the whole sign-off of every built level of releases 1.0 to 1.6, and the project's own checks |
-| `make check-scan check-xsim check-slvt check-flat` | the project's own checks |
+| `make signoff` | the whole sign-off of every built level of releases 1.0 to 1.7, and the project's own checks; `SIGNOFF_FLAGS=--record` records the figures |
+| `make check-scan check-xsim check-slvt check-flat check-spacing` | the project's own checks |
+| `make spacing-selftest` | the spacing check on cases with known gaps |
 | `make ir-instances ir-maps power-levels` | drop of every instance, drop maps and power by level |
 | `make worst-paths model-against-flat` | worst paths of the sign-off runs, partition models against flat timing |
 
@@ -147,7 +173,7 @@ those of release 1.6 in build/handoff/repair.
 ## Documents
 
 The [release notes](doc/release_notes.rst) give every release from 1.0 to
-1.6 with its commit, targets, results and runs. The flow's tools and the
+1.7 with its commit, targets, results and runs. The flow's tools and the
 step each one runs are listed in [tools/README.rst](tools/README.rst).
 Further documents: [specification](doc/specification.rst),
 [spare base plan](doc/spares.rst), [table bit count change](doc/table_bits_eco.rst),
