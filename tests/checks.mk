@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk -- scan shift, four-state, SLVT and metal spacing checks
+# checks.mk -- scan shift, four-state, SLVT, metal spacing and abstract checks
 # ============================================================================
 
 include tools/checks.mk
@@ -11,7 +11,7 @@ CHECK_STAGES ?= final route cts place
 # $(call latest_view,LEVEL,EXTENSION)
 latest_view = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),build/$(1)/$(stage).$(2))))
 
-.PHONY: check-scan check-xsim check-slvt check-spacing spacing-selftest
+.PHONY: check-scan check-xsim check-slvt check-spacing spacing-selftest check-abstract abstract-selftest
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -81,3 +81,21 @@ check-spacing:
 # The check on cases with known gaps and without a layer
 spacing-selftest:
 	@PYTHON=$(PYTHON) bash tests/spacing/selftest.sh $(SPACING_TECH) build/spacing_selftest
+
+# ----------------------------------------------------------------------------
+# Abstracts against their layouts
+# ----------------------------------------------------------------------------
+# Every piece of a level's metal on M1 to M9 inside its abstract's
+# obstructions and pins, layer by layer. Each level is NAME=LEF,GDS.
+ABSTRACT_LEVELS ?= wdec_partition=build/wdec_partition/views/wdec_partition.lef,build/wdec_partition/final.gds \
+                   wdec_top=build/wdec_top/views/wdec_top.lef,build/wdec_top/final.gds
+
+check-abstract:
+	@mkdir -p $(CHECK_BUILD)/abstract
+	@$(PYTHON) tests/abstract/check_abstract.py --tech $(SPACING_TECH) --threads $(CHECK_THREADS) \
+	  --markers $(CHECK_BUILD)/abstract/places.txt $(ABSTRACT_LEVELS)
+
+# The check on cases with known faults, a LEF that it cannot read and a
+# missing GDS
+abstract-selftest:
+	@PYTHON=$(PYTHON) bash tests/abstract/selftest.sh $(SPACING_TECH) build/abstract_selftest

@@ -35,6 +35,8 @@ release_function() {
   step xsim make check-xsim CHECK_BUILD=build/ci/checks
   # The metal spacing check on cases with known gaps
   step spacing_selftest make spacing-selftest
+  # The abstract check on cases with known faults
+  step abstract_selftest make abstract-selftest
   signoff_step top_function signoff/wdec_top.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/top_function
 }
@@ -112,7 +114,7 @@ eco_function &
 repair_function &
 wait
 
-steps=(model_selftest xsim spacing_selftest top_function partition_mutants partition_flow macro_liberty partition_early
+steps=(model_selftest xsim spacing_selftest abstract_selftest top_function partition_mutants partition_flow macro_liberty partition_early
        top_synth top_early eco_source eco_bench grade_partition_place grade_partition_early
        grade_top_synth grade_top_early compact_partition_check compact_partition_early compact_top_synth
        compact_top_early spare_partition_check spare_check_selftest spare_partition_early spare_top_synth
