@@ -98,10 +98,11 @@ ECO_VIEW_FILES := $(subst $(TOP_VIEWS),$(ECO_VIEWS),$(TOP_VIEW_FILES))
 
 .PHONY: eco-views
 
-eco-views: eco-layout
+eco-views: eco-layout eco-gds
 	@ls $(ECO_VIEW_FILES) > /dev/null 2>&1 || rm -f $(ECO_BUILD)/views.stamp
 	$(call eco_when_changed,views,$(TOP_SETUP) $(TOP_FLOW)/views.tcl $(TOP_FLOW)/top_lef.py \
-	    $(HANDOFF_FLOW)/mode_sdc.tcl constraints/$(TOP)_shift.sdc $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.sdc,\
+	    flow/common/abstract_metal.py $(HANDOFF_FLOW)/mode_sdc.tcl constraints/$(TOP)_shift.sdc \
+	    $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.sdc $(ECO_BUILD)/final.gds,\
 	  $(foreach corner,$(TOP_VIEW_CORNERS),PYTHON=$(PYTHON) VIEW_CORNER=$(corner) TOP_BUILD_DIR=$(abspath $(ECO_BUILD)) \
 	    $(call layout,$(TOP_FLOW)/views.tcl,$(ECO_BUILD)/views_$(corner).log) &&) \
 	  MODE_LEVEL=$(TOP) TOP_SDC=constraints/$(TOP)_shift.sdc MODE_SDC=$(abspath $(ECO_VIEWS))/$(TOP)_shift.sdc \

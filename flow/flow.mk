@@ -129,17 +129,20 @@ partition-gds: partition-finish
 	    --out $(PARTITION_BUILD)/final.gds > $(PARTITION_BUILD)/gds.log 2>&1,\
 	  $(PARTITION_BUILD)/final.gds)
 
-# Liberty, parasitics and the abstract, each corner in a session of its own
+# Liberty, parasitics and the abstract, each corner in a session of its own;
+# the abstract reads the final GDS for the metal inside its pin windows
 PARTITION_VIEW_CORNERS := SS TT FF
 PARTITION_VIEWS    := $(PARTITION_BUILD)/views
 PARTITION_ABSTRACT := $(PARTITION_VIEWS)/$(PARTITION).lef
 
-partition-views: partition-finish
+partition-views: partition-finish partition-gds
 	$(call when_changed,views,$(PARTITION_SETUP) $(PARTITION_FLOW)/views.tcl $(PARTITION_FLOW)/abstract.py \
-	    $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.sdc,\
+	    flow/common/abstract_metal.py $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.sdc \
+	    $(PARTITION_BUILD)/final.gds,\
 	  $(foreach corner,$(PARTITION_VIEW_CORNERS),VIEW_CORNER=$(corner) \
 	    $(call layout,$(PARTITION_FLOW)/views.tcl,$(PARTITION_BUILD)/views_$(corner).log) &&) \
 	  $(PYTHON) $(PARTITION_FLOW)/abstract.py --lef $(PARTITION_VIEWS)/$(PARTITION)_covered.lef \
+	    --gds $(PARTITION_BUILD)/final.gds --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --out $(PARTITION_ABSTRACT) > $(PARTITION_BUILD)/views_abstract.log 2>&1,\
 	  $(PARTITION_ABSTRACT) $(PARTITION_VIEWS)/$(PARTITION).v $(PARTITION_VIEWS)/$(PARTITION).sdc \
 	  $(foreach corner,$(PARTITION_VIEW_CORNERS),$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib \

@@ -9,7 +9,8 @@ HANDOFF_FLOW := flow/handoff
 # ----------------------------------------------------------------------------
 # Liberty and parasitics each corner in a session of its own, the abstract,
 # netlist and functional constraints with the slow corner, and the shift
-# constraints from a session of their own.
+# constraints from a session of their own. The abstract reads the final GDS
+# for the metal inside its openings.
 TOP_VIEW_CORNERS := SS TT FF
 TOP_VIEWS        := $(TOP_BUILD)/views
 TOP_VIEW_FILES   := $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP).v \
@@ -20,10 +21,11 @@ TOP_VIEW_FILES   := $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP).v \
 .PHONY: top-views partition-shift-sdc handoff model-against-flat
 
 # The top's stamp does not look at the outputs, so a missing view clears it.
-top-views: top-finish
+top-views: top-finish top-gds
 	@ls $(TOP_VIEW_FILES) > /dev/null 2>&1 || rm -f $(TOP_BUILD)/views.stamp
 	$(call top_when_changed,views,$(TOP_SETUP) $(TOP_FLOW)/views.tcl $(TOP_FLOW)/top_lef.py \
-	    $(HANDOFF_FLOW)/mode_sdc.tcl constraints/$(TOP)_shift.sdc $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.sdc,\
+	    flow/common/abstract_metal.py $(HANDOFF_FLOW)/mode_sdc.tcl constraints/$(TOP)_shift.sdc \
+	    $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.sdc $(TOP_BUILD)/final.gds,\
 	  $(foreach corner,$(TOP_VIEW_CORNERS),PYTHON=$(PYTHON) VIEW_CORNER=$(corner) \
 	    $(call layout,$(TOP_FLOW)/views.tcl,$(TOP_BUILD)/views_$(corner).log) &&) \
 	  MODE_LEVEL=$(TOP) TOP_SDC=constraints/$(TOP)_shift.sdc MODE_SDC=$(abspath $(TOP_VIEWS))/$(TOP)_shift.sdc \

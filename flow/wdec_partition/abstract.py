@@ -12,13 +12,19 @@ on them stand 17 nm past it. Those obstructions are kept, so that the top's
 wires keep their spacing to that metal. On the layers of the signal pins,
 a window is left over every pin on the outline's edge, from the
 obstruction's outer edge to past the pin's inner end and wide enough for
-the spacing of a wire to the obstruction beside it. The result is the one
-abstract of the partition: the top's layout reads it and it is handed to
-integration."""
+the spacing of a wire to the obstruction beside it. The partition's own
+metal inside a window is read from its final GDS and shown again: a piece
+that touches a pin is drawn as more of that pin, and any other piece as an
+obstruction. The result is the one abstract of the partition: the top's
+layout reads it and it is handed to integration."""
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from abstract_metal import add_pin_shapes, metal_in_openings  # noqa: E402
 
 
 def parse_rect(line):
@@ -50,6 +56,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--gds", required=True, help="the partition's final GDS")
+    parser.add_argument("--tech", required=True, help="the kit's KLayout technology file")
     parser.add_argument("--side-margin", type=float, default=0.15, help="um beside each pin")
     parser.add_argument("--depth-margin", type=float, default=0.1, help="um past each pin's inner end")
     args = parser.parse_args()
@@ -65,6 +73,7 @@ def main():
 
     # Signal pins on the outline's edge, by layer
     windows = {}
+    pins = {}
     for pin in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", text, re.M | re.S):
         if re.search(r"USE (POWER|GROUND)", pin.group(2)):
             continue
@@ -78,6 +87,7 @@ def main():
                 if y0 <= 1e-6:
                     windows.setdefault(layer, []).append(
                         [x0 - args.side_margin, bottom, x1 + args.side_margin, y1 + args.depth_margin])
+                    pins.setdefault(layer, []).append((pin.group(1), [x0, y0, x1, y1]))
 
     # Obstructions opened, each with its full extent
     lines = []
@@ -97,11 +107,28 @@ def main():
         for piece in pieces:
             lines.append("     RECT  %s ;" % " ".join("%.3f" % value for value in piece))
 
+    # The partition's metal in the windows, up to the top of the opened band
+    openings = {layer: [[w[0], w[1], w[2], max(v[3] for v in rects)] for w in rects]
+                for layer, rects in windows.items()}
+    try:
+        extensions, covers, counts = metal_in_openings(args.gds, args.tech, openings, pins)
+    except (OSError, RuntimeError, ValueError) as error:
+        sys.exit("abstract: %s" % error)
+    for layer in sorted(covers):
+        lines.append("    LAYER %s ;" % layer)
+        for rect in covers[layer]:
+            lines.append("     RECT  %s ;" % " ".join("%.3f" % value for value in rect))
+
     result = text[:obs.start(2)] + "\n".join(lines) + "\n" + text[obs.end(2):]
+    result = add_pin_shapes(result, extensions)
     with open(args.out, "w") as stream:
         stream.write(result)
-    print("abstract: %d pin windows on %s from %.3f um, %d obstruction pieces added, wrote %s" % (
-        sum(len(w) for w in windows.values()), " ".join(sorted(windows)), bottom, opened, args.out))
+    print("abstract: %d pin windows on %s from %.3f um, %d obstruction pieces added; "
+          "metal in the windows: %s; wrote %s" % (
+              sum(len(w) for w in windows.values()), " ".join(sorted(windows)), bottom, opened,
+              ", ".join("%s %d pieces of pin nets drawn as pin shape, %d others as obstruction" % (
+                  layer, own, other) for layer, (own, other) in sorted(counts.items())),
+              args.out))
 
 
 if __name__ == "__main__":

@@ -4,11 +4,22 @@
 # ============================================================================
 """Open the top's fully blocked abstract where the parent may route: the
 given areas of a layer, every signal pin on the die edge, and the supply
-pins on their bump layer."""
+pins on their bump layer.
+
+The blocked abstract's obstructions reach past the die as far as the top's
+metal does (the supply rails and via stacks on the south and north edges).
+They keep that extent, and each pin window starts at their outer edge. The
+top's own metal inside an opened area is read from its final GDS and shown
+again: a piece that touches a pin is drawn as more of that pin, and any
+other piece as an obstruction."""
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from abstract_metal import add_pin_shapes, metal_in_openings  # noqa: E402
 
 EPSILON = 1e-6
 
@@ -54,17 +65,18 @@ def subtract(rect, holes):
     return [p for p in pieces if p[2] - p[0] > EPSILON and p[3] - p[1] > EPSILON]
 
 
-def pin_window(rect, width, height, side, depth):
-    """Window from the die edge to past the pin's inner end, wider than the pin."""
+def pin_window(rect, width, height, extent, side, depth):
+    """Window from the obstructions' outer edge to past the pin's inner end,
+    wider than the pin."""
     x0, y0, x1, y1 = rect
     if x0 <= EPSILON:
-        return [0.0, y0 - side, x1 + depth, y1 + side]
+        return [extent[0], y0 - side, x1 + depth, y1 + side]
     if x1 >= width - EPSILON:
-        return [x0 - depth, y0 - side, width, y1 + side]
+        return [x0 - depth, y0 - side, extent[2], y1 + side]
     if y0 <= EPSILON:
-        return [x0 - side, 0.0, x1 + side, y1 + depth]
+        return [x0 - side, extent[1], x1 + side, y1 + depth]
     if y1 >= height - EPSILON:
-        return [x0 - side, y0 - depth, x1 + side, height]
+        return [x0 - side, y0 - depth, x1 + side, extent[3]]
     return None
 
 
@@ -72,6 +84,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--gds", required=True, help="the top's final GDS")
+    parser.add_argument("--tech", required=True, help="the kit's KLayout technology file")
     parser.add_argument("--open", action="append", default=[], metavar="LAYER:X0,Y0,X1,Y1",
                         help="area in um where the layer is left free")
     parser.add_argument("--supply-layer", default="M9", help="layer of the bump connection")
@@ -85,6 +99,17 @@ def main():
         sys.exit("top_lef: no SIZE in %s" % args.lef)
     width, height = float(size.group(1)), float(size.group(2))
 
+    # Outer edges of the obstructions, where the pin windows start
+    obs = re.search(r"^(\s*OBS\s*\n)(.*?)(^\s*END\s*\n)", text, re.M | re.S)
+    if not obs:
+        sys.exit("top_lef: no OBS in %s" % args.lef)
+    rects = [parse_rect(line.strip()) for line in obs.group(2).splitlines()
+             if line.strip().startswith("RECT")]
+    if not rects:
+        sys.exit("top_lef: no obstruction in %s" % args.lef)
+    extent = [min([0.0] + [r[0] for r in rects]), min([0.0] + [r[1] for r in rects]),
+              max([width] + [r[2] for r in rects]), max([height] + [r[3] for r in rects])]
+
     holes = {}
     for area in args.open:
         layer, _, corners = area.partition(":")
@@ -96,6 +121,7 @@ def main():
 
     # Pin windows and supply straps
     windows = {}
+    pins = {}
     supply_shapes = 0
     for pin in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", text, re.M | re.S):
         supply = re.search(r"USE (POWER|GROUND)", pin.group(2)) is not None
@@ -109,20 +135,19 @@ def main():
                 if supply:
                     if layer == args.supply_layer:
                         holes.setdefault(layer, []).append(rect)
+                        pins.setdefault(layer, []).append((pin.group(1), rect))
                         supply_shapes += 1
                     continue
-                window = pin_window(rect, width, height, args.side_margin, args.depth_margin)
+                window = pin_window(rect, width, height, extent, args.side_margin, args.depth_margin)
                 if window is None:
                     sys.exit("top_lef: pin %s on %s is not on the die edge" % (pin.group(1), layer))
                 holes.setdefault(layer, []).append(window)
+                pins.setdefault(layer, []).append((pin.group(1), rect))
                 windows[layer] = windows.get(layer, 0) + 1
     if supply_shapes == 0:
         sys.exit("top_lef: no supply pin on %s" % args.supply_layer)
 
-    # Obstructions clipped to the die and opened
-    obs = re.search(r"^(\s*OBS\s*\n)(.*?)(^\s*END\s*\n)", text, re.M | re.S)
-    if not obs:
-        sys.exit("top_lef: no OBS in %s" % args.lef)
+    # Obstructions opened, each with its full extent
     lines = []
     layer = None
     pieces_of = {}
@@ -135,9 +160,7 @@ def main():
         if not stripped.startswith("RECT"):
             lines.append(line)
             continue
-        x0, y0, x1, y1 = parse_rect(stripped)
-        rect = [max(x0, 0.0), max(y0, 0.0), min(x1, width), min(y1, height)]
-        pieces = subtract(rect, holes.get(layer, []))
+        pieces = subtract(parse_rect(stripped), holes.get(layer, []))
         pieces_of[layer] = pieces_of.get(layer, 0) + len(pieces)
         for piece in pieces:
             lines.append("     RECT  %s ;" % " ".join("%.3f" % value for value in piece))
@@ -145,14 +168,29 @@ def main():
         if layer not in pieces_of:
             sys.exit("top_lef: %s is not blocked in %s, nothing to open" % (layer, args.lef))
 
+    # The top's own metal in every opened area
+    try:
+        extensions, covers, counts = metal_in_openings(args.gds, args.tech, holes, pins)
+    except (OSError, RuntimeError, ValueError) as error:
+        sys.exit("top_lef: %s" % error)
+    for layer in sorted(covers):
+        lines.append("    LAYER %s ;" % layer)
+        for rect in covers[layer]:
+            lines.append("     RECT  %s ;" % " ".join("%.3f" % value for value in rect))
+
     result = text[:obs.start(2)] + "\n".join(lines) + "\n" + text[obs.end(2):]
+    result = add_pin_shapes(result, extensions)
     with open(args.out, "w") as stream:
         stream.write(result)
-    print("top_lef: %s; pin windows %s; %d supply shapes open on %s; wrote %s" % (
-        ", ".join("%d areas open on %s in %d pieces" % (count, layer, pieces_of[layer])
-                  for layer, count in sorted(opened_areas.items())),
-        ", ".join("%d on %s" % (count, layer) for layer, count in sorted(windows.items())),
-        supply_shapes, args.supply_layer, args.out))
+    print("top_lef: %s; pin windows %s from (%.3f, %.3f)-(%.3f, %.3f) um; %d supply shapes open on %s; "
+          "metal in the openings: %s; wrote %s" % (
+              ", ".join("%d areas open on %s in %d pieces" % (count, layer, pieces_of[layer])
+                        for layer, count in sorted(opened_areas.items())),
+              ", ".join("%d on %s" % (count, layer) for layer, count in sorted(windows.items())),
+              *extent, supply_shapes, args.supply_layer,
+              ", ".join("%s %d pieces of pin nets drawn as pin shape, %d others as obstruction" % (
+                  layer, own, other) for layer, (own, other) in sorted(counts.items())),
+              args.out))
 
 
 if __name__ == "__main__":

@@ -137,15 +137,18 @@ if {$intruders > 0} {
 # ----------------------------------------------------------------------------
 # Abstract, netlist and constraints
 # ----------------------------------------------------------------------------
-# The abstract blocks every layer in use over the whole die, pins included.
-# The copy that is handed off opens M6 over the bands, a window in front of
-# every signal pin and the supply straps on M9.
+# The abstract blocks every layer in use over the whole die and as far past
+# it as the top's metal reaches, pins included. The copy that is handed off
+# opens M6 over the bands, a window in front of every signal pin and the
+# supply straps on M9, and shows again the top's metal inside those, read
+# from the final GDS.
 write_abstract_lef -bloat_occupied_layers $views_dir/${design}_blocked.lef
 set band_arguments {}
 foreach band $band_boxes {
   lappend band_arguments --open M6:[join $band ,]
 }
 exec [env_or PYTHON python3] $flow_dir/top_lef.py --lef $views_dir/${design}_blocked.lef \
+  --gds $build_dir/final.gds --tech $platform_dir/KLayout/asap7.lyt \
   {*}$band_arguments --out $views_dir/$design.lef >@ stdout 2>@ stderr
 
 write_verilog $views_dir/$design.v
