@@ -134,13 +134,24 @@ foreach bit {2 3 4 5 6 7} {
   set address($bit) [port_buffer_net "ahb_haddr\[$bit\]"]
 }
 
-# The four registers join the fabric chain between write_pending and rst_n,
-# in the order first stage, second stage, reset data shown, flag.
-set chain_from [pin_net {u_registers.write_pending$_SDFF_PP0_} QN]
+# The four registers join the fabric chain just ahead of rst_n, after the
+# register that the layout stitched before it (the chains are stitched by
+# location), in the order first stage, second stage, reset data shown, flag.
 set chain_to   [flop rst_n]
-if {[[existing_inst $chain_to] findITerm SI] ni [$chain_from getITerms]} {
-  stage_failed "eco: write_pending does not drive the scan input of rst_n"
+set chain_from [[[existing_inst $chain_to] findITerm SI] getNet]
+if {$chain_from eq "NULL" || $chain_from eq ""} {
+  stage_failed "eco: the scan input of rst_n is not connected"
 }
+set chain_driver ""
+foreach iterm [$chain_from getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set chain_driver [$iterm getInst]
+  }
+}
+if {$chain_driver eq "" || ![string match {SDF[HL]x*} [[$chain_driver getMaster] getName]]} {
+  stage_failed "eco: the scan input of rst_n is not driven by a scan register"
+}
+puts "eco: the new registers follow [$chain_driver getName] in the chain"
 
 # New registers, named as synthesis names them
 set meta_name     u_registers.u_core_reset_sync.meta\$_DFF_P_
