@@ -48,6 +48,14 @@ slot() {
   done
 }
 
+# The two abstracts and layouts of a release in the hand-off folder
+handoff_levels() {
+  local folder=$1 level
+  for level in wdec_partition wdec_top; do
+    echo -n "$folder/$level=$folder/$level/$level.lef,$folder/$level/$level.gds "
+  done
+}
+
 release() {
   # The partition first: the levels check of each top reads its run
   run wdec_partition slot signoff run signoff/wdec_partition.toml $flags
@@ -60,6 +68,7 @@ release() {
   run check_slvt make check-slvt
   run check_flat make check-flat
   run check_spacing make check-spacing
+  run check_abstract make check-abstract
 
   # The same on the ECO'd top, with the patched RTL for the four-state run
   local eco=build/wdec_top_eco
@@ -72,6 +81,8 @@ release() {
   run eco_check_flat make check-flat FLAT_TOP_NETLIST=$eco/final.v FLAT_TOP_SPEF=$eco/final.spef \
     FLAT_BUILD=build/flat_eco
   run eco_check_spacing make check-spacing CHECK_BUILD=build/checks_eco SPACING_LEVELS=wdec_top_eco=$eco/final.gds
+  run eco_check_abstract make check-abstract CHECK_BUILD=build/checks_eco \
+    ABSTRACT_LEVELS="wdec_top_eco=$eco/views/wdec_top.lef,$eco/final.gds $(handoff_levels build/handoff)"
 
   # Drop by instance on both tops, and the maps of the ECO'd top
   run ir_instances make ir-instances
@@ -100,6 +111,9 @@ grade() {
     FLAT_SDC_FUNC=constraints/wdec_top_1200_func.sdc FLAT_BUILD=build/flat_1200
   run grade_check_spacing make check-spacing CHECK_BUILD=build/checks_1200 \
     SPACING_LEVELS="wdec_partition_1200=$partition/final.gds wdec_top_1200=$top/final.gds"
+  run grade_check_abstract make check-abstract CHECK_BUILD=build/checks_1200 \
+    ABSTRACT_LEVELS="wdec_partition_1200=$partition/views/wdec_partition.lef,$partition/final.gds \
+      wdec_top_1200=$top/views/wdec_top.lef,$top/final.gds $(handoff_levels build/handoff/grade_1200)"
 
   # Drop by instance at 1.25 times the grade's virus power, and its maps
   local ir_runs="IR_TOP_RUN=build/signoff/wdec_top_1200 IR_PARTITION_RUN=build/signoff/wdec_partition_1200"
@@ -127,6 +141,9 @@ compact() {
     FLAT_BUILD=build/flat_compact
   run compact_check_spacing make check-spacing CHECK_BUILD=build/checks_compact \
     SPACING_LEVELS="wdec_partition_compact=$partition/final.gds wdec_top_compact=$top/final.gds"
+  run compact_check_abstract make check-abstract CHECK_BUILD=build/checks_compact \
+    ABSTRACT_LEVELS="wdec_partition_compact=$partition/views/wdec_partition.lef,$partition/final.gds \
+      wdec_top_compact=$top/views/wdec_top.lef,$top/final.gds $(handoff_levels build/handoff/compact)"
 
   # Drop by instance at 1.25 times the virus power, and its maps
   local ir_runs="IR_TOP_RUN=build/signoff/wdec_top_compact IR_PARTITION_RUN=build/signoff/wdec_partition_compact"
@@ -155,6 +172,9 @@ spare() {
     FLAT_BUILD=build/flat_spare
   run spare_check_spacing make check-spacing CHECK_BUILD=build/checks_spare \
     SPACING_LEVELS="wdec_partition_spare=$partition/final.gds wdec_top_spare=$top/final.gds"
+  run spare_check_abstract make check-abstract CHECK_BUILD=build/checks_spare \
+    ABSTRACT_LEVELS="wdec_partition_spare=$partition/views/wdec_partition.lef,$partition/final.gds \
+      wdec_top_spare=$top/views/wdec_top.lef,$top/final.gds $(handoff_levels build/handoff/spare)"
   run spare_check_groups make spare-check
 
   # Drop by instance at 1.25 times the virus power, and its maps
@@ -188,6 +208,8 @@ repair() {
     FLAT_PARTITION_NETLIST=$partition/final.v FLAT_PARTITION_SPEF=$partition/views/wdec_partition_SS.spef \
     FLAT_BUILD=build/flat_repair
   run repair_check_spacing make check-spacing CHECK_BUILD=build/checks_repair SPACING_LEVELS=wdec_top_repair=$top/final.gds
+  run repair_check_abstract make check-abstract CHECK_BUILD=build/checks_repair \
+    ABSTRACT_LEVELS="wdec_top_repair=$top/views/wdec_top.lef,$top/final.gds $(handoff_levels build/handoff/repair)"
   run repair_check_groups make repair-spare-check
 
   local ir_runs="IR_TOP_RUN=build/signoff/wdec_top_repair IR_PARTITION_RUN=build/signoff/wdec_partition_spare"
@@ -206,15 +228,16 @@ cat build/signoff/release.out build/signoff/grade.out build/signoff/compact.out 
 
 # Every step of both sequences must leave a passing result
 steps=(wdec_partition wdec_top wdec_top_eco check_scan check_xsim check_slvt check_flat check_spacing
-       eco_check_scan eco_check_xsim eco_check_slvt eco_check_flat eco_check_spacing ir_instances
-       eco_ir_instances eco_ir_maps wdec_partition_1200 wdec_top_1200 grade_check_scan grade_check_xsim
-       grade_check_slvt grade_check_flat grade_check_spacing grade_ir_instances grade_ir_maps
-       wdec_partition_compact wdec_top_compact compact_check_scan compact_check_xsim compact_check_slvt
-       compact_check_flat compact_check_spacing compact_ir_instances compact_ir_maps wdec_partition_spare
-       wdec_top_spare spare_check_scan spare_check_xsim spare_check_slvt spare_check_flat spare_check_spacing
-       spare_check_groups spare_ir_instances spare_ir_maps wdec_top_repair repair_check_scan
-       repair_check_xsim repair_check_slvt repair_check_flat repair_check_spacing repair_check_groups
-       repair_ir_instances repair_ir_maps)
+       check_abstract eco_check_scan eco_check_xsim eco_check_slvt eco_check_flat eco_check_spacing
+       eco_check_abstract ir_instances eco_ir_instances eco_ir_maps wdec_partition_1200 wdec_top_1200
+       grade_check_scan grade_check_xsim grade_check_slvt grade_check_flat grade_check_spacing
+       grade_check_abstract grade_ir_instances grade_ir_maps wdec_partition_compact wdec_top_compact
+       compact_check_scan compact_check_xsim compact_check_slvt compact_check_flat compact_check_spacing
+       compact_check_abstract compact_ir_instances compact_ir_maps wdec_partition_spare wdec_top_spare
+       spare_check_scan spare_check_xsim spare_check_slvt spare_check_flat spare_check_spacing
+       spare_check_abstract spare_check_groups spare_ir_instances spare_ir_maps wdec_top_repair
+       repair_check_scan repair_check_xsim repair_check_slvt repair_check_flat repair_check_spacing
+       repair_check_abstract repair_check_groups repair_ir_instances repair_ir_maps)
 failed=()
 for name in "${steps[@]}"; do
   if ! grep -qs '^PASS' build/signoff/$name.result; then
