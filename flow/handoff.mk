@@ -34,7 +34,8 @@ top-views: top-finish top-gds
 # ----------------------------------------------------------------------------
 # Partition shift constraints
 # ----------------------------------------------------------------------------
-partition-shift-sdc: partition-finish
+# Written into the views folder, so after the views stage that makes it
+partition-shift-sdc: partition-finish partition-views
 	$(call when_changed,shift_sdc,$(PARTITION_SETUP) $(HANDOFF_FLOW)/mode_sdc.tcl \
 	    constraints/$(PARTITION)_shift.sdc $(PARTITION_BUILD)/final.odb,\
 	  MODE_LEVEL=$(PARTITION) PARTITION_FUNC_SDC=constraints/$(PARTITION)_shift.sdc \
