@@ -96,6 +96,11 @@ proc buffered_from_root {net root} {
 
 set leaf_nets {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
+  # A partition's clock pin is balanced against its model's insertion delay,
+  # so the net that feeds it stands near the root and is no leaf
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName] eq $partition_cell} {
+    continue
+  }
   set net [[sta::sta_to_db_pin $pin] getNet]
   if {$net eq "NULL" || [$net getName] eq "core_clk" || [dict exists $leaf_nets [$net getName]]} {
     continue
