@@ -344,8 +344,8 @@ Shorter wires                          hold margins smaller                hold 
 
 The closing figures of the derivative, from the sign-off of both levels
 and the project's own checks on the derivative's top, are given below.
-They are those of the top as laid out in release 1.3. Release 1.7 lays the
-top out again on the same partition, and the WDEC Release Notes, section 8,
+They are those of the top as laid out in release 1.3. Release 1.8 lays the
+top out again on the same partition, and the WDEC Release Notes, section 9,
 give that layout's figures.
 
 =========================================  =====================  ==========================================

@@ -1173,9 +1173,8 @@ runs/2026-12-27-partition-edge-spacing.rst.
        edges (M5), while its handed-off abstract stops at the die edge, so a
        parent's router can come as close as the partition's did to the top.
      - gap
-     - The integration notes, section 3.1, give the extent by layer. The
-       abstract is not changed.
-     - Open.
+     - Repaired in release 1.8 (row A1).
+     - Row A1.
    * - P7
      - The kit asks more than 18 nm where an edge is short (25, 27 and 31 nm
        in M1 to M3 rules S.2 to S.5), which the check does not measure. The
@@ -1186,3 +1185,85 @@ runs/2026-12-27-partition-edge-spacing.rst.
      - gap
      - None.
      - Open.
+
+
+Abstract Metal
+==============
+
+Row A1 was reported against commit 7aee08d; rows A2 to A5 came up while it
+was repaired. The runs named are those of the run record
+runs/2026-12-27-abstract-metal.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 28 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Every top's handed-off abstract stops at the die edge, while the
+       top's metal reaches past its south and north edges (M1 and M2 9 nm,
+       M3 17 nm, M4 12 nm, M5 up to 23 nm), so a parent's router can place
+       a wire closer to that metal than the kit's spacing.
+     - fault
+     - ``top_lef.py`` keeps the obstructions' full extent, 23 nm past those
+       edges, and starts each pin window at their outer edge
+       (Specification 8.5).
+     - ``make check-abstract`` on every level and hand-off copy in ``make
+       signoff`` (abstract-metal-release); it fails on the build of
+       release 1.7 (abstract-metal-before).
+   * - A2
+     - The pin windows of both abstracts leave the level's own metal inside
+       them uncovered: in the release partition 108 pieces on M5 (the pin
+       nets' wires past the pins' inner ends, pads that touch no pin, parts
+       of the edge rails' via stacks), in the repaired top 282 pieces on M4
+       and more on M5 in its windows. A probe found no M4 or M5 gap below 24 nm in
+       the 1.0 and repaired tops of release 1.7.
+     - fault
+     - Both abstracts read the level's final GDS and draw the metal inside
+       every opening as more of the pin it touches, or else as an
+       obstruction. The partition abstract changes, so every top is laid
+       out again.
+     - As row A1; the self-test's window case.
+   * - A3
+     - The status reset ECO required ``write_pending`` ahead of ``rst_n`` in
+       chain 18. The chains are stitched by location, and in the 1.0 top
+       laid out again ``write_word[2]`` stands there, so the ECO stage
+       stopped.
+     - fault
+     - The new registers follow whichever scan flip-flop drives the scan
+       input of ``rst_n``; the stage stops if none does.
+     - The ECO'd top's sign-off and ``make check-scan`` on it in
+       abstract-metal-release.
+   * - A4
+     - With the partition's views stage after its GDS stage, a clean
+       parallel build wrote the partition's shift constraints before the
+       views folder existed (compact and spare partitions).
+     - fault
+     - The shift constraints stage follows the views stage.
+     - The clean build of abstract-metal-release.
+   * - A5
+     - No sign-off check judges a block's hand-off abstract against its
+       layout: the sign-off's ``lef`` check, whose items include all metal
+       covered, is one of the drawn kinds' checks (cells, analog).
+     - gap
+     - ``tests/abstract/check_abstract.py`` compares each abstract's
+       obstructions and pins with the GDS metal, layer by layer.
+     - Its self-test in CI (``make abstract-selftest``): a clean case
+       passes; metal 9 nm (M1) and 17 nm (M3) past a clipped edge and a
+       wire in a pin window are found at their places; a ``POLYGON`` and
+       a missing GDS are refused.
+   * - A6
+     - In the compact top laid out again, the memory clock hookup took
+       ``u_partition_1``'s clock feed as the leaf nearest realign FIFO 2,
+       since every register clock pin, a partition's included, gave a
+       leaf. That feed stands near the root, so the FIFO's clocks came
+       172.8 ps ahead of the register mean at SS.
+     - fault
+     - Partition clock pins give no leaf. FIFO 2 lands at +34.4 ps; the
+       other tops' layouts are byte-equal.
+     - The compact top's sign-off (clocks, slack) in abstract-metal-release
+       and the memory arrivals that its clock tree stage prints.

@@ -168,8 +168,10 @@ synchronizer as before.
 ======
 
 The four new flip-flops are fabric-domain scan flip-flops and join chain 18
-between ``write_pending`` and ``rst_n``, in the order first stage, second
-stage, ``show_reset_data``, ``core_reset_flag``. The first stage's output
+just ahead of ``rst_n``, after the flip-flop that the layout stitched
+before it (the chains are stitched by location; in the layout of release
+1.8 it is ``write_word[2]``), in the order first stage, second stage,
+``show_reset_data``, ``core_reset_flag``. The first stage's output
 then feeds only the second stage, on both its data and its scan input. Chain
 18 grows from 163 to 167 flip-flops. After a scan shift the four registers
 hold shifted values, so the core reset can appear to be seen for two cycles.

@@ -176,8 +176,8 @@ timing measures it again on the grade.
 
 The grade's figures against these budgets are listed below, from its whole
 sign-off and the flat timing of both levels (grade-signoff), on the top as
-laid out in release 1.2. Release 1.7 lays the top out again on the same
-partition, and the WDEC Release Notes, section 8, give that layout's
+laid out in release 1.2. Release 1.8 lays the top out again on the same
+partition, and the WDEC Release Notes, section 9, give that layout's
 figures.
 
 =========================================  =====================  ==========================================

@@ -17,11 +17,11 @@ integration needs beyond them.
 Every figure below names the run that made it, as listed in the table of runs
 in ``runs/`` or as the make target that printed it. The figures come from
 the closing sign-off runs partition-signoff-clean and top-signoff-clean of
-release 1.0, and, for the top's layout, from edge-spacing-release, the
-sign-off of release 1.7 that laid every top out again, with the project's
+release 1.0, and, for the top's layout, from abstract-metal-release, the
+sign-off of release 1.8 that laid every top out again, with the project's
 own checks that ran with them, all from clean checkouts (WDEC Release
-Notes, sections 1.1 and 8). Both levels are signed off, and the hand-off
-views are those of the release 1.7 build.
+Notes, sections 1.1 and 9). Both levels are signed off, and the hand-off
+views are those of the release 1.8 build.
 
 
 2 Hand-off Views
@@ -64,12 +64,14 @@ parasitics then attach to each instance ``u_partition_0`` to
 3.1 Top Level
 -------------
 
-Every signal pin of ``wdec_top`` is a 24 x 84 nm rectangle on the die edge.
+Every signal pin of ``wdec_top`` is a 24 x 84 nm rectangle on the die edge,
+and in the abstract it carries as well the part of its wire that lies in its
+window.
 The pins are placed by edge and layer as listed below, with their span along
 the edge measured from the south-west corner of the die. The pin figures of
 this section are read from the abstracts that ``make top-views`` and the
 partition's views wrote on the layouts of top-signoff-clean and
-partition-signoff-clean. The pins of release 1.7 are the same.
+partition-signoff-clean. The pins of release 1.8 are the same.
 
 =====  =====  ======================================================  ====  ==================
 Edge   Layer  Ports                                                   Pins  Span (um)
@@ -86,18 +88,20 @@ middle of the south group, ``core_clk`` at x = 142.464 um,
 ``fabric_clk`` at 140.448 um, ``core_rst_n`` at 139.68 um and
 ``fabric_rst_n`` at 139.776 um.
 
-The abstract blocks every layer that the top uses over the whole die. It
-leaves open a window in front of each signal pin on the pin's layer, from the
-die edge to 100 nm past the pin's inner end and 150 nm beside it, the M6
-bands of section 4 and the M9 supply straps of section 5. A wire of the
-parent must therefore reach a signal pin on its own layer from outside the
-die.
-
 The top's metal reaches past the die on its south and north edges, where
 its supply rails straddle the edge and the via stacks on them stand: 9 nm on
-M1, M2 and M9, 17 nm on M3, 12 nm on M4 and 23 nm on M5. The abstract's
-obstructions stop at the die edge, so a wire of the parent must keep the
-layer's spacing from a line that far outside those two edges.
+M1, M2 and M9, 17 nm on M3, 12 nm on M4 and 23 nm on M5. The west and east
+edges have no metal outside the die. The abstract blocks every layer that
+the top uses over the whole die and 23 nm past its south and north edges.
+It leaves open a window in front of each signal pin on the pin's layer,
+from the obstructions' outer edge to 100 nm past the pin's inner end and
+150 nm beside it, the M6 bands of section 4 and the M9 supply straps of
+section 5. The top's metal inside those openings is shown again: a wire
+that runs on from a pin is drawn as more of that pin's shape, and any other
+metal as an obstruction. A wire of the parent must therefore reach a signal
+pin on its own layer from outside the die, and a parent's router that keeps
+its spacing to the abstract's obstructions and pins keeps it to all of the
+top's metal on M1 to M9 (``make check-abstract``).
 
 3.2 Partition
 -------------
@@ -122,8 +126,12 @@ own pins, and 17 nm past its port edge and the opposite edge, where its
 supply rails straddle the outline and the via stacks on them reach past it
 (9 nm on M1 and M2, 17 nm on M3, 12 nm on M4 and M5). Its obstructions are
 opened around every pin on M5, from their outer edge (WDEC Specification,
-section 8.5). The top's layout reads this abstract, and a parent's wires
-keep their spacing to its obstructions.
+section 8.5). The partition's metal inside those windows is shown again: a
+wire that runs on from a pin is drawn as more of that pin's shape, and any
+other metal, such as a pad that touches no pin or part of a via stack on an
+edge rail, as an obstruction. The top's layout reads this abstract, and a
+parent's wires that keep their spacing to its obstructions and pins keep
+it to all of the partition's metal (``make check-abstract``).
 
 
 4 Activation Bus Bands
@@ -154,7 +162,7 @@ The partition keeps the bands free by routing blockages on M6, and the top
 by blockages in the channel and by its own grid, whose M6 straps stay outside
 them. The views stage of the top (``make top-views``) checks the final
 layout and stops when any M6 shape of the top lies in a band. On the layout
-of edge-spacing-release it found none among 18,642 M6 shapes.
+of abstract-metal-release it found none among 18,627 M6 shapes.
 
 The parasitics of both levels were extracted without the bus in place, so
 the coupling of the bus wires to the decoder's M5 and M7 wires is in no
@@ -212,7 +220,7 @@ drop at the virus power, as a share of the 0.7 V supply of the analysis.
 Level          Budget  VDD                 VSS                 Run
 =============  ======  ==================  ==================  =======================
 Partition      0.4%    0.27% (est.)        0.25% (est.)        partition-signoff-clean
-Top            2.0%    0.96% (est.)        0.93% (est.)        edge-spacing-release
+Top            2.0%    0.96% (est.)        0.93% (est.)        abstract-metal-release
 Sum            2.4%    1.24%               1.17%
 At 1.25 times  3.0%    1.55%               1.47%
 =============  ======  ==================  ==================  =======================
@@ -224,7 +232,7 @@ most 1.55% (``u_partition_0``, VDD) at 1.25 times the virus power. The top's
 worst VDD point is the supply node of ``u_partition_0`` and its worst VSS
 point that of ``u_partition_2``. The virus power over the measured window
 is 27.2 mW a partition and 137.6 mW for the whole macro (est., the
-partition from partition-signoff-clean, the top from edge-spacing-release). All drop and power figures are estimates, because the
+partition from partition-signoff-clean, the top from abstract-metal-release). All drop and power figures are estimates, because the
 macro power is the stated figure of the WDEC Specification, section 5.
 
 
@@ -258,13 +266,13 @@ earliest arrival carries the early derate of 0.95 and the latest the late
 derate of 1.05. The registers of the partitions are counted through the
 insertion delay of the partition's timing model. The figures are those that
 the views sessions of ``make top-views`` reported for the layout of
-edge-spacing-release, one session a corner.
+abstract-metal-release, one session a corner.
 
 ===========  ================  ================  ================
 Clock        SS                TT                FF
 ===========  ================  ================  ================
-core_clk     312 to 411 ps     227 to 299 ps     180 to 237 ps
-fabric_clk   96 to 128 ps      68 to 95 ps       52 to 76 ps
+core_clk     322 to 419 ps     231 to 298 ps     177 to 233 ps
+fabric_clk   93 to 123 ps      66 to 92 ps       51 to 73 ps
 ===========  ================  ================  ================
 
 The latest ``core_clk`` arrival is at the read clock of a realign FIFO macro
@@ -272,12 +280,12 @@ at every corner. The top's timing model of each corner holds the same
 arrivals without the derates, as the clock tree arcs of its two clock pins.
 
 The core clock skew over the 26,140 core registers of both levels is
-23.2 ps at SS and 16.2 ps at FF, within the target of 100 ps. These figures
+25.7 ps at SS and 27.7 ps at FF, within the target of 100 ps. These figures
 come from the flat run (``make check-flat``) on the layouts of
-edge-spacing-release, with the parasitics of both levels. That run counts
+abstract-metal-release, with the parasitics of both levels. That run counts
 each register at the middle of its early and late arrival and drives the
 clock pin through the input driver of the constraints, so its arrivals
-(350 to 373 ps at SS, 202 to 218 ps at FF) lie above those of the table.
+(356 to 382 ps at SS, 197 to 224 ps at FF) lie above those of the table.
 
 7 Stream Ordering
 =================
@@ -337,7 +345,7 @@ Chain      Level            Clock   Flops  Polarity
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and p is 0 to 3. The
 lengths and polarities come from ``make check-scan`` on the netlists of
 top-signoff-clean, which also shifted a pattern through every chain. The
-same check on the netlists of edge-spacing-release gave the same chains.
+same check on the netlists of abstract-metal-release gave the same chains.
 
 
 9 Timing Models
@@ -385,17 +393,17 @@ port out  partition output to a top output port (``scan_out``)
 The differences, models minus flat, are listed below in ps as the range over
 the paths of each class. A positive difference means that the models are
 optimistic. The figures come from ``make model-against-flat`` on the release
-top of release 1.7 and the partition (edge-spacing-model-flat). No path
+top of release 1.8 and the partition (abstract-metal-model-flat). No path
 runs between the partitions, and the figures on models are estimates, since
 they rest on the partition's timing model.
 
 ========  ==============  ==============  ==============  ==============
 Class     SS setup        SS hold         FF setup        FF hold
 ========  ==============  ==============  ==============  ==============
-into      +4.9 to +5.0    -5.9 to -5.8    +2.5 to +2.6    -3.0 to -2.9
-out       -6.5 to -6.1    +4.7 to +5.0    -3.1 to -3.0    +2.5 to +2.7
-port in   +3.0 to +3.4    -2.7 to -2.3    +4.1 to +4.3    -4.7 to -4.6
-port out  -5.3 to -4.6    +1.3 to +1.7    -4.9 to -4.7    +3.9 to +4.2
+into      +4.9 to +5.1    -5.9 to -5.8    +2.5 to +2.6    -3.0 to -2.9
+out       -6.4 to -6.1    +4.8 to +4.9    -3.1 to -3.0    +2.6 to +2.7
+port in   +0.5 to +0.8    -1.5 to -1.2    +14.1 to +14.3  -11.2 to -11.0
+port out  -2.4 to -1.9    +0.2 to +0.6    -14.8 to -14.6  +10.4 to +10.7
 ========  ==============  ==============  ==============  ==============
 
 The register classes show one cause. On the models the partition's clock
@@ -408,16 +416,16 @@ cell and with one corner a session, so neither adds to the difference.
 
 The port classes carry a second difference. Their budgets count from the
 register nearest the mean ``core_clk`` arrival of the registers that each
-analysis sees, 362.1 ps on the models against 359.6 ps flat at SS, and
-208.0 ps against 209.7 ps at FF. Together the two differences make the
-models up to 4.3 ps optimistic on the port classes.
+analysis sees, 371.3 ps on the models against 366.9 ps flat at SS, and
+203.7 ps against 213.5 ps at FF. Together the two differences make the
+models up to 14.3 ps optimistic on the port classes, at FF.
 
 An integration that times the top on the partition models should therefore
-keep a margin of 5.0 ps for setup on paths into the partitions and of 5.0 ps
+keep a margin of 5.1 ps for setup on paths into the partitions and of 4.9 ps
 for hold on paths out of them, or time the top flat. Paths to and from the
-scan ports need 4.3 ps for setup and 4.2 ps for hold at FF. In flat timing
-the worst boundary path has +55.6 ps of setup slack at SS (``scan_in[9]``)
-and +42.6 ps of hold slack at FF (``scan_in[7]``).
+scan ports need 14.3 ps for setup and 10.7 ps for hold at FF. In flat timing
+the worst boundary path has +57.7 ps of setup slack at SS (``scan_in[9]``)
+and +41.3 ps of hold slack at FF (``scan_in[7]``).
 
 10 Estimates and Typical-only Views
 ===================================
@@ -456,48 +464,47 @@ its GDS merge and any flat analysis must read the SLVT library too.
 
 The insertion delay of each clock of the grade's top is listed below at each
 corner, as in section 6, from the views sessions of the grade's top
-(edge-spacing-release).
+(abstract-metal-release).
 
 ===========  ================  ================  ================
 Clock        SS                TT                FF
 ===========  ================  ================  ================
-core_clk     355 to 459 ps     250 to 327 ps     191 to 251 ps
-fabric_clk   95 to 127 ps      68 to 94 ps       51 to 75 ps
+core_clk     315 to 412 ps     226 to 295 ps     174 to 228 ps
+fabric_clk   94 to 125 ps      66 to 93 ps       49 to 74 ps
 ===========  ================  ================  ================
 
-The core clock reaches the grade's registers 43 to 48 ps later than in
-release 1.1 at SS, and the latest arrival is again at a realign FIFO
-macro's read clock. The grade's run record, section 6, traces the longer
-tree to the tree builder's topology at both levels, not to a flow setting.
-The skew
-stays small: 25.6 ps at SS and 27.8 ps at FF over the 26,140 core registers
-of both levels, by flat timing (edge-spacing-release).
+The core clock reaches the grade's registers 7 ps earlier than the release
+1.1 top's at SS, and the latest arrival is again at a realign FIFO macro's
+read clock. The skew
+stays small: 30.7 ps at SS and 26.6 ps at FF over the 26,140 core registers
+of both levels, by flat timing (abstract-metal-release).
 
 The differences of the grade's partition models from flat timing, models
 minus flat, are listed below in ps as the range over the ten worst paths of
 each class, from ``make grade-model-against-flat`` on the grade's layouts
-of release 1.7 (edge-spacing-model-flat). The register classes differ by at
-most 1.7 ps, against 6.5 ps for the release top. The cause of the smaller
-difference was not traced.
+of release 1.8 (abstract-metal-model-flat). The register classes differ by
+at most 1.7 ps, against 6.4 ps for the release top. The cause of the
+smaller difference was not traced.
 
 ========  ==============  ==============  ==============  ==============
 Class     SS setup        SS hold         FF setup        FF hold
 ========  ==============  ==============  ==============  ==============
-into      +1.1 to +1.2    -1.5 to -1.4    +0.9 to +1.0    -1.1 to -1.1
-out       -1.7 to -1.5    +0.8 to +1.0    -1.2 to -1.1    +0.8 to +0.9
-port in   -0.6 to -0.4    +2.9 to +3.0    +8.9 to +9.0    -7.0 to -6.8
-port out  -0.3 to +0.3    -3.5 to -3.3    -9.4 to -9.1    +6.6 to +6.9
+into      +1.0 to +1.1    -1.4 to -1.3    +0.8 to +0.9    -1.0 to -0.9
+out       -1.7 to -1.5    +0.8 to +1.0    -1.2 to -1.0    +0.8 to +0.9
+port in   -1.5 to -1.3    +6.7 to +6.9    +10.4 to +10.6  -6.4 to -6.2
+port out  +0.6 to +1.2    -7.4 to -7.1    -10.9 to -10.6  +6.0 to +6.3
 ========  ==============  ==============  ==============  ==============
 
 The port classes again carry the difference of the mean clock arrival from
-which their budgets count (404.9 ps on the models against 401.9 ps flat at
-SS, and 221.4 ps against 228.3 ps at FF). An integration that times the
-grade's top on the partition models should keep 1.2 ps for setup into the
-partitions and 1.0 ps for hold out of them, 3.0 ps for hold on the
-``scan_in`` ports at SS, and 9.0 ps for setup and 6.9 ps for hold on the
-scan ports at FF. In flat timing the worst boundary path has +17.6 ps of
-setup slack at SS (``scan_in[11]`` into a partition) and +43.5 ps of hold
-slack at FF (``u_partition_1/slice_data[22]`` into the spine).
+which their budgets count (398.1 ps on the models against 392.7 ps flat at
+SS, and 211.1 ps against 218.5 ps at FF). An integration that times the
+grade's top on the partition models should keep 1.1 ps for setup into the
+partitions and 1.0 ps for hold out of them; 1.2 ps for setup on the
+``scan_out`` ports and 6.9 ps for hold on the ``scan_in`` ports at SS; and
+10.6 ps for setup and 6.3 ps for hold on the scan ports at FF. In flat
+timing the worst boundary path has +10.8 ps of setup slack at SS
+(``scan_in[11]`` into a partition) and +45.5 ps of hold slack at FF
+(``scan_in[6]`` into a partition).
 
 
 12 Compact Derivative
@@ -509,7 +516,7 @@ timing and power targets in a smaller outline at both levels. ``make
 handoff`` gathers its views beside the release's in
 ``build/handoff/compact``, with the same files as section 2 for each level.
 The figures of this section are read from the derivative's layouts of
-compact-signoff, and those of the top's layout from edge-spacing-release.
+compact-signoff, and those of the top's layout from abstract-metal-release.
 
 12.1 Outline and Pins
 ---------------------
@@ -580,15 +587,16 @@ as in section 6, from the views sessions of its top.
 ===========  ================  ================  ================
 Clock        SS                TT                FF
 ===========  ================  ================  ================
-core_clk     325 to 454 ps     237 to 331 ps     184 to 261 ps
-fabric_clk   83 to 120 ps      58 to 88 ps       43 to 70 ps
+core_clk     291 to 396 ps     212 to 278 ps     164 to 212 ps
+fabric_clk   93 to 124 ps      66 to 91 ps       50 to 73 ps
 ===========  ================  ================  ================
 
-The core clock reaches the registers 13 to 43 ps later than in release
-1.1 at SS (312 to 411 ps). The run record of the speed grade, section 6,
-traces the same kind of difference to the partition's own tree and the
-top's padding of its registers to the partition pins. Flat timing gives a
-skew of 53.9 ps at SS and 39.1 ps at FF over the 26,140 core registers of
+The core clock reaches the registers 23 to 31 ps earlier than in the
+release 1.1 top at SS (322 to 419 ps); the earliest arrival is the clock
+pin of ``u_partition_2``. The run record of the speed grade, section 6,
+traces differences of this kind to the partition's own tree and the top's
+padding of its registers to the partition pins; this one was not traced. Flat timing gives a
+skew of 39.4 ps at SS and 22.4 ps at FF over the 26,140 core registers of
 both levels.
 
 12.5 Models Against Flat Timing
@@ -597,27 +605,26 @@ both levels.
 The differences of the derivative's partition models from flat timing,
 models minus flat, are listed below in ps as the range over the ten worst
 paths of each class, from ``make compact-model-against-flat`` on the
-derivative's layouts of release 1.7 (edge-spacing-model-flat).
+derivative's layouts of release 1.8 (abstract-metal-model-flat).
 
 ========  ==============  ==============  ==============  ==============
 Class     SS setup        SS hold         FF setup        FF hold
 ========  ==============  ==============  ==============  ==============
-into      +0.5 to +0.6    -0.7 to -0.6    +0.4 to +0.5    -0.7 to -0.6
-out       -1.1 to -0.7    +0.2 to +0.3    -0.8 to -0.6    +0.4 to +0.5
-port in   -19.3 to -19.2  +19.3 to +19.4  -7.8 to -7.7    +8.0 to +8.1
-port out  +18.7 to +19.0  -20.0 to -19.8  +7.4 to +7.5    -8.4 to -8.2
+into      +0.5 to +0.7    -0.7 to -0.6    +0.4 to +0.5    -0.7 to -0.6
+out       -0.9 to -0.7    +0.2 to +0.3    -0.8 to -0.6    +0.3 to +0.5
+port in   -13.5 to -13.4  +13.6 to +13.7  +1.2 to +1.3    +0.5 to +0.6
+port out  +13.0 to +13.2  -14.2 to -14.0  -1.6 to -1.4    -0.9 to -0.7
 ========  ==============  ==============  ==============  ==============
 
 The port classes carry the difference of the mean clock arrival from which
-their budgets count (396.9 ps on the models against 377.0 ps flat at SS,
-and 226.3 ps against 217.9 ps at FF). An integration that times the
-derivative's top on the partition models should keep 0.6 ps for setup into
-the partitions and 0.5 ps for hold out of them, and 19.0 ps for setup on the
-``scan_out`` ports and 19.4 ps for hold on the ``scan_in`` ports at SS, and
-7.5 ps and 8.1 ps on the same ports at FF. Among these paths flat timing
-gives at least +64.8 ps of setup slack at SS (``scan_in[8]``) and
-+48.9 ps of hold slack at FF (``u_partition_3/slice_data[17]`` into the
-spine).
+their budgets count (378.5 ps on the models against 364.3 ps flat at SS,
+and 200.4 ps against 200.2 ps at FF). An integration that times the
+derivative's top on the partition models should keep 0.7 ps for setup into
+the partitions and 0.5 ps for hold out of them, and 13.2 ps for setup on the
+``scan_out`` ports and 13.7 ps for hold on the ``scan_in`` ports at SS, and
+1.3 ps for setup and 0.6 ps for hold on the ``scan_in`` ports at FF. Among
+these paths flat timing gives at least +65.3 ps of setup slack at SS
+(``scan_in[0]``) and +51.7 ps of hold slack at FF (``scan_in[3]``).
 
 13 Spare Base
 =============
@@ -627,7 +634,7 @@ in its base layers at both levels (WDEC Spare Base (1.4)). Its
 outlines, pin shapes, pin order, bands, bumps and clocks are those of
 section 12, and its views sit in ``build/handoff/spare`` with the same
 files as section 2 for each level. The places below are read from the
-spare check on the routed layouts of edge-spacing-release.
+spare check on the routed layouts of abstract-metal-release.
 
 13.1 Spare Groups
 -----------------
@@ -684,18 +691,18 @@ file's groups carry one flop of each domain: ``_sdfhx1_0`` on
 =====================  ===============  =========================================
 Group                  Centre (um)      Beside
 =====================  ===============  =========================================
-``spare_splitter_0``   83.32, 108.41    splitter, west of the spine
-``spare_splitter_1``   117.56, 103.81   splitter, middle of the spine
-``spare_splitter_2``   152.98, 108.94   splitter, east of the spine
-``spare_staging_0``    81.27, 109.75    table staging and sequencer, west
-``spare_staging_1``    151.36, 86.27    table staging and sequencer, east
-``spare_registers_0``  133.49, 6.08     register file, south channel
-``spare_registers_1``  134.03, 12.82    register file, south channel
-``spare_registers_2``  134.19, 27.13    register file, south channel
-``spare_registers_3``  134.14, 38.75    register file, south channel
-``spare_realign_0``    178.52, 111.64   realign FIFOs
-``spare_output_0``     198.29, 91.39    output stage
-``spare_output_1``     215.19, 98.69    output stage
+``spare_splitter_0``   84.29, 107.33    splitter, west of the spine
+``spare_splitter_1``   119.12, 105.44   splitter, middle of the spine
+``spare_splitter_2``   155.25, 108.67   splitter, east of the spine
+``spare_staging_0``    83.00, 109.75    table staging and sequencer, west
+``spare_staging_1``    144.34, 86.27    table staging and sequencer, east
+``spare_registers_0``  133.38, 5.80     register file, south channel
+``spare_registers_1``  134.89, 12.82    register file, south channel
+``spare_registers_2``  134.51, 27.13    register file, south channel
+``spare_registers_3``  134.51, 38.20    register file, south channel
+``spare_realign_0``    179.17, 105.70   realign FIFOs
+``spare_output_0``     197.10, 90.59    output stage
+``spare_output_1``     215.14, 97.88    output stage
 =====================  ===============  =========================================
 
 13.2 Using a Spare
@@ -747,17 +754,17 @@ Outline, pin shapes, pin order, bands, bumps and clocks are those of
 section 13, held by the sign-off's frozen check against the release 1.4
 top. The top's 12 spare groups hold the cells of section 13.1 and are
 placed again, at the centres listed below, read from the spare check on the
-routed layout of edge-spacing-release.
+routed layout of abstract-metal-release.
 
 =====================  ===============  =====================  ===============
 Group                  Centre (um)      Group                  Centre (um)
 =====================  ===============  =====================  ===============
-``spare_splitter_0``   85.81, 107.59    ``spare_registers_0``  133.87, 4.46
-``spare_splitter_1``   125.28, 112.19   ``spare_registers_1``  133.92, 12.82
-``spare_splitter_2``   156.49, 105.16   ``spare_registers_2``  134.14, 27.13
-``spare_staging_0``    70.52, 108.67    ``spare_registers_3``  132.25, 37.39
-``spare_staging_1``    103.73, 85.45    ``spare_realign_0``    195.43, 109.48
-``spare_output_0``     160.87, 87.89    ``spare_output_1``     210.60, 97.34
+``spare_splitter_0``   84.83, 108.14    ``spare_registers_0``  133.65, 4.46
+``spare_splitter_1``   123.55, 111.11   ``spare_registers_1``  134.41, 12.82
+``spare_splitter_2``   156.76, 103.81   ``spare_registers_2``  134.03, 27.13
+``spare_staging_0``    65.18, 108.67    ``spare_registers_3``  133.06, 37.94
+``spare_staging_1``    100.28, 86.81    ``spare_realign_0``    195.32, 108.67
+``spare_output_0``     145.91, 84.64    ``spare_output_1``     210.33, 96.80
 =====================  ===============  =====================  ===============
 
 Software sees the repairs in three places. A status register is never

@@ -14,7 +14,9 @@ commit ca43dca, hold M3 gaps of 14 nm beside the partitions, below the
 kit's 18 nm, which their sign-off did not judge. Release 1.7 lays out every
 top of releases 1.0 to 1.6 again without them, with the same RTL,
 partitions, outlines, pins and bumps (section 8), and replaces their tops
-in the build.
+in the build. Release 1.8 makes the handed-off abstracts of both levels
+show all of their metal, and lays every top out again on the new partition
+abstract (section 9).
 
 The releases are listed below with their commits and run records.
 
@@ -29,6 +31,7 @@ Release  Content                             Commit               Run record
 1.5      table bit count change              068b49d              runs/2026-12-25-table-bits-eco.rst
 1.6      top repairs                         1264f68              runs/2026-12-26-top-repairs.rst
 1.7      every top laid out again            cb3775f              runs/2026-12-27-partition-edge-spacing.rst
+1.8      abstracts show all metal            49971b0              runs/2026-12-27-abstract-metal.rst
 =======  ==================================  ===================  ==========================================
 
 A commit in parentheses is the one whose layouts the release carries
@@ -833,8 +836,89 @@ Top                 Setup     Hold      Flat setup / hold  Flat skew SS / FF  Dr
 The partitions' own figures are those of releases 1.0, 1.2, 1.3 and 1.4,
 whose layouts do not change.
 
-9 Known Weaknesses
-==================
+9 Release 1.8, Abstract Metal
+=============================
+
+9.1 Release
+-----------
+
+Release 1.8 makes every handed-off abstract show all of its level's metal
+on M1 to M9, and lays out every top of releases 1.0 to 1.6 again. As built
+at commit 7aee08d, the last of release 1.7, the abstracts left metal out
+(design review rows A1 and A2):
+
+- Each top's abstract stopped at the die edge, while the top's metal
+  reaches past its south and north edges: 9 nm on M1 and M2, 17 nm on M3,
+  12 nm on M4 and up to 23 nm on M5.
+- The windows in front of the pins, in both the top's and the partition's
+  abstract, left the level's own metal inside them open: the pin nets'
+  wires on past the pins, and other wires, pads and parts of via stacks.
+
+The top's abstract now keeps its obstructions 23 nm past those edges, and
+each pin window starts at their outer edge. Both abstracts read the level's
+final GDS and draw the metal inside every opening as more of the pin that
+it touches, or else as an obstruction (WDEC Specification 8.5; integration
+notes, sections 3.1 and 3.2). The partition abstract is the one that every
+top reads from its floorplan on, so every top is placed and routed anew;
+the RTL, the partitions' layouts, the outlines, pins, pin order and bumps
+do not change.
+
+Two more changes came with the new layouts. The status reset ECO of release
+1.1 required ``write_pending`` ahead of ``rst_n`` in its scan chain, which
+the chains' stitching by location no longer gave; it now follows whichever
+scan flip-flop the layout put there (row A3). In the new compact top one
+memory's clock buffer took a partition's clock feed as its nearest leaf and
+came 172.8 ps ahead of the register mean; partition clock pins no longer
+count as leaves (row A6).
+
+``make check-abstract`` compares an abstract's obstructions and pins with
+its level's GDS, layer by layer, and fails on any metal outside them.
+``make signoff`` runs it on every level and on every copy in
+``build/handoff``, and CI runs its self-test.
+
+9.2 Sign-off
+------------
+
+Release 1.8 is commit 49971b0, which commits the records of the release
+run; its sources and flow are those of f480807.
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of f480807
+(``build/`` empty, four threads, at most two sign-off runs at a time). It
+built all ten levels, each final DEF byte-equal to those of the working
+build of the run record (section 4), and all 59 of its steps passed in
+10,185 s. Every level
+gave SIGNOFF PASS with its figures written to ``runs/signoff.csv`` in place
+of compared; only the six tops' rows changed. Every own check passed on the
+six tops, the spacing check on all ten levels, and the abstract check on
+every level's abstract and on every copy in ``build/handoff``.
+``signoff run signoff/wdec_top_repair.toml --release`` then passed in the
+same checkout, against the new records (31 checks, 2,121 s, its own
+``--out``). A CI dry run of 1072bfe, whose CI steps equal those of
+f480807, passed 31 of 31 steps in a fresh clone with an empty HOME. The
+run record is runs/2026-12-27-abstract-metal.rst.
+
+9.3 Results
+-----------
+
+The figures of the six tops in that run (abstract-metal-release) are
+listed below, as in section 8.3. The abstract check passed on every top and
+partition, and the spacing check found no gap below 18 nm.
+
+==================  ========  ========  =================  =================  =============  ========  ====  =======
+Top                 Setup     Hold      Flat setup / hold  Flat skew SS / FF  Drop (1.25x)   Power     Gaps  Verdict
+==================  ========  ========  =================  =================  =============  ========  ====  =======
+1.0 top             +50.7 ps  +9.6 ps   +23.6 / +10.7 ps   25.7 / 27.7 ps     0.96% (1.55%)  137.6 mW  none  PASS
+1.1 ECO'd top       +50.5 ps  +9.6 ps   +23.6 / +10.7 ps   25.7 / 27.7 ps     0.96% (1.55%)  137.6 mW  none  PASS
+1.2 grade top       +7.7 ps   +10.2 ps  +10.8 / +10.4 ps   30.7 / 26.6 ps     1.09% (1.75%)  155.5 mW  none  PASS
+1.3 derivative top  +52.2 ps  +10.4 ps  +40.3 / +10.6 ps   39.4 / 22.4 ps     1.09% (1.71%)  135.6 mW  none  PASS
+1.4 spare base top  +44.8 ps  +9.3 ps   +26.8 / +10.2 ps   35.8 / 22.8 ps     1.09% (1.70%)  136.3 mW  none  PASS
+1.6 repaired top    +45.8 ps  +10.2 ps  +26.8 / +10.3 ps   40.4 / 24.5 ps     1.09% (1.70%)  136.9 mW  none  PASS
+==================  ========  ========  =================  =================  =============  ========  ====  =======
+
+The partitions' own figures are those of releases 1.0, 1.2, 1.3 and 1.4,
+whose layouts do not change.
+
+10 Known Weaknesses
+===================
 
 The following stay open as known weaknesses, listed in the run records:
 
@@ -846,9 +930,6 @@ The following stay open as known weaknesses, listed in the run records:
   S.2 to S.5), which neither the deck, where a long edge takes part, nor
   the spacing check measures. The router is not given these spacings
   (design review row P7).
-- The top's metal reaches up to 23 nm past its south and north die edges,
-  while its handed-off abstract stops at the die edge (design review row
-  P6; integration notes, section 3.1).
 - Four mutants of the partition's draw survive (26 of 30 are caught, the
   bar is 26). Each changes only behaviour inside the partition that the
   specification states (word-buffer arbitration and reads, lane table
@@ -857,13 +938,13 @@ The following stay open as known weaknesses, listed in the run records:
 - Paths, power and drop through the 42 SRAM macros rest on typical-only
   views and the stated macro power, so they are estimates.
 - Timed on the partition models, the top reads paths across the partition
-  boundary up to 5.0 ps optimistic against flat timing (setup into a
-  partition at SS, and 5.0 ps for hold out of one), because the model gives
+  boundary up to 5.1 ps optimistic against flat timing (setup into a
+  partition at SS, and 4.9 ps for hold out of one), because the model gives
   its clock pin as a lumped load. The scan port paths differ by up to
-  4.3 ps at FF, where the port budgets also count from another mean clock
-  arrival. Flat timing leaves these paths at least +55.6 ps of setup and
-  +42.6 ps of hold on the release 1.7 top, and the integration notes,
-  section 9, give the margins.
+  14.3 ps at FF, where the port budgets also count from a mean clock
+  arrival 9.8 ps apart. Flat timing leaves these paths at least +57.7 ps of
+  setup and +41.3 ps of hold on the release 1.8 top, and the integration
+  notes, section 9, give the margins.
 - In release 1.0, STATUS may show the snapshot from before a core reset for
   up to 27.8 ns after it, with no mark that tells it from new status. The
   ECO of release 1.1 removes this.
@@ -888,8 +969,9 @@ The following stay open as known weaknesses, listed in the run records:
   417 ps (design review row G11). Its function does not depend on the exact
   period.
 - The grade's partition models differ from its flat timing by up to 1.7 ps
-  on register paths and 9.0 ps on the scan ports at FF (integration notes,
-  section 11).
+  on register paths and 10.9 ps on the scan ports at FF, and the
+  derivative's by up to 0.9 ps and 14.2 ps (at SS) (integration notes,
+  sections 11 and 12.5).
 - Top mutant 17 (event counter carry above 0x0FFFF000) needs about 268
   million output words to reach and stays a survivor. Tests at the ports
   now kill top survivors 19 and 21 (29 of 30 caught in the mutant check of

@@ -374,9 +374,9 @@ above and the slack of the paths it touches.
 =========
 
 Both levels of the spare base passed their whole sign-off (spare-signoff).
-These are the figures of the top as laid out in release 1.4. Release 1.7
+These are the figures of the top as laid out in release 1.4. Release 1.8
 lays the top out again on the same partition, and the WDEC Release Notes,
-section 8, give that layout's figures.
+section 9, give that layout's figures.
 The control layout of the same flow path without spares (spare-control)
 shows what the spares themselves cost, because the spare base copies the
 derivative's pins and so places from another start than release 1.3. The

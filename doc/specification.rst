@@ -793,7 +793,13 @@ abstract's obstructions keep that extent, so that the top's wires keep
 their spacing to this metal. The top reads a copy whose obstructions are
 opened around every pin on M5, from their outer edge to 100 nm past the
 pin and 150 nm beside it, because the abstract's own obstruction covered
-the pins.
+the pins. The partition's metal inside those windows is shown again: a
+wire that runs on from a pin is drawn as more of that pin, and any other
+metal as an obstruction. The top's abstract follows the same rules at the
+die: its obstructions reach as far past the die edge as the top's metal,
+its pin windows start at their outer edge, and the top's metal inside its
+windows and other openings is shown again. Every piece of a level's metal
+thus lies inside its abstract's obstructions and pins.
 
 
 9 Power Grid and IR Budget
@@ -1011,9 +1017,9 @@ The measured figures are listed below against their targets. Runs are named
 as in the table of runs in ``runs/``. The sign-off figures come from the
 closing runs partition-signoff-clean and top-signoff-clean, made by
 ``make signoff`` from a clean checkout, and the bench figures from the
-testbench run named, as executed in those runs. Release 1.7 lays the top
+testbench run named, as executed in those runs. Release 1.8 lays the top
 out again with the partition unchanged; the figures of that layout are in
-the WDEC Release Notes, section 8. Figures marked (est.) rest
+the WDEC Release Notes, section 9. Figures marked (est.) rest
 on the typical-only timing views or on the stated power of the SRAM macros,
 so they are estimates.
 

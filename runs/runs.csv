@@ -88,3 +88,9 @@ edge-spacing-route-repair,2026-12-27,73610e0,wdec_top_1200,route,5.4,0.0,10.3,0,
 edge-spacing-model-flat,2026-12-27,aeb1004,wdec_top,models,,,,,,,,model-against-flat on the release; grade and derivative tops: register classes up to 5.0/1.7/1.1 ps; scan ports up to 4.3/9.0/20.0 ps
 edge-spacing-release,2026-12-27,aeb1004,wdec_top_repair,release,35.1,0.0,9.8,0,0,5611.3,23304,make signoff SIGNOFF_FLAGS=--record from a clean checkout passed 53 of 53 steps in 10325 s; every level SIGNOFF PASS; spacing check clean on all ten levels; records committed in cb3775f
 edge-spacing-repair-release,2026-12-27,aeb1004,wdec_top_repair,release,35.1,0.0,9.8,0,0,,23304,signoff run --release in the checkout of the record run; with the records that cb3775f commits: SIGNOFF PASS 31 passed in 2195 s; record 24 of 24
+abstract-metal-before,2026-12-27,aeb1004,wdec_top_repair,abstract,,,,,,,23304,make check-abstract on the build folder of the release 1.7 run (clean clone of aeb1004): fails on all ten hand-off copies and the 1.0 top; tops M1 18 M2 18 M3 90-96 M4 311-465 M5 160-170 pieces up to 23 nm past the die; partitions M5 88-135 pieces in the pin windows
+abstract-metal-layout,2026-12-27,c28328a,wdec_top_1200,route,10.7,0.0,10.4,0,0,,,abstracts keep their extent past the die and show the metal in their openings; every top laid out again; routed timing met in every top; ECO stopped on the write_pending chain assumption (562c438)
+abstract-metal-compact-clock,2026-12-27,f480807,wdec_top_compact,cts,49.5,0.0,9.2,0,0,,,partition clock pins give no leaf for the memory clocks; realign FIFO 2 from -172.8 to +34.4 ps of the register mean at SS; other tops byte-equal
+abstract-metal-model-flat,2026-12-27,f480807,wdec_top,models,,,,,,,,model-against-flat on the release grade and derivative tops: register classes up to 6.4/1.7/0.9 ps; scan ports up to 14.8/10.9/14.2 ps
+abstract-metal-release,2026-12-27,f480807,wdec_top_repair,release,45.8,0.0,10.2,0,0,5631.0,23304,make signoff SIGNOFF_FLAGS=--record from a clean checkout passed 59 of 59 steps in 10185 s; every level SIGNOFF PASS; abstract check clean on every level and hand-off copy; spacing check clean on all ten levels; records committed in 49971b0
+abstract-metal-repair-release,2026-12-27,f480807,wdec_top_repair,release,45.8,0.0,10.2,0,0,,23304,signoff run --release in the checkout of the record run; with the records that 49971b0 commits: SIGNOFF PASS 31 passed in 2121 s; record 24 of 24
