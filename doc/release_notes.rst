@@ -930,6 +930,10 @@ The following stay open as known weaknesses, listed in the run records:
   S.2 to S.5), which neither the deck, where a long edge takes part, nor
   the spacing check measures. The router is not given these spacings
   (design review row P7).
+- No check of the sign-off compares a block's hand-off abstract with its
+  layout; its ``lef`` check belongs to the drawn kinds. The project's
+  abstract check stands in on M1 to M9, and the via layers are not compared
+  (design review row A5).
 - Four mutants of the partition's draw survive (26 of 30 are caught, the
   bar is 26). Each changes only behaviour inside the partition that the
   specification states (word-buffer arbitration and reads, lane table
