@@ -892,9 +892,9 @@ six tops, the spacing check on all ten levels, and the abstract check on
 every level's abstract and on every copy in ``build/handoff``.
 ``signoff run signoff/wdec_top_repair.toml --release`` then passed in the
 same checkout, against the new records (31 checks, 2,121 s, its own
-``--out``). A CI dry run of 1072bfe, whose CI steps equal those of
-f480807, passed 31 of 31 steps in a fresh clone with an empty HOME. The
-run record is runs/2026-12-27-abstract-metal.rst.
+``--out``). A CI dry run of 44a7b95, the release's documents, passed 31 of
+31 steps in 692 s in a fresh clone with an empty HOME. The run record is
+runs/2026-12-27-abstract-metal.rst.
 
 9.3 Results
 -----------

@@ -255,9 +255,9 @@ shift hold at FF is +7.6 ps on the 1.0 top, +6.9 ps on the ECO'd top,
 and +10.3 ps on the repaired top. The repaired top's bench took 44.1 s.
 
 A CI dry run of 1072bfe in a fresh clone with an empty HOME passed 31 of
-31 steps in about 1,070 s, beside the first release run's build. Its CI
-steps equal those of f480807: the later change touches only the tops'
-clock tree stage, which CI does not run.
+31 steps in about 1,070 s, beside the first release run's build. A second
+one, of 44a7b95 (the release's documents), passed 31 of 31 steps in 692 s
+after the release run.
 
 6 Not Run or Open
 =================

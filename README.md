@@ -57,8 +57,8 @@ level or hand-off copy. In the same checkout, with those records in place,
 its record check equal, 2,121 s, own `--out`), and `signoff/pending` is
 empty (runs/2026-12-27-abstract-metal.rst). A plain `make signoff`, which
 compares every level's records, was not run on 49971b0. A CI dry run of
-1072bfe (fresh clone, empty HOME), whose CI steps equal f480807's, passed
-31 of 31 steps.
+44a7b95, the release's documents (fresh clone, empty HOME), passed 31 of 31
+steps in 692 s.
 
 The sign-off command has no check of a block's hand-off abstract against
 its layout (its `lef` check serves the drawn kinds), so the project's
